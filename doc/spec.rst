@@ -1,0 +1,418 @@
+lakeside-bws specification
+==========================
+
+lakeside-bws computes and streams the beam weights of a 512-element hybrid
+array. The array is driven as eight 64-element subarrays. Each subarray is
+served by one hardened partition, ``bws_slice``, and the eight slices share
+the top level, ``bws_top``. The block is built in ASAP7 and closes at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Every element switches among eight weight sets in each update slot: four
+active beams and four handover targets. A slot lasts 320 ``core_clk``
+cycles. During slot *n* a slice streams the weights of slot *n* from its
+front weight bank and computes the weights of slot *n+1* into its back
+bank. The banks swap at the start of every slot, so a handover is a change
+of the set map that takes effect at a slot boundary and no slot is lost.
+
+Levels
+------
+
+=========== ============= ======================= ============= ======
+Level       Module        Instances               Planned cells SRAMs
+=========== ============= ======================= ============= ======
+slice       ``bws_slice`` ``u_slice_0`` to ``_7`` 23,000        7
+top         ``bws_top``   one                     12,000 own    none
+=========== ============= ======================= ============= ======
+
+Slices 0 to 3 form the lower (south) row from west to east and are placed
+R0. Slices 4 to 7 form the upper row and are placed MX, so that every
+slice's strip-facing edge faces the strip.
+
+Number formats
+--------------
+
+All arithmetic is two's complement and wraps modulo the stated width unless
+a saturation is stated. ``>>>`` is an arithmetic shift right, which rounds
+toward minus infinity.
+
+=============================== ====== ============ ===================
+Quantity                        Bits   Signed       LSB
+=============================== ====== ============ ===================
+knot direction cosine u, v      16     yes          2^-15
+knot rate du/dt, dv/dt          16     yes          2^-37 per slot
+knot fraction f                 16     no           2^-16 of a knot
+increment D (du, dv per slot)   32     yes          2^-37
+attitude correction c           32     yes          2^-37
+attitude sum A                  40     yes          2^-37
+absolute direction U (reseed)   28     yes          2^-27
+phase accumulator               32     no           2^-32 turn
+element position x, y           10     yes          1/32 wavelength
+calibration phase               11     no           2^-11 turn
+calibration gain, taper         5      no           gain code step
+vehicle rate wx, wy, wz         24     yes          2^-40 rad per slot
+set direction u, v, w           16     yes          2^-15
+=============================== ====== ============ ===================
+
+Function and data flow
+----------------------
+
+Track interpolation
+~~~~~~~~~~~~~~~~~~~
+
+The track SRAM holds 32 knots for each of the eight sets. The knot word is
+``{u[15:0], v[15:0], du/dt[15:0], dv/dt[15:0]}`` (bits 63 to 0) at address
+``{set[2:0], knot[4:0]}``. For each set *s* the next-slot registers give a
+knot index *k* and a fraction *f*. The interpolator reads knots *k* and
+*k+1* (mod 32) of every set and forms, for the slot it prepares::
+
+    r_u   = r_k + (((r_k1 - r_k) * f) >>> 16)     17-bit difference, 33-bit product
+    D_u   = sext32(r_u) + c_u                     mod 2^32
+    A_u   = (clear pending ? 0 : A_u) + sext40(c_u)
+    u_i   = u_k + (((u_k1 - u_k) * f) >>> 16)
+    U_u   = (sext28(u_i) << 12) + (A_u >>> 10)    mod 2^28
+
+and the same for v. ``c_u`` and ``c_v`` are the set's attitude corrections
+for that slot. ``A`` is the set's attitude sum, which accumulates every
+correction since it was last cleared, so a reseed starts from the
+interpolated direction plus the rotation that the vehicle has made since
+the knots' reference attitude. The sum is cleared by ``ATT_CLR``: a pending
+clear makes the next prepared slot start the sum from that slot's
+correction alone.
+
+Phase update
+~~~~~~~~~~~~
+
+Each lane handles one accumulator a cycle. For element *e* with position
+*(x, y)* and set *s*::
+
+    normal:  acc' = acc + ((x * D_u) >>> 10) + ((y * D_v) >>> 10)   mod 2^32
+    reseed:  acc' = (x * sext32(U_u)) + (y * sext32(U_v))           mod 2^32
+
+``x * D_u`` is a 42-bit product. A set is reseeded in a sweep when its
+``RESEED`` bit was set in the next-slot registers that the sweep uses.
+
+Weight quantization
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+    p      = acc' + (cal_phase << 21)                          mod 2^32
+    phase  = ((p + 2^25) >> 26) mod 64
+    gain   = min(31, taper + cal_gain)
+    enable = pos_enable & sweep_enable
+    weight = {enable, gain[4:0], phase[5:0]}                   12 bits
+
+``sweep_enable`` is defined under Start-up below.
+
+Frame order
+~~~~~~~~~~~
+
+Link *k* of a slice carries elements 16k to 16k+15. Weight index *w*
+(0 to 127) of link *k* is element ``16k + (w >> 3)`` at set position
+``p = w & 7``, whose set is ``s = SET_MAP[p]``. Positions 0 to 3 hold the
+active beams and 4 to 7 the handover targets. Two weights *a* = W[2j] and
+*b* = W[2j+1] make bytes 3j to 3j+2::
+
+    byte 3j   = a[11:4]
+    byte 3j+1 = {a[3:0], b[11:8]}
+    byte 3j+2 = b[7:0]
+
+A frame is 192 bytes, one a cycle, with ``link_valid`` high for 192
+consecutive cycles.
+
+Memories
+--------
+
+================== ====================== =================== ===== ===========================
+Use                Macro                  Wrapper             Count Word
+================== ====================== =================== ===== ===========================
+tracks             ``fakeram_256x64``     ``bws_sram_256x64`` 1     knot, address {set, knot}
+accumulators       ``fakeregfile_128x64`` ``bws_rf_128x64``   2     two accumulators
+weights            ``fakeram7_128x64``    ``bws_sram_128x64`` 2     four weights (bits 47:0)
+positions          ``fakeram7_64x21``     ``bws_sram_64x21``  1     {enable, x, y}
+calibration        ``fakeram7_64x21``     ``bws_sram_64x21``  1     {cal_phase, cal_gain, taper}
+================== ====================== =================== ===== ===========================
+
+Accumulator file *j* (0 or 1) holds links 2j and 2j+1. Its word at address
+``{e[3:0], s[2:0]}`` holds, in bits 31:0, the accumulator of element
+``16(2j) + e`` and set *s*, and in bits 63:32 that of element
+``16(2j+1) + e``. Weight word *w* holds link *k*'s weight *w* in bits
+``12k+11:12k``, and bits 63:48 are 0. The position and calibration SRAMs
+are addressed by element (0 to 63). Position word bits are ``[20]`` enable,
+``[19:10]`` x and ``[9:0]`` y. Calibration word bits are ``[20:10]``
+calibration phase, ``[9:5]`` calibration gain and ``[4:0]`` taper.
+
+Every SRAM input is driven by a register placed near the macro, and every
+SRAM output reaches a register through at most one level of multiplexing.
+The SRAMs are never reset.
+
+The kit's behavioural models cannot serve, because each ORs a write into
+the old word and the register file's model has single-port pins. The
+project's own models of the four macros, with the LEF's pin names, are used
+in every simulation. A read returns the addressed word after the clock edge
+at which ``ce_in`` (or ``ren_in``) is high, and the output holds its value
+after an edge at which it is low. A write with ``we_in`` high
+stores the word at that edge, and the read data of that edge is then the old
+word. The register file's read and write ports are independent, and a read
+of the address being written in the same edge returns the old word.
+
+Slice units
+-----------
+
+``bws_slice_cfg``
+    Registers the broadcast requests, decodes them, writes the track,
+    position and calibration SRAMs in cycles that their readers leave free,
+    holds the next-slot shadow registers, answers reads on ``rb_*``, and
+    holds ``CTRL``, ``STATUS`` and the refresh-length count.
+``bws_track_interp``
+    Takes the next-slot registers once they are committed and the current
+    sweep has ended, reads 16 knots (at most one read every two cycles),
+    and holds ``D``, ``U`` and the reseed flags of every set, with the set
+    map and ``sweep_enable``, for the next sweep.
+``bws_sweep_ctrl``
+    From the cycle after ``sc_start`` issues one accumulator per lane per
+    cycle in frame order, prefetches positions and calibration words, and
+    writes weight words into the back bank.
+``bws_phase_lane``
+    One of ``LANES`` copies. Accumulator read, two pipelined products,
+    write-back and quantization.
+``bws_weight_buf``
+    The two weight SRAMs. Lanes write the back bank and the links read the
+    front bank.
+``bws_link_ctrl``, ``bws_link_tx``
+    Read the front bank, two words every three cycles, and drive the four
+    links. Words 0 and 1 of the back bank are read into two holding
+    registers once the sweep has ended, so the first byte leaves in the
+    cycle after the swap.
+
+``LANES`` is a parameter of ``bws_slice`` with the values 2 and 4. At 4,
+lane *k* serves link *k*, and issue *i* (0 to 127) reads word *i* of both
+accumulator files. At 2, issue *i* (0 to 255) handles word ``i >> 1``,
+half ``h = i & 1`` reads accumulator file *h*, lane 0 serves link 2h and
+lane 1 link 2h+1, and the weight word is written once both halves are done.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane depth is 8 cycles from the issue register to the weight SRAM's
+write edge.
+
+===== ==========================================================
+Edge  Step
+===== ==========================================================
+t     issue register (accumulator address, set position)
+t+1   accumulator file read
+t+2   accumulator, position and operand registers
+t+3   first product stage
+t+4   second product stage, products registered
+t+5   sum registered (accumulator write data)
+t+6   accumulator write; phase sum registered
+t+7   weight registered
+t+8   weight SRAM write
+===== ==========================================================
+
+A refresh therefore takes ``512/LANES + 8`` cycles, counted from the edge
+at which the slice's ``sc_start`` input register is loaded to the weight
+SRAM edge that writes the last word: 136 cycles at ``LANES = 4`` and 264 at
+2. ``STATUS.REFRESH_LEN`` holds this count for the last sweep.
+
+Slot timeline
+~~~~~~~~~~~~~
+
+Edges are counted from the edge *S* at which the slice's ``sc_start`` input
+register is loaded with 1.
+
+=========== ===================================================
+Edge        Event
+=========== ===================================================
+S           ``sc_start`` registered at the pin
+S+1         banks swap, first issue of the sweep
+S+2         first byte in the link output register
+S+3 .. S+194 PHY samples bytes 0 to 191
+S+1+i       issue *i*
+S+136       last weight word written (``LANES = 4``)
+after sweep holding registers load words 0 and 1 of the back bank; the
+            interpolator may take the next-slot registers
+=========== ===================================================
+
+Start-up and overruns
+~~~~~~~~~~~~~~~~~~~~~
+
+After a reset the accumulators and both banks hold no valid data. Each bank
+has a valid bit, which is cleared by reset and set when a sweep has written
+the whole bank. A link sends the weight 0 (all 12 bits) for every word of a
+front bank that is not valid. ``sweep_enable`` is 1 when ``CTRL.RUN`` is 1
+and either every set is reseeded in that sweep or an earlier sweep since the
+reset had ``sweep_enable`` 1. Writing ``CTRL.RUN`` to 0 clears that memory,
+so after a reset or a stop every element sends enable 0 until software sets
+``RUN`` and a sweep that reseeds all eight sets has filled the bank.
+
+An ``sc_start`` that arrives while the previous frame is still streaming or
+a sweep is still running is ignored, and ``STATUS.OVERRUN`` is set. An
+``sc_start`` that arrives when the interpolator holds no results swaps the
+banks and streams the frame, but runs no sweep, and the new back bank is
+marked not valid. ``OVERRUN`` is set in that case only while ``CTRL.RUN``
+is 1. ``st_overrun`` follows ``STATUS.OVERRUN``.
+
+Top units
+---------
+
+``bws_axi_slave``
+    AXI4-Lite slave on ``ctl_clk``. One outstanding write and one
+    outstanding read. It holds only the protocol state.
+``bws_ctl_bridge``
+    Carries requests and responses between ``ctl_clk`` and ``core_clk``
+    with toggle handshakes and no synchronizer, because the clocks are
+    synchronous. It drives ``irq`` from a ``ctl_clk`` register. It also
+    holds the two-flop synchronizer that brings the core reset into
+    ``ctl_clk`` and the one that brings the control reset into
+    ``core_clk``.
+``bws_table_loader``
+    Core side of every access. Decodes the address, turns slice-window
+    accesses into broadcast requests, waits for the read return and answers.
+    Top registers are reached over a simple register bus to the sequencer
+    and the attitude unit.
+``bws_slot_seq``
+    Captures ``slot_strobe`` and ``slot_time``, checks the strobe spacing,
+    prepares the next-slot values of slot ``slot_time + 2``, applies
+    handovers and launches ``sc_start``.
+``bws_attitude``
+    Forms each set's corrections from the vehicle rates and the set's
+    direction, one shared multiplier.
+``bws_bcast``
+    Arbitrates the sequencer, the attitude unit and the loader onto the
+    broadcast bus, at most one request every two core cycles. The
+    sequencer and attitude bursts come first.
+``bws_rb_collect``
+    Registers the eight read-return buses and merges them.
+
+Slot sequencing
+~~~~~~~~~~~~~~~
+
+The strobe port register samples ``slot_strobe`` and ``slot_time`` at every
+edge. A strobe is accepted when it is high and was low in the previous
+cycle, ``CTRL.SEQ_EN`` is 1, and at least 320 cycles have passed since the
+last accepted strobe (the first after reset is always accepted). An
+accepted strobe launches ``sc_start`` to all slices and starts the
+preparation of slot ``P = slot_time + 2``.
+
+=========== =================================================
+Edge        Register
+=========== =================================================
+0           strobe port register
+1           sequencer slot event
+2           ``sc_start`` launch register
+3           slice ``sc_start`` input register (one cycle of flight)
+4           bank swap
+5           link output register, first byte
+6           sampled by the PHY
+=========== =================================================
+
+The slot latency is 6 cycles, against the limit of 7.
+
+For each set *s*, with ``delta = P - TRACK_T0[s]`` (32 bits) and
+``q = TRACK_P[s]`` (0 to 16)::
+
+    knot = (delta >> q) mod 32
+    frac = ((delta mod 2^q) << (16 - q)) mod 2^16
+
+The preparation broadcasts to all slices, in this order, ``KNOT[0..7]``,
+``SET_MAP``, ``RESEED``, ``ATT_U[0..7]``, ``ATT_V[0..7]`` and ``COMMIT``,
+27 writes in 54 cycles. ``RESEED`` holds ``RESEED_REQ`` (which then
+clears) or all ones after a resynchronization.
+
+A strobe whose ``slot_time`` is not the last accepted ``slot_time + 1``
+sets ``STATUS.RESYNC`` and makes its preparation reseed every set.
+
+Handover
+~~~~~~~~
+
+Writing ``HO_MAP`` arms a handover to the slot given in ``HO_SLOT``. When a
+preparation's ``P`` equals ``HO_SLOT``, ``SET_MAP`` takes ``HO_MAP`` in that
+preparation, ``STATUS.HO_DONE`` is set and the handover is disarmed. When a
+preparation finds ``HO_SLOT - P`` negative (as a 32-bit signed value) it
+disarms the handover and sets ``STATUS.HO_LATE``. A handover written less
+than two slots ahead is therefore late.
+
+Attitude correction
+~~~~~~~~~~~~~~~~~~~
+
+For each set, with its direction (u, v, w) and the vehicle rates::
+
+    c_u = (wz * v - wy * w) >>> 18
+    c_v = (wx * w - wz * u) >>> 18
+
+each a 32-bit result at LSB 2^-37.
+
+Clocks
+------
+
+``core_clk`` has a period of 1.000 ns and ``ctl_clk`` of 2.000 ns. Both are
+input ports on the west edge from the SoC clock generator, which divides
+``ctl_clk`` from the same source so that every rising edge of ``ctl_clk``
+coincides with every other rising edge of ``core_clk``. The two ports may
+differ in arrival by at most 20 ps at the block's pins. That skew is added
+to the setup and hold uncertainty of the paths between the two clocks, in
+both directions.
+
+The ``ctl_clk`` tree drives only the AXI slave and the control side of the
+bridge. Its insertion delay is matched to the top's ``core_clk`` registers
+within 30 ps.
+
+Resets
+------
+
+Each top reset is active low and asynchronous to its clock. Each enters
+``bws_reset_sync``, whose output asserts at once and releases on the second
+clock edge after the input releases. All other flip-flops have synchronous
+resets, because no ASAP7 scan flip-flop has an asynchronous reset. Both
+clocks must run during a reset.
+
+======================= ====================================================
+Event                   Edges after assertion of ``core_rst_n``
+======================= ====================================================
+top core registers      reset at the 1st ``core_clk`` edge
+slice ``rst_n`` pin     low after the 2nd edge (two strip registers)
+slice registers         reset at the 4th edge, ``link_valid`` low after it
+AXI ready outputs       low after the 3rd ``ctl_clk`` edge
+``slot_strobe``         ignored from the 1st edge
+======================= ====================================================
+
+A core reset clears every core-domain register of the top and the slices,
+but not the SRAMs. An AXI access that was accepted and is cut by the core
+reset is answered with SLVERR. No AXI handshake completes while the control
+side sees the core reset. The minimum length of ``core_rst_n`` is 8
+``core_clk`` cycles.
+
+A control reset clears the AXI slave and the control side of the bridge.
+Every AXI valid and ready output is low after the 1st ``ctl_clk`` edge. The
+core side learns of it within three ``core_clk`` edges and drops the answer
+of an access that was in flight. The minimum length of ``ctl_rst_n`` is 4
+``ctl_clk`` cycles.
+
+The slice's ``rst_n`` is synchronous to ``core_clk``. It is registered at
+the pin, and the slice's registers are reset at the second edge at which
+``rst_n`` is low. Its minimum length is 2 cycles.
+
+``bws_clock_gate`` is open while its domain's reset is asserted, so a gated
+bank still takes its reset.
+
+Modes
+-----
+
+``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis.
+``shift`` holds both at 1 and times both clocks at 10 ns. Every register
+bank with an enable is clock-gated through ``bws_clock_gate``, whose test
+enable is ``test_mode``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except those of the reset synchronizers
+and the first stage of each two-flop synchronizer. A slice has four
+balanced chains (``scan_in[3:0]`` and ``scan_out[3:0]``). The top has nine
+chains. Chain *c* (0 to 7) runs through the top's own ``core_clk``
+registers of its share and then slice *c*'s chains 0 to 3 in order. Chain
+8 holds the ``ctl_clk`` registers. No chain crosses a clock domain or ends
+on a synchronizer's first stage. In the RTL the scan outputs of both levels
+are tied low, and scan is inserted after synthesis.

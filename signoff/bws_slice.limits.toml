@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+workload = "test=virus"
+macro_mw = { fakeram_256x64 = 2.0, fakeregfile_128x64 = 2.0, fakeram7_128x64 = 2.0, fakeram7_64x21 = 2.0 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_link_cycles"
+max = 192
+
+[[goal]]
+figure = "bench_refresh_cycles"
+max = 320
