@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
+set_thread_count $threads
+
+set views_dir $build_dir/views
+file mkdir $views_dir
+read_db $build_dir/4_place.odb
+
+# one corner a session: with several loaded, a fast view takes the slow clock-to-output
+if {![info exists ::env(CORNER)]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  exit 0
+}
+set corner $::env(CORNER)
+foreach lib $lib_files($corner) {
+  read_liberty $lib
+}
+
+# the driving cell names the slow library and would be counted into every arc
+set ::no_driving_cell 1
+read_sdc $sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

@@ -1,0 +1,88 @@
+set design bws_slice
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/bws_slice
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# inputs
+set netlist build/bws_slice/synth/bws_slice.v
+set sdc constraints/bws_slice_func.sdc
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x21}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+}
+
+array set corner_code {slow SS typical TT fast FF}
+foreach corner {slow typical fast} {
+  set code $corner_code($corner)
+  set lib_files($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend lib_files($corner) \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach master $macro_masters {
+    lappend lib_files($corner) $platform/lib/NLDM/$master.lib
+  }
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
+
+# floorplan
+set site asap7sc7p5t
+set core_utilization 0.53
+# scan flops, their tie cells, taps and placement buffers grow the synthesized area (measured on the last placed run)
+set placement_growth 1.24
+set core_margin 1.08
+set macro_gap 1.08
+set macro_row_halo {2.0 2.0}
+set min_row_band 14.0
+set pin_edge_band 4.0
+set strip_edge top
+set link_edge bottom
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
+
+# scan
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set scan_keep_patterns {{sync[^./]*[./]stage(\$|$|_reg)}}
+set scan_enable_port scan_en
+set tie_low_cell TIELOx1_ASAP7_75t_R
+# until the chains are stitched after placement, a scan output may have no timed path
+set unstitched_scan_ports {scan_out*}
+
+# placement
+set place_density 0.62
+set min_slack_ps {core_clk -50}

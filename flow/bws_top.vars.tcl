@@ -1,0 +1,91 @@
+set design bws_top
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/bws_top
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# inputs
+set netlist build/bws_top/synth/bws_top.v
+set sdc constraints/bws_top_func.sdc
+set slice_views build/bws_slice/views
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+}
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {bws_slice}
+set macro_lefs [list $slice_views/bws_slice.lef]
+
+array set corner_code {slow SS typical TT fast FF}
+foreach corner {slow typical fast} {
+  set code $corner_code($corner)
+  set lib_files($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend lib_files($corner) \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_2*.lib*]] 0]
+    }
+  }
+  lappend lib_files($corner) $slice_views/bws_slice_$corner.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
+
+# floorplan
+set site asap7sc7p5t
+# 4.05 um puts the core corner on both the site and the row grid
+set margin 4.05
+set channel 8.0
+set strip_height 52.0
+set fence_utilization 0.56
+# scan flops, their tie cells and placement buffers grow the synthesized area (measured on the last placed run)
+set placement_growth 1.24
+set pll_width 60.0
+set pll_height 40.0
+set pll_center_share [expr {1.0 / 3}]
+set pll_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+# rows in the 8 um channels between slices are cut whole, since they would get no tap
+set macro_row_halo {4.0 1.08}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set rail_width 0.018
+set m7_strap {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set scan_keep_patterns {{sync[^./]*[./]stage(\$|$|_reg)}}
+set scan_enable_port scan_en
+set tie_low_cell TIELOx1_ASAP7_75t_R
+# until the chains are stitched after placement, a scan output may have no timed path
+set unstitched_scan_ports {scan_out*}
+
+# placement
+set place_density 0.70
+set min_slack_ps {core_clk -50 ctl_clk -100}

@@ -1,0 +1,69 @@
+# layout stages, one checkpoint each under build/LEVEL
+LAYOUT_THREADS ?= $(THREADS)
+SLICE := build/bws_slice
+TOP := build/bws_top
+SLICE_VIEWS := $(SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/bws_slice_$(corner).lib)
+
+define layout_step
+	$(4) DESIGN=$(1) THREADS=$(LAYOUT_THREADS) $(PNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
+# slice
+$(SLICE)/1_floorplan.odb: $(SLICE)/synth/bws_slice.v constraints/bws_slice_func.sdc flow/bws_slice.vars.tcl flow/floorplan.tcl
+	$(call layout_step,bws_slice,flow/floorplan.tcl,$(SLICE)/1_floorplan.log)
+	grep "^floorplan:" $(SLICE)/1_floorplan.log
+
+$(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/pdn.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/pdn.tcl,$(SLICE)/2_pdn.log)
+
+$(SLICE)/3_scan.odb: $(SLICE)/2_pdn.odb flow/scan_swap.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/scan_swap.tcl,$(SLICE)/3_scan.log)
+	grep "^scan_swap:" $(SLICE)/3_scan.log
+
+$(SLICE)/4_place.odb $(SLICE)/4_place.def: $(SLICE)/3_scan.odb flow/place.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/place.tcl,$(SLICE)/4_place.log)
+	grep "^place:" $(SLICE)/4_place.log
+
+$(SLICE)/views/bws_slice.lef: $(SLICE)/4_place.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract.log)
+
+# each corner's view is written in a session of its own
+$(SLICE)/views/bws_slice_%.lib: $(SLICE)/4_place.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract_$*.log,CORNER=$*)
+
+# top
+$(TOP)/1_floorplan.odb: $(TOP)/synth/bws_top.v constraints/bws_top_func.sdc flow/bws_top.vars.tcl flow/floorplan.tcl $(SLICE_VIEWS)
+	$(call layout_step,bws_top,flow/floorplan.tcl,$(TOP)/1_floorplan.log)
+	grep "^floorplan:" $(TOP)/1_floorplan.log
+
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/pdn.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/pdn.tcl,$(TOP)/2_pdn.log)
+
+$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/scan_swap.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/scan_swap.tcl,$(TOP)/3_scan.log)
+	grep "^scan_swap:" $(TOP)/3_scan.log
+
+$(TOP)/4_place.odb $(TOP)/4_place.def: $(TOP)/3_scan.odb flow/place.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/place.tcl,$(TOP)/4_place.log)
+	grep "^place:" $(TOP)/4_place.log
+
+# pictures, drawn by OpenROAD from the DEF
+.PRECIOUS: build/%/4_place.png
+build/%/4_place.png: build/%/4_place.def flow/picture.tcl
+	DESIGN=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/$*/picture.log 2>&1 || { tail -20 build/$*/picture.log; exit 1; }
+
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan-slice check-floorplan-top
+floorplan-slice: $(SLICE)/1_floorplan.odb
+place-slice: $(SLICE)/4_place.odb
+abstract-slice: $(SLICE_VIEWS)
+floorplan-top: $(TOP)/1_floorplan.odb
+place-top: $(TOP)/4_place.odb
+
+picture-%: build/%/4_place.png
+	@echo build/$*/4_place.png
+
+check-floorplan-slice: $(SLICE)/4_place.def
+	DESIGN=bws_slice $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/4_place.def
+	DESIGN=bws_top $(OPENROAD) -exit scripts/check_floorplan.tcl

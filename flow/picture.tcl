@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/4_place.def
+
+# display controls need the GUI's own window, so the picture keeps the default layers
+save_image -resolution 0.1 $build_dir/4_place.png

@@ -1,0 +1,176 @@
+source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
+set_thread_count $threads
+set start [clock seconds]
+set misses {}
+
+read_db $build_dir/3_scan.odb
+foreach lib $lib_files(slow) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# constraints: any warning while reading, such as a name that matches nothing, is a miss
+utl::teeStringBegin
+read_sdc $sdc
+set sdc_messages [utl::teeStringEnd]
+foreach line [split $sdc_messages \n] {
+  if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
+    lappend misses "sdc: $line"
+  }
+}
+
+source $platform/setRC.tcl
+if {$design eq "bws_top"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# unconstrained endpoints: a pin held by a tie cell or timed by a path delay is no miss
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [utl::teeStringEnd]
+set tie_held 0
+set path_timed 0
+foreach line [split $setup_messages \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $pattern]
+  }
+  if {[llength $pins] != 1} {
+    lappend misses "unconstrained endpoint: $name (not found again)"
+    continue
+  }
+  set held 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins] -filter "direction==output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set held 1
+    }
+  }
+  if {$held} {
+    incr tie_held
+    continue
+  }
+  if {[llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+    incr path_timed
+    continue
+  }
+  set waived 0
+  foreach port_pattern $unstitched_scan_ports {
+    if {[string match $port_pattern $name]} {
+      set waived 1
+    }
+  }
+  if {$waived} {
+    puts "place: waived unconstrained $name, a scan output without a timed path until the chains are stitched"
+  } else {
+    lappend misses "unconstrained endpoint: $name"
+  }
+}
+puts "place: $tie_held endpoints held by tie cells, $path_timed timed by path delays alone"
+
+# macros: fixed, on the grid, inside the core, apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend misses "macro $name is not fixed"
+  }
+  lassign [$inst getLocation] x y
+  if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+    lappend misses "macro $name is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend misses "macro $name lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [string compare [$other getName] $name] <= 0} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+        && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      lappend misses "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# supplies
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend misses "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend misses "power grid $net: $message"
+  }
+}
+
+if {[llength $misses] > 0} {
+  puts "place: [llength $misses] misses before placement"
+  foreach miss [lrange $misses 0 49] {
+    puts "  $miss"
+  }
+  exit 1
+}
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# repair
+repair_design
+repair_tie_fanout -separation 1.0 $tie_low_cell/L
+detailed_placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_design_area
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+puts [format "place: utilization %.1f %% (cells, taps and macros over the core)" [expr {100.0 * $placed_area / $core_area}]]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set group_paths [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1]
+  if {[llength $group_paths] == 0} {
+    puts "place: $name has no timed path"
+    continue
+  }
+  set clock_wns [get_property [lindex $group_paths 0] slack]
+  puts [format "place: %s worst setup slack %.1f ps" $name $clock_wns]
+  if {[dict exists $min_slack_ps $name] && $clock_wns < [dict get $min_slack_ps $name]} {
+    puts "place: $name misses the placed slack target of [dict get $min_slack_ps $name] ps"
+  }
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+puts [format "place: %d s" [expr {[clock seconds] - $start}]]
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

@@ -1,0 +1,330 @@
+source [file join [file dirname [info script]] .. flow $::env(DESIGN).vars.tcl]
+set def_file $build_dir/4_place.def
+if {[info exists ::env(DEF)]} {
+  set def_file $::env(DEF)
+}
+set misses {}
+proc miss {text} {
+  lappend ::misses $text
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+set die [$block getDieArea]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# settings against the limits
+set limits [read [open signoff/$design.limits.toml]]
+if {![regexp {top_layer = "(M[0-9])"} $limits -> top_layer]} {
+  miss "no routing top_layer in signoff/$design.limits.toml"
+} elseif {[lindex [split $signal_layers -] 1] ne $top_layer} {
+  miss "signal layers $signal_layers do not end on $top_layer"
+}
+if {$design eq "bws_slice"} {
+  if {$core_utilization != 0.53} {
+    miss "core utilization setting $core_utilization, planned 0.53"
+  }
+  if {$supply_pin_layer ne "M6"} {
+    miss "supply pins on $supply_pin_layer, planned M6"
+  }
+} else {
+  foreach {name value planned} [list fence_utilization $fence_utilization 0.56 channel $channel 8.0 \
+                                  strip_height $strip_height 52.0 pll_width $pll_width 60.0 pll_height $pll_height 40.0] {
+    if {$value != $planned} {
+      miss "$name is $value, planned $planned"
+    }
+  }
+}
+
+# pins and wires stay on the allowed layers
+set top_number [string range [lindex [split $signal_layers -] 1] 1 end]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      if {[string range $layer 1 end] > $top_number} {
+        miss "pin [$bterm getName] on $layer"
+      }
+    }
+  }
+}
+
+# utilization and macros
+set core_x0 [expr {[um [$die xMin]] + ($design eq "bws_slice" ? $core_margin : $margin)}]
+set core_y0 [expr {[um [$die yMin]] + ($design eq "bws_slice" ? $core_margin : $margin)}]
+set core_x1 [expr {$die_x1 - ($design eq "bws_slice" ? $core_margin : $margin)}]
+set core_y1 [expr {$die_y1 - ($design eq "bws_slice" ? $core_margin : $margin)}]
+set area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set tolerance 0.01
+if {$design eq "bws_slice"} {
+  set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+  puts [format "check: utilization %.1f %%" $utilization]
+  if {$utilization < 50.0 || $utilization > 56.0} {
+    miss [format "utilization %.1f %% is off the planned 53 %% by more than 3 points" $utilization]
+  }
+  array set planned_orient {fakeregfile_128x64 MY fakeram7_64x21 MY fakeram7_128x64 R0 fakeram_256x64 R0}
+  array set planned_count {fakeregfile_128x64 2 fakeram7_64x21 2 fakeram7_128x64 2 fakeram_256x64 1}
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    incr found($master)
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {![info exists planned_orient($master)]} {
+      miss "macro [$inst getName] of unplanned master $master"
+      continue
+    }
+    if {[$inst getOrient] ne $planned_orient($master)} {
+      miss "macro [$inst getName] is [$inst getOrient], planned $planned_orient($master)"
+    }
+    switch $master {
+      fakeregfile_128x64 - fakeram7_64x21 {
+        if {abs($x0 - $core_x0) > $tolerance} {
+          miss "macro [$inst getName] is not flush with the west edge"
+        }
+      }
+      fakeram7_128x64 {
+        if {abs($x1 - $core_x1) > $tolerance || ($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2} {
+          miss "macro [$inst getName] is not on the east edge toward the south"
+        }
+      }
+      fakeram_256x64 {
+        if {abs($y1 - $core_y1) > $tolerance} {
+          miss "macro [$inst getName] is not flush with the north edge"
+        }
+      }
+    }
+
+    # soft band along the pin edge
+    set pin_x [expr {[$inst getOrient] eq "MY" ? $x1 : $x0}]
+    set banded 0
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[$blockage isSoft] && [um [$bbox yMin]] <= $y0 + $tolerance && [um [$bbox yMax]] >= $y1 - $tolerance
+          && ((abs([um [$bbox xMin]] - $pin_x) < $tolerance) || (abs([um [$bbox xMax]] - $pin_x) < $tolerance))} {
+        set banded 1
+      }
+    }
+    if {!$banded} {
+      miss "macro [$inst getName] has no keep-out band along its pin edge"
+    }
+  }
+  foreach master [array names planned_count] {
+    if {![info exists found($master)] || $found($master) != $planned_count($master)} {
+      miss "$master: [expr {[info exists found($master)] ? $found($master) : 0}] placed, planned $planned_count($master)"
+    }
+  }
+
+  # pin sides
+  set strip_ports {rst_n bc_valid bc_write bc_addr* bc_wdata* sc_start rb_valid rb_data* st_overrun test_mode scan_en scan_in* scan_out*}
+  set link_span [expr {($core_x1 - $core_x0) / 4.0}]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set on_north [expr {abs($y - $die_y1) < 0.5}]
+    set on_south [expr {$y < 0.5}]
+    if {$name eq "core_clk"} {
+      if {!$on_north || abs($x - $die_x1 / 2) > 2.0} {
+        miss [format "core_clk at (%.2f, %.2f), not at the centre of the north edge" $x $y]
+      }
+    } elseif {[regexp {^link_(valid\[([0-9]+)\]|data\[([0-9]+)\])$} $name -> - valid_bit data_bit]} {
+      set link [expr {$valid_bit ne "" ? $valid_bit : $data_bit / 8}]
+      set low [expr {$core_x0 + $link * $link_span}]
+      if {!$on_south || $x < $low || $x > $low + $link_span} {
+        miss [format "%s at (%.2f, %.2f), not on the south edge beside link %d" $name $x $y $link]
+      }
+    } else {
+      set listed 0
+      foreach pattern $strip_ports {
+        if {[string match $pattern $name]} {
+          set listed 1
+        }
+      }
+      if {!$listed} {
+        miss "port $name has no planned side"
+      } elseif {!$on_north} {
+        miss [format "%s at (%.2f, %.2f), not on the north edge" $name $x $y]
+      }
+    }
+  }
+} else {
+  # slices
+  set slice_count 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "bws_slice"} continue
+    incr slice_count
+    regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
+    set planned [expr {$index < 4 ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $planned} {
+      miss "slice [$inst getName] is [$inst getOrient], planned $planned"
+    }
+    set box [$inst getBBox]
+    set slice_x0($index) [um [$box xMin]]
+    set slice_x1($index) [um [$box xMax]]
+    set slice_y0($index) [um [$box yMin]]
+    set slice_y1($index) [um [$box yMax]]
+  }
+  if {$slice_count != 8} {
+    miss "$slice_count slices placed, planned 8"
+  }
+  foreach row {{0 1 2 3} {4 5 6 7}} {
+    foreach left [lrange $row 0 2] right [lrange $row 1 3] {
+      if {[info exists slice_x1($left)] && [info exists slice_x0($right)]} {
+        set gap [expr {$slice_x0($right) - $slice_x1($left)}]
+        if {abs($gap - $channel) > 0.1} {
+          miss [format "channel between slices %d and %d is %.3f um" $left $right $gap]
+        }
+      }
+    }
+  }
+  if {[info exists slice_y1(0)] && [info exists slice_y0(4)]} {
+    set strip [expr {$slice_y0(4) - $slice_y1(0)}]
+    if {abs($strip - $strip_height) > 0.1} {
+      miss [format "strip is %.3f um high" $strip]
+    }
+  }
+
+  # keep-out
+  set pll_x0 [expr {$die_x1 * $pll_center_share - $pll_width / 2.0}]
+  set pll_x1 [expr {$pll_x0 + $pll_width}]
+  set pll_y0 [expr {($slice_y1(0) + $slice_y0(4) - $pll_height) / 2.0}]
+  set pll_y1 [expr {$pll_y0 + $pll_height}]
+  set hard 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {![$blockage isSoft] && [um [$bbox xMin]] <= $pll_x0 + $tolerance && [um [$bbox xMax]] >= $pll_x1 - $tolerance
+        && [um [$bbox yMin]] <= $pll_y0 + $tolerance && [um [$bbox yMax]] >= $pll_y1 - $tolerance} {
+      set hard 1
+    }
+  }
+  if {!$hard} {
+    miss "no hard placement blockage over the PLL keep-out"
+  }
+  foreach layer_name $pll_obstruction_layers {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set bbox [$obstruction getBBox]
+      if {[[$bbox getTechLayer] getName] eq $layer_name && [um [$bbox xMin]] <= $pll_x0 + $tolerance
+          && [um [$bbox xMax]] >= $pll_x1 - $tolerance && [um [$bbox yMin]] <= $pll_y0 + $tolerance
+          && [um [$bbox yMax]] >= $pll_y1 - $tolerance} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      miss "no $layer_name routing obstruction over the PLL keep-out"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $pll_x0 && [um [$box xMin]] < $pll_x1 && [um [$box yMax]] > $pll_y0 && [um [$box yMin]] < $pll_y1} {
+      miss "[$inst getName] lies in the PLL keep-out"
+    }
+  }
+
+  # fence
+  set fence_area 0.0
+  set fenced_area 0.0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set fence_area [expr {$fence_area + [um [$box getDX]] * [um [$box getDY]]}]
+      set fence_x1 [um [$box xMax]]
+      set fence_x0 [um [$box xMin]]
+    }
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set fenced_area [expr {$fenced_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+  }
+  if {$fence_area == 0} {
+    miss "no fence for the top's own logic"
+  } else {
+    set fence_utilization_pct [expr {100.0 * $fenced_area / $fence_area}]
+    puts [format "check: fence utilization %.1f %%" $fence_utilization_pct]
+    if {$fence_utilization_pct < 50.0 || $fence_utilization_pct > 62.0} {
+      miss [format "fence utilization %.1f %% is off the planned 56 %% by more than 6 points" $fence_utilization_pct]
+    }
+    if {$fence_x0 > $core_x0 + 0.1 || $fence_x1 > $pll_x0} {
+      miss "fence does not sit at the west end of the strip"
+    }
+  }
+
+  # pin sides
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    if {[regexp {^link_(valid\[([0-9]+)\]|data\[([0-9]+)\])$} $name -> - valid_bit data_bit]} {
+      set slice [expr {$valid_bit ne "" ? $valid_bit / 4 : $data_bit / 32}]
+      set edge_ok [expr {$slice < 4 ? $y < 0.5 : abs($y - $die_y1) < 0.5}]
+      if {!$edge_ok || $x < $slice_x0($slice) || $x > $slice_x1($slice)} {
+        miss [format "%s at (%.2f, %.2f), not beside slice %d" $name $x $y $slice]
+      }
+    } elseif {$x > 0.5} {
+      miss [format "%s at (%.2f, %.2f), not on the west edge" $name $x $y]
+    }
+  }
+}
+
+# scan flops
+set scan_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp $scan_flop_pattern $master]} {
+    set keep 0
+    foreach pattern $scan_keep_patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        set keep 1
+      }
+    }
+    if {!$keep} {
+      miss "flop [$inst getName] ($master) was not swapped"
+    }
+  } elseif {[string match SDFH* $master]} {
+    incr scan_count
+    foreach pin {SE SI} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        miss "scan flop [$inst getName] has $pin open"
+      }
+    }
+  }
+}
+puts "check: $scan_count scan flops"
+if {$scan_count == 0} {
+  miss "no scan flops"
+}
+
+if {[llength $misses] > 0} {
+  puts "check: [llength $misses] misses in $def_file"
+  foreach line [lrange $misses 0 99] {
+    puts "  $line"
+  }
+  exit 1
+}
+puts "check: $def_file holds to the floorplan and scan targets"

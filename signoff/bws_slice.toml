@@ -1,0 +1,81 @@
+include = "signoff/bws_slice.limits.toml"
+design = "designs/bws_slice.json"
+
+[files]
+synth = "build/bws_slice/synth/bws_slice.v"
+def = "build/bws_slice/final.def"
+gds = "build/bws_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bws_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bws_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macro_models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macro_models/fakeram7_64x21.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# port budgets from the top floorplan: one cycle of flight from the top logic region
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 6
+
+[[timing.port]]
+name = "rb_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "st_overrun"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "sc_start"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+# shift: the tester's strobe points at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,43 @@
+include = "signoff/bws_top.limits.toml"
+design = "designs/bws_top.json"
+
+[files]
+synth = "build/bws_top/synth/bws_top.v"
+def = "build/bws_top/final.def"
+gds = "build/bws_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bws_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bws_top_shift.sdc"]
+
+[[macro]]
+name = "bws_slice"
+lef = "build/bws_slice/views/bws_slice.lef"
+gds = "build/bws_slice/final.gds"
+lib = { slow = "build/bws_slice/views/bws_slice_slow.lib", typical = "build/bws_slice/views/bws_slice_typical.lib", fast = "build/bws_slice/views/bws_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macro_models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macro_models/fakeram7_64x21.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
