@@ -1,0 +1,37 @@
+SYNTH = gatesyn
+PNR = laypnr
+OPENROAD = openroad
+SIM = poppy
+EQCHECK = eqcheck
+THREADS ?= 4
+
+RTL_SOURCES := $(wildcard rtl/*.sv)
+
+# synthesis
+build/bws_slice/synth/bws_slice.v: tools/synth.tcl designs/bws_slice.json constraints/bws_slice_func.sdc $(RTL_SOURCES)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl bws_slice $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|clock gates" $(@D)/synth.log
+
+build/bws_slice/synth_lanes2/bws_slice.v: tools/synth.tcl designs/bws_slice.json constraints/bws_slice_func.sdc $(RTL_SOURCES)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl bws_slice $(@D) -threads $(THREADS) -G LANES=2 > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|clock gates" $(@D)/synth.log
+
+build/bws_top/synth/bws_top.v: tools/synth.tcl designs/bws_top.json constraints/bws_top_func.sdc $(RTL_SOURCES)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl bws_top $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|clock gates" $(@D)/synth.log
+
+.PHONY: synth-slice synth-slice-lanes2 synth-top
+synth-slice: build/bws_slice/synth/bws_slice.v
+synth-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
+synth-top: build/bws_top/synth/bws_top.v
+
+# equivalence
+.PHONY: eq-slice eq-slice-lanes2
+eq-slice: build/bws_slice/synth/bws_slice.v
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --hints $(<D)/stages --threads $(THREADS)
+
+eq-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --lanes 2 --hints $(<D)/stages --threads $(THREADS) --name eq_lanes2
