@@ -15,4 +15,11 @@ help:
 	@echo "  eq-slice            prove the bws_slice netlist equal to its RTL (build/bws_slice/eq)"
 	@echo "  eq-slice-lanes2     the same at LANES = 2"
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
+	@echo "  ci                  every landing check, one line each and the totals"
 	@echo "Variables: THREADS (default $(THREADS))"
+
+# landing checks: function checks of both levels, the slice flow through placement with its
+# equivalence, early sign-off and floorplan checks, and the top's early sign-off
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -45,6 +45,8 @@ set_output_delay {*}$outside -min 0 [get_ports {rb_valid rb_data* st_overrun}]
 set_output_delay {*}$outside -max 500 [get_ports {link_valid* link_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {link_valid* link_data*}]
 
-# scan ports carry no data in function mode and get one whole cycle
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# scan ports carry no data in function mode and get half a cycle
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

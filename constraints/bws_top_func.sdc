@@ -57,8 +57,14 @@ set_input_delay {*}$control -min 0 $axi_inputs
 set_output_delay {*}$control -max 900 [concat $axi_outputs [get_ports irq]]
 set_output_delay {*}$control -min 0 [concat $axi_outputs [get_ports irq]]
 
-# scan ports carry no data in function mode and get one whole cycle of their chain's clock
-set_input_delay {*}$outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$control 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$control 0 [get_ports {scan_out[8]}]
+# scan ports carry no data in function mode and get half a cycle of their chain's clock
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$outside -max 500 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 500 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$control -max 1000 [get_ports {scan_in[8]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$control -max 1000 [get_ports {scan_out[8]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[8]}]

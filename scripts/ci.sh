@@ -1,0 +1,49 @@
+#!/bin/bash
+# runs every landing check and prints one result line per check, then the totals
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+status_dir=build/ci
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
+jobs=${CI_JOBS:-4}
+
+run_check() {
+  local name=$1
+  shift
+  local log=$status_dir/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" > "$status_dir/$name.status"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:" > "$status_dir/$name.status"
+    tail -25 "$log" | sed 's/^/    /' >> "$status_dir/$name.status"
+  fi
+  cat "$status_dir/$name.status"
+}
+
+
+# function checks of both levels run beside the flow
+run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_slice &
+run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_top &
+
+# slice flow through placement, then its checks
+run_check place_slice make place-slice
+if grep -q '^PASS' "$status_dir/place_slice.status"; then
+  run_check equivalence_slice make eq-slice-placed
+  run_check early_slice signoff run signoff/bws_slice.toml --early build/bws_slice/4_place.def -j "$jobs" --out build/signoff/ci_early_slice
+  run_check floorplan_slice make check-floorplan-slice
+  run_check floorplan_check_fails bash tests/cases/check_floorplan_turned_macro.sh
+fi
+run_check synth_top make synth-top
+if grep -q '^PASS' "$status_dir/synth_top.status"; then
+  run_check early_top signoff run signoff/bws_top.toml --early build/bws_top/synth/bws_top.v -j "$jobs" --out build/signoff/ci_early_top
+fi
+wait
+
+passed=$(cat "$status_dir"/*.status | grep -c '^PASS')
+failed=$(cat "$status_dir"/*.status | grep -c '^FAIL')
+echo
+grep -h '^PASS\|^FAIL' "$status_dir"/*.status
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
