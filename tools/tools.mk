@@ -35,3 +35,8 @@ eq-slice: build/bws_slice/synth/bws_slice.v
 
 eq-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
 	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --lanes 2 --hints $(<D)/stages --threads $(THREADS) --name eq_lanes2
+
+# equivalence of the placed slice, scan flops held in function mode
+.PHONY: eq-slice-placed
+eq-slice-placed: build/bws_slice/4_place.odb
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice build/bws_slice/4_place.v --scan --threads $(THREADS) --name eq_placed
