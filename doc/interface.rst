@@ -104,7 +104,12 @@ Address         Name       Acc  Content
 0x323           INFO       RO   ``[3:0]`` LANES
 =============== ========== ==== ==================================================
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. A register read returns 3 cycles
+after the edge that loads the slice's input register, and an SRAM read 3 or
+4 cycles after it, so two returns never collide. ``REFRESH_LEN`` is a 9-bit
+count read as 16 bits. When OVERRUN is set and cleared in one cycle it
+stays set, and a write of ``CTRL.RUN`` to 0 wins over a sweep that would
+set the enable memory in the same cycle.
 
 A track word is written in two halves. A write of the low half is held in a
 staging register, and a write of the high half writes
@@ -122,54 +127,59 @@ has no further effect.
 Collisions in a slice
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================================== ==================================
-Case                                       Outcome
-========================================== ==================================
-loader write to TRACK during interpolation the write waits at most one cycle.
-                                           The interpolation reads the new or
-                                           the old knot: the order is free
-loader write to POS or CAL during a sweep  the write waits at most one cycle.
-                                           The sweep may use the new or the old
-                                           word for that element: free
-read of an SRAM during its reader's use    waits for a free cycle, within the
-                                           read-return window
-shadow register written as it is taken     old value taken, new value kept
-``sc_start`` while a frame streams or a    ignored, OVERRUN set
-sweep runs
-``sc_start`` with no interpolator results  banks swap, no sweep, new back bank
-                                           not valid, OVERRUN set if RUN
-========================================== ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - loader write to TRACK during interpolation
+     - The write waits at most one cycle. The interpolation reads the new
+       or the old knot, and the order is free.
+   * - loader write to POS or CAL during a sweep
+     - The write waits at most one cycle. The sweep may use the new or the
+       old word for that element, and the order is free. A write to an
+       element held in the prefetch registers is copied into them.
+   * - read of an SRAM during its reader's use
+     - waits for a free cycle, within the read-return window
+   * - shadow register written in the cycle it is taken
+     - old value taken, new value kept
+   * - ``sc_start`` while a frame streams, a sweep runs or the holding
+       words load
+     - ignored, OVERRUN set
+   * - ``sc_start`` before the interpolator has finished
+     - banks swap, no sweep, new back bank not valid, OVERRUN set if RUN
 
 Top registers
 -------------
 
 AXI byte addresses. Registers of the top live in the ``core_clk`` domain.
 
-=============== ============ ===== ===================================================
-Address         Name         Acc   Content
-=============== ============ ===== ===================================================
-0x0000          ID           RO    0x4257_5301
-0x0004          CTRL         RW    ``[0]`` SEQ_EN
-0x0008          STATUS       RW1C  ``[0]`` STROBE_EARLY, ``[1]`` STROBE_MISSING,
-                                   ``[2]`` HO_LATE, ``[3]`` RESYNC, ``[4]`` OVERRUN,
-                                   ``[5]`` HO_DONE
-0x000C          IRQ_EN       RW    ``[5:0]`` mask of STATUS
-0x0010          SLOT_NOW     RO    last accepted ``slot_time``
-0x0014          HO_SLOT      RW    handover slot number
-0x0018          HO_MAP       RW    ``[23:0]`` new set map; a write arms the handover
-0x001C          SET_MAP      RO    ``[23:0]`` last broadcast set map, ``[31]`` armed
-0x0020          RESEED_REQ   RW    ``[7:0]`` sets to reseed in the next preparation
-0x0040 + 8s     TRACK_T0[s]  RW    slot number of knot 0 of set s
-0x0044 + 8s     TRACK_P[s]   RW    ``[4:0]`` log2 of the knot spacing in slots, 0 to 16
-0x0080          RATE_X       RW    ``[23:0]`` wx
-0x0084          RATE_Y       RW    ``[23:0]`` wy
-0x0088          RATE_Z       RW    ``[23:0]`` wz
-0x00C0 + 8s     DIR_UV[s]    RW    ``[31:16]`` u, ``[15:0]`` v of set s
-0x00C4 + 8s     DIR_W[s]     RW    ``[15:0]`` w of set s
-0x4000 - 0x4FFF ALL_SLICES   W     word ``(addr >> 2) & 0x3FF`` of every slice; a read
-                                   returns slice 0's word
-0x8000 + 0x1000s SLICE[s]    RW    word ``(addr >> 2) & 0x3FF`` of slice s
-=============== ============ ===== ===================================================
+================= ============ ===== ===================================================
+Address           Name         Acc   Content
+================= ============ ===== ===================================================
+0x0000            ID           RO    0x4257_5301
+0x0004            CTRL         RW    ``[0]`` SEQ_EN
+0x0008            STATUS       RW1C  ``[0]`` STROBE_EARLY, ``[1]`` STROBE_MISSING,
+                                     ``[2]`` HO_LATE, ``[3]`` RESYNC, ``[4]`` OVERRUN,
+                                     ``[5]`` HO_DONE
+0x000C            IRQ_EN       RW    ``[5:0]`` mask of STATUS
+0x0010            SLOT_NOW     RO    last accepted ``slot_time``
+0x0014            HO_SLOT      RW    handover slot number
+0x0018            HO_MAP       RW    ``[23:0]`` new set map; a write arms the handover
+0x001C            SET_MAP      RO    ``[23:0]`` last broadcast set map, ``[31]`` armed
+0x0020            RESEED_REQ   RW    ``[7:0]`` sets to reseed in the next preparation
+0x0040 + 8s       TRACK_T0[s]  RW    slot number of knot 0 of set s
+0x0044 + 8s       TRACK_P[s]   RW    ``[4:0]`` log2 of the knot spacing in slots, 0 to 16
+0x0080            RATE_X       RW    ``[23:0]`` wx
+0x0084            RATE_Y       RW    ``[23:0]`` wy
+0x0088            RATE_Z       RW    ``[23:0]`` wz
+0x00C0 + 8s       DIR_UV[s]    RW    ``[31:16]`` u, ``[15:0]`` v of set s
+0x00C4 + 8s       DIR_W[s]     RW    ``[15:0]`` w of set s
+0x4000 - 0x4FFF   ALL_SLICES   W     word ``(addr >> 2) & 0x3FF`` of every slice; a read
+                                     returns slice 0's word
+0x8000 + 0x1000s  SLICE[s]     RW    word ``(addr >> 2) & 0x3FF`` of slice s
+================= ============ ===== ===================================================
 
 Reset values are 0, except ``SET_MAP``, whose reset value is the identity
 map 0xFAC688 (position p holds set p). The initial map is also the map of
@@ -177,6 +187,15 @@ each slice's shadow ``SET_MAP``. An access to any other address, or a write
 whose ``wstrb`` is not 4'b1111, is answered with SLVERR, performs nothing
 and reads 0. STATUS.OVERRUN is set in any cycle in which a slice's
 ``st_overrun`` is high.
+
+Top registers take only word-aligned addresses (``addr[1:0]`` 0), and any
+other address in the top's range is answered with SLVERR. The slice windows
+ignore ``addr[1:0]``. A write to a read-only top register is ignored and
+answered OKAY. When a set and a clear of a status bit, or a write and the
+clearing of ``RESEED_REQ``, fall in one cycle, the set or the write wins. A
+write of ``HO_MAP`` arms the handover even in the cycle in which the
+sequencer checks it. ``TRACK_P`` above 16 shifts the fraction as
+``({delta, 16'b0} >> q) mod 2^16``.
 
 Strobe events
 ~~~~~~~~~~~~~
@@ -187,10 +206,15 @@ Case                                    Outcome
 strobe under 320 cycles after the last  ignored, STROBE_EARLY set
 accepted one
 strobe after 320 cycles or more         accepted
-no strobe accepted for 640 cycles       STROBE_MISSING set, once for each gap;
-                                        no ``sc_start`` until a strobe comes
+no strobe accepted for 640 cycles       STROBE_MISSING set exactly 640 cycles after
+                                        the last accepted strobe, once for each gap,
+                                        and only after a strobe has been accepted
+                                        while SEQ_EN is 1; no ``sc_start`` until a
+                                        strobe comes
 ``slot_time`` not last + 1              accepted, RESYNC set, every set reseeded
                                         in its preparation
+first strobe after a core reset         compared with ``SLOT_NOW`` = 0, so RESYNC
+                                        is set unless ``slot_time`` is 1
 strobe while ``CTRL.SEQ_EN`` is 0       ignored, no flag
 handover for the slot being prepared    applied, HO_DONE set
 handover for a slot already prepared    dropped, HO_LATE set
@@ -220,7 +244,11 @@ Case                                       Outcome
                                            drops the answer of the access in flight
 ``core_rst_n`` asserted                    AXI ready outputs low within three
                                            ``ctl_clk`` edges; an access accepted and
-                                           not answered is answered SLVERR; every
+                                           not answered, or an address or data beat
+                                           held alone, is answered SLVERR once the
+                                           control side no longer sees the reset;
+                                           a BVALID or RVALID already high stays
+                                           high until its handshake; every
                                            ``link_valid`` low after the 4th
                                            ``core_clk`` edge; strobes ignored
 first cycle after a reset ends             an AXI access may be presented; it is

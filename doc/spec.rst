@@ -89,7 +89,10 @@ Each lane handles one accumulator a cycle. For element *e* with position
     reseed:  acc' = (x * sext32(U_u)) + (y * sext32(U_v))           mod 2^32
 
 ``x * D_u`` is a 42-bit product. A set is reseeded in a sweep when its
-``RESEED`` bit was set in the next-slot registers that the sweep uses.
+``RESEED`` bit was set in the next-slot registers that the sweep uses. Each
+accumulator is updated once a sweep. When ``SET_MAP`` names one set at
+several positions, the first position in frame order updates it and the
+later positions send weights of the updated value.
 
 Weight quantization
 ~~~~~~~~~~~~~~~~~~~
@@ -222,18 +225,18 @@ Slot timeline
 Edges are counted from the edge *S* at which the slice's ``sc_start`` input
 register is loaded with 1.
 
-=========== ===================================================
-Edge        Event
-=========== ===================================================
-S           ``sc_start`` registered at the pin
-S+1         banks swap, first issue of the sweep
-S+2         first byte in the link output register
-S+3 .. S+194 PHY samples bytes 0 to 191
-S+1+i       issue *i*
-S+136       last weight word written (``LANES = 4``)
-after sweep holding registers load words 0 and 1 of the back bank; the
-            interpolator may take the next-slot registers
-=========== ===================================================
+============== ==========================================================
+Edge           Event
+============== ==========================================================
+S              ``sc_start`` registered at the pin
+S+1            banks swap, first issue of the sweep
+S+2            first byte in the link output register
+S+3 to S+194   the PHY samples bytes 0 to 191
+S+1+i          issue *i*
+S+136          last weight word written (``LANES = 4``)
+after sweep    holding registers load words 0 and 1 of the back bank, and
+               the interpolator may take the next-slot registers
+============== ==========================================================
 
 Start-up and overruns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -404,6 +407,97 @@ Modes
 ``shift`` holds both at 1 and times both clocks at 10 ns. Every register
 bank with an enable is clock-gated through ``bws_clock_gate``, whose test
 enable is ``test_mode``.
+
+Timing budgets
+--------------
+
+Both levels close at the slow corner (SS, 0.63 V, 100 C) and hold at the
+fast corner too. The setup uncertainty is 30 ps on ``core_clk`` and 60 ps on
+``ctl_clk``, the hold uncertainty 8 ps, and paths between the two clocks
+carry the 20 ps port skew on top of both. The SDC applies 5% on-chip
+variation to cells and nets, and 10% to the SRAMs, which have typical views
+only.
+
+========================================= ======= ======= ======= ============
+Ports                                     Clock   In      Out     Load
+========================================= ======= ======= ======= ============
+``s_axi_*``                               ctl_clk 0.9 ns  0.9 ns  4 fF
+``irq``                                   ctl_clk         0.9 ns  4 fF
+``slot_strobe``, ``slot_time``            core    0.5 ns
+``link_valid``, ``link_data``             core            0.4 ns  6 fF
+slice ``rst_n``, ``bc_*``, ``sc_start``   core    0.55 ns
+slice ``rb_*``, ``st_overrun``            core            0.55 ns 4 fF
+slice ``link_*``                          core            0.5 ns  6 fF
+``scan_in``, ``scan_out`` in function     both    0.5 ns  0.5 ns  4 fF
+every data port in shift                  both    2.0 ns  2.0 ns
+========================================= ======= ======= ======= ============
+
+Port delays count from the mean clock arrival at the registers. The driver
+is BUFx4_ASAP7_75t_R on every input, and the load 4 fF on every output
+except the links. The slice budgets come from the top floorplan. The
+broadcast, ``sc_start`` and the slice reset leave a launch register in the
+top logic region and reach the farthest slice's pin register, about
+400 um away round the keep-out, in one cycle. Buffered at the slow corner
+that flight is about 350 ps, and with the launch register's clock-to-output
+and margin 550 ps lie outside the slice, which leaves 420 ps inside it after
+the uncertainty. The read return and status go the same way back. A slice
+link output reaches the die edge through about 100 ps of top wire, so the
+slice keeps 0.5 ns against the top's 0.4 ns.
+
+Every SRAM input is driven by a register beside the macro, and every SRAM
+output reaches a register through at most one level of multiplexing,
+because the macros' clock-to-output is 218 ps before the 10% derate.
+
+Floorplan
+---------
+
+The slice is placed first, and the top with the slice's abstract. In its
+own frame the slice has the strip to the north. The track SRAM lies in the
+north-east corner with its pins facing west toward the interpolator. The
+accumulator files and the two small SRAMs stand on the west edge (MY, pins
+facing east), and the weight SRAMs on the east edge toward the south (R0,
+pins facing west). The lanes lie between them, and the link serializers
+along the south edge. Macros are flush with the core edge, with a 4 um band
+kept free of cells along each pin edge for hold buffers. Broadcast,
+read-return, clock, reset and scan pins are on the north edge, with
+``core_clk`` at its centre, and the links on the south edge.
+
+The slice outline follows from the placed cell area at 53% utilization,
+counted as standard cells, taps and macros over the core. The west column
+of memories (two accumulator files and two small SRAMs with their gaps)
+needs 107.9 um of core height, so the core is that tall and its width
+gives the 53%. The trial placement gives a slice of 108.4 x 110.2 um.
+
+The top is a rectangle four slices wide, with three 8 um channels and two
+4.05 um margins, and two slices high, with the 52 um strip and the same
+margins. The strip holds the PLL keep-out (60 x 40 um) and a 6 um routing
+gap above and below it. The keep-out's centre lies a third of the die width
+from the west edge, in the middle of the strip. No cell is placed there and
+no wire below M8 crosses it, and no bump is placed over it. The top's own
+logic is fenced into a region at the west end of the strip, next to its
+ports, sized to 56% utilization. The trial placement gives a die of
+466.1 x 280.8 um and a fence of 51.4 x 52.0 um. AXI, interrupt, slot timing,
+clocks, resets and scan ports are on the west edge. The upper row's links
+leave north and the lower row's south, each above or below its slice.
+
+The slices route signals on M1 to M6, and their power pins are their M6
+straps. The top routes signals on M1 to M7 and its power on M8 and M9, with
+M7 straps over the slices to reach their M6 pins.
+
+Power grid and IR drop
+----------------------
+
+Bumps stand at a 50 um pitch over the whole die, alternating VDD and VSS,
+with none over the keep-out. The static drop limit is 3% a rail at 1.25
+times the power-virus load, so 2.4% at the virus load itself. It is shared
+as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
+the slice (slice pin to cell). Each SRAM counts exactly 2 mW. The slice grid
+has M1 rails, M5 straps at a 5.4 um pitch and M6 straps at 5.4 um, and the
+SRAMs get M5 straps at 2.16 um. The top grid adds M7 straps at 10.8 um and
+an M8 and M9 mesh at 21.6 um. The virus runs print the window in which every
+lane and every link runs together, and power for IR analysis is taken from
+that window alone, because whole slots would average the lanes at 40% and
+the links at 60% of their load.
 
 Scan
 ----

@@ -67,3 +67,12 @@ check-floorplan-slice: $(SLICE)/4_place.def
 
 check-floorplan-top: $(TOP)/4_place.def
 	DESIGN=bws_top $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+# placed timing of each mode at the slow corner, one session a mode
+.PRECIOUS: build/%/4_place.func.rpt build/%/4_place.shift.rpt
+build/%/4_place.func.rpt build/%/4_place.shift.rpt: build/%/4_place.odb flow/report_mode.tcl
+	$(call layout_step,$*,flow/report_mode.tcl,build/$*/4_place.func.rpt,MODE=func)
+	$(call layout_step,$*,flow/report_mode.tcl,build/$*/4_place.shift.rpt,MODE=shift)
+
+report-modes-%: build/%/4_place.func.rpt
+	@grep -h "^mode" build/$*/4_place.func.rpt build/$*/4_place.shift.rpt
