@@ -40,3 +40,11 @@ eq-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
 .PHONY: eq-slice-placed
 eq-slice-placed: build/bws_slice/4_place.odb
 	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice build/bws_slice/4_place.v --scan --threads $(THREADS) --name eq_placed
+
+# bench runs in the simulator, all of a level's runs
+.PHONY: sim-slice sim-top
+sim-slice:
+	SIM=$(SIM) tools/sim.sh bws_slice
+
+sim-top:
+	SIM=$(SIM) tools/sim.sh bws_top

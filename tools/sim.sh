@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# runs every bench run of a level in the simulator, or the runs given after the level
+set -uo pipefail
+level=$1
+shift
+sim=${SIM:-poppy}
+design=designs/$level.json
+work=build/$level/sim
+mkdir -p "$work"
+
+python3 - "$design" > "$work/files.f" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+for path in design["files"] + design["bench"]["files"]:
+    print(path)
+PY
+ls tb/macro_models/*.sv >> "$work/files.f"
+echo "-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$work/files.f"
+
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  log=$work/$name.log
+  # shellcheck disable=SC2086
+  if "$sim" sim -f "$work/files.f" --top "$top" --threads 1 $run +period_ns=$period > "$log" 2>&1 \
+     && [ "$(grep -v '^\s*$' "$log" | tail -1)" = "BENCH PASS" ]; then
+    echo "PASS $level $run"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $level $run ($log)"
+    failed=$((failed + 1))
+  fi
+done
+echo "$level: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
