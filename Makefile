@@ -15,6 +15,7 @@ help:
 	@echo "  eq-slice            prove the bws_slice netlist equal to its RTL (build/bws_slice/eq)"
 	@echo "  eq-slice-lanes2     the same at LANES = 2"
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
+	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
 	@echo "  ci                  every landing check, one line each and the totals"
 	@echo "Variables: THREADS (default $(THREADS))"
 
