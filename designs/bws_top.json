@@ -27,24 +27,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ctl_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bws_top_tb",
-    "files": ["model/bws_model_pkg.sv", "tb/bws_top_tb.sv"],
+    "files": [
+      "model/bws_model_pkg.sv",
+      "model/bws_top_model_pkg.sv",
+      "tb/bws_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload", "+test=virus"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=handover",
+      "+test=axi",
+      "+test=strobes",
+      "+test=resets",
+      "+test=reset_axi"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/bws_model_pkg.sv",
-  "macros": ["bws_slice", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_128x64", "fakeram7_64x21"],
+  "model": "model/bws_top_model_pkg.sv",
+  "macros": [
+    "bws_slice",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bws_top.vars.tcl", "sdc": ["constraints/bws_top_func.sdc"]},
-  "goal": {"figure": "bench_slot_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bws_top.vars.tcl",
+    "sdc": [
+      "constraints/bws_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
