@@ -1,0 +1,8 @@
+run,commit,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+r01,b37b3cf,bws_slice,synthesis,func,-85.7,-2526.8,,,,5226,19629,LANES=4; layout estimate met by 1 ps
+r01,b37b3cf,bws_slice,synthesis,func,-44.0,-460.4,,,,4423,14239,LANES=2; layout estimate met by 0 ps
+r01,b37b3cf,bws_top,synthesis,func,-39.4,-167.1,,,,1204,6886,own cells; slices as black boxes
+r02,c9ace66,bws_slice,placement,func,50.3,0,,,,11945,25312,die 108.4 x 110.2 um; utilization 52.8%
+r02,c9ace66,bws_slice,placement,shift,7780.2,0,,,,11945,25312,
+r02,c9ace66,bws_top,placement,func,34.6,0,,,,130889,,core_clk; ctl_clk +560.9 ps; fence 56.9%
+r02,c9ace66,bws_top,placement,shift,7776.2,0,,,,130889,,
