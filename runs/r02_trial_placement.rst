@@ -18,7 +18,9 @@ top, shift          +7814 ps    +7776 ps    0        n/a
 
 Both levels are within the placed target (WNS at least -50 ps on
 ``core_clk`` and -100 ps on ``ctl_clk``). Hold is not judged before the
-clock tree. Global routing was not run, so no overflow figure exists yet.
+clock tree. A global route of the placed slice, as an assessment outside
+the flow, ended with no overflow, 16.5% of the routing resources used and
++48.8 ps of setup slack. The top was not routed.
 
 The slice's west column of memories needs 107.9 um of core height, so the
 outline is set by that column and the width gives 53% utilization. The

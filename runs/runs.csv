@@ -6,3 +6,4 @@ r02,c9ace66,bws_slice,placement,func,50.3,0,,,,11945,25312,die 108.4 x 110.2 um;
 r02,c9ace66,bws_slice,placement,shift,7780.2,0,,,,11945,25312,
 r02,c9ace66,bws_top,placement,func,34.6,0,,,,130889,,core_clk; ctl_clk +560.9 ps; fence 56.9%
 r02,c9ace66,bws_top,placement,shift,7776.2,0,,,,130889,,
+r02,c9ace66,bws_slice,global route,func,48.8,0,,0,,11945,25312,assessment only (no clock tree); 16.5% of routing resources used
