@@ -16,21 +16,59 @@
     "rtl/bws_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bws_slice_tb",
-    "files": ["model/bws_model_pkg.sv", "tb/bws_slice_tb.sv"],
+    "files": [
+      "model/bws_model_pkg.sv",
+      "tb/bws_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=virus"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=sram",
+      "+test=regs",
+      "+test=overrun",
+      "+test=startup",
+      "+test=reset_mid",
+      "+test=reset_random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bws_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_128x64", "fakeram7_64x21"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bws_slice.vars.tcl", "sdc": ["constraints/bws_slice_func.sdc"]},
-  "goal": {"figure": "bench_refresh_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bws_slice.vars.tcl",
+    "sdc": [
+      "constraints/bws_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_refresh_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

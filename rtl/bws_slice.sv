@@ -33,7 +33,8 @@ module bws_slice #(
     bc_write_q <= bc_write;
     bc_addr_q  <= bc_addr;
     bc_wdata_q <= bc_wdata;
-    if (reset) begin
+    // the port's own level, so a request in the first cycle after reset is kept
+    if (!rst_n) begin
       bc_valid_q <= 1'b0;
       sc_start_q <= 1'b0;
     end else begin
