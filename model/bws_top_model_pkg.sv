@@ -167,6 +167,7 @@ package bws_top_model_pkg;
     bit             missing_free;
     bit [7:0]       frame_bytes [32][FRAME_BYTES];
     bit [7:0]       frame_care [32][FRAME_BYTES];
+    bit             commit_race;
 
     function new();
       top = new();
@@ -174,6 +175,7 @@ package bws_top_model_pkg;
       status_free  = 6'b001010;
       gap_flagged  = 0;
       missing_free = 0;
+      commit_race  = 0;
     endfunction
 
     function void set_lanes(int count);
@@ -297,17 +299,26 @@ package bws_top_model_pkg;
         top.status[4] = 1;
       top.prepare(slot + 2, resync, knots, map, reseed, att_u, att_v);
       foreach (slices[s]) begin
+        // two loader commits: one taken before the burst, one between ATT_U and ATT_V
+        if (commit_race) begin
+          slices[s].write(ADDR_COMMIT, 32'd1);
+          void'(slices[s].take_next_slot());
+          slices[s].write(ADDR_COMMIT, 32'd1);
+        end
         for (int i = 0; i < 8; i++)
           slices[s].write(ADDR_KNOT + 10'(i), {11'd0, knots[i]});
         slices[s].write(ADDR_SET_MAP, {8'd0, map});
         slices[s].write(ADDR_RESEED, {24'd0, reseed});
         for (int i = 0; i < 8; i++)
           slices[s].write(ADDR_ATT_U + 10'(i), att_u[i]);
+        if (commit_race)
+          void'(slices[s].take_next_slot());
         for (int i = 0; i < 8; i++)
           slices[s].write(ADDR_ATT_V + 10'(i), att_v[i]);
         slices[s].write(ADDR_COMMIT, 32'd1);
         void'(slices[s].take_next_slot());
       end
+      commit_race = 0;
       gap_flagged = 0;
     endfunction
   endclass

@@ -427,6 +427,8 @@ module bws_top_tb;
                         TOP_SLOT_NOW = 16'h0010, TOP_HO_SLOT = 16'h0014, TOP_HO_MAP = 16'h0018,
                         TOP_SET_MAP = 16'h001C, TOP_RESEED_REQ = 16'h0020, TOP_RATE_X = 16'h0080;
 
+  bit [15:0] top_rw_registers [5] = '{TOP_CTRL, TOP_IRQ_EN, TOP_HO_SLOT, TOP_HO_MAP, TOP_RESEED_REQ};
+
   function automatic bit [15:0] slice_addr(int s, bit [9:0] word);
     return 16'h8000 + 16'(s) * 16'h1000 + {4'd0, word, 2'b00};
   endfunction
@@ -710,7 +712,15 @@ module bws_top_tb;
           if (data[15:0] != 16'(512 / lanes + 8))
             fail($sformatf("slice %0d REFRESH_LEN %0d", n - 4, data[15:0]));
           rd_check(slice_addr(n - 4, ADDR_SET_MAP));
+          rd_check(slice_addr(n - 4, ADDR_RESEED));
+          rd_check(slice_addr(n - 4, ADDR_KNOT + 10'(n - 4)));
+          rd_check(slice_addr(n - 4, ADDR_ATT_U + 10'(n - 4)));
+          rd_check(slice_addr(n - 4, ADDR_ATT_V + 10'(11 - n)));
         end
+
+        // shadow registers as the last preparation left them
+        12: for (int i = 0; i < 8; i++) rd_check(slice_addr(6, ADDR_ATT_U + 10'(i)));
+        13: for (int i = 0; i < 8; i++) rd_check(slice_addr(6, ADDR_ATT_V + 10'(i)));
         default: rd_check(TOP_STATUS);
       endcase
     end
@@ -772,10 +782,16 @@ module bws_top_tb;
   task automatic test_handover();
     longint start;
     bit [31:0] data;
-    int slots = 16;
+    int slots = 22;
     bit [23:0] map_swap = 24'h688FAC;
     bit [23:0] map_late = 24'hB9833A;
     bit [23:0] map_far  = 24'h8755C3;
+
+    // repeated sets: each later position sends the value its first position updated, so the
+    // lanes forward sums one to five issues back (distance 4, then 1, 2 and 3, then 5 and 6)
+    bit [23:0] map_pairs = 24'h688688;
+    bit [23:0] map_near  = 24'h9BDD64;
+    bit [23:0] map_wide  = 24'h7D6B1A;
     bring_up(slots);
     start = cycle + 20;
     for (int n = 0; n < slots; n++) begin
@@ -847,6 +863,27 @@ module bws_top_tb;
         13: begin
           rd_check(TOP_SET_MAP);
           rd_check(TOP_STATUS);
+        end
+        14: begin
+          wr(TOP_HO_SLOT, first_slot + 17);
+          wr(TOP_HO_MAP, {8'd0, map_pairs});
+        end
+        16: begin
+          rd_check(TOP_SET_MAP);
+          rd_check(TOP_STATUS);
+          wr(TOP_HO_SLOT, first_slot + 19);
+          wr(TOP_HO_MAP, {8'd0, map_near});
+        end
+        17: wr(TOP_RESEED_REQ, 32'hFF);
+        18: begin
+          rd_check(TOP_SET_MAP);
+          wr(TOP_HO_SLOT, first_slot + 21);
+          wr(TOP_HO_MAP, {8'd0, map_wide});
+        end
+        20: begin
+          rd_check(TOP_SET_MAP);
+          for (int i = 0; i < 8; i++)
+            rd_check(slice_addr(i, ADDR_SET_MAP));
         end
         default: ;
       endcase
@@ -1119,6 +1156,40 @@ module bws_top_tb;
       rd_check(slice_addr(s, knot_word_addr));
     end
 
+    // track words of every slice, every bit of both halves through 0 and 1
+    for (int s = 0; s < 8; s++) begin
+      bit [9:0] word;
+      word = {1'b0, 3'(7 - s), 5'(3 * s + 1), 1'b0};
+      for (int i = 0; i < 2; i++) begin
+        wr(slice_addr(s, word), (i != 0) ? 32'hAAAA_AAAA : 32'h5555_5555);
+        wr(slice_addr(s, word + 10'd1), (i != 0) ? 32'h5555_5555 : 32'hAAAA_AAAA);
+        rd_check(slice_addr(s, word));
+        rd_check(slice_addr(s, word + 10'd1));
+      end
+
+      // a low half alone is only staged, the high half writes the pair
+      wr(slice_addr(s, word), $urandom);
+      rd_check(slice_addr(s, word));
+      rd_check(slice_addr(s, word + 10'd1));
+      wr(slice_addr(s, word + 10'd1), $urandom);
+      rd_check(slice_addr(s, word));
+      rd_check(slice_addr(s, word + 10'd1));
+    end
+
+    // reads of POS and CAL leave the words alone
+    for (int s = 0; s < 8; s++) begin
+      bit [9:0] element;
+      element = 10'(40 + 3 * s);
+      wr(slice_addr(s, ADDR_POS + element), {11'd0, 21'($urandom)});
+      wr(slice_addr(s, ADDR_CAL + element), {11'd0, 21'($urandom)});
+      // the write data register now holds another value, which a read must not store
+      wr(TOP_HO_SLOT, $urandom);
+      repeat (2) begin
+        rd_check(slice_addr(s, ADDR_POS + element));
+        rd_check(slice_addr(s, ADDR_CAL + element));
+      end
+    end
+
     // irq follows STATUS and IRQ_EN
     wr(TOP_IRQ_EN, 32'h00);
     clear_status();
@@ -1247,14 +1318,49 @@ module bws_top_tb;
     end
   endtask
 
+  // The first strobe after a core reset runs no sweep, so two loader commits that follow it
+  // are taken one after the other: the first at once, the second when the interpolator is
+  // free again, which falls in the preparation burst between its ATT_U and ATT_V writes.
+  // ATT_U is preloaded with the values that the burst writes and ATT_V with values 2^30 away,
+  // so the second take sees the preloaded ATT_V only while the burst keeps its order. The
+  // attitude sums carry the difference to the next reseed. The offset is timed to this design:
+  // at 12 the second take comes before the first ATT_V edge of a reordered burst, and at 16 the
+  // second commit waits behind the burst, which the frames report.
+  localparam int RACE_OFFSET = 14;
+
+  task automatic preload_attitude();
+    bit [31:0] c_u, c_v;
+    for (int s = 0; s < 8; s++) begin
+      att_correction(chip.top.rate[0], chip.top.rate[1], chip.top.rate[2], chip.top.dir_uv[s][31:16],
+                     chip.top.dir_uv[s][15:0], chip.top.dir_w[s], c_u, c_v);
+      wr(all_addr(ADDR_ATT_U + 10'(s)), c_u);
+      wr(all_addr(ADDR_ATT_V + 10'(s)), c_v ^ 32'h4000_0000);
+    end
+  endtask
+
+  task automatic commit_race(longint edge0);
+    bit [1:0] resp;
+    chip.commit_race = 1'b1;
+    strobe_expect(edge0, first_slot, 1'b1);
+    wait_cycle(edge0 + RACE_OFFSET);
+    for (int i = 0; i < 2; i++) begin
+      axi_write(all_addr(ADDR_COMMIT), 32'd1, resp);
+      if (resp !== OKAY)
+        fail($sformatf("commit %0d of the race answered %b", i, resp));
+    end
+  endtask
+
   task automatic test_resets();
     longint start;
     bit [31:0] data;
     bit [1:0]  resp;
     int slots = 8;
 
-    // core reset in mid-frame
+    // core reset in mid-frame, with a handover armed far ahead
     bring_up(slots);
+    wr(TOP_HO_SLOT, first_slot + 32'h1000);
+    wr(TOP_HO_MAP, 32'h0082_D6B1);
+    wr(TOP_IRQ_EN, 32'h20);
     start = cycle + 20;
     run_slots(start, 0, 5);
     wait_cycle(start + SLOT_CYCLES * 4 + 60);
@@ -1270,6 +1376,26 @@ module bws_top_tb;
     rd_check(slice_addr(2, ADDR_CTRL));
     rd_check(slice_addr(2, ADDR_STATUS));
     rd_check(TOP_SET_MAP);
+
+    // every register written by the bring-up is back at its reset value
+    for (int s = 0; s < 8; s++) begin
+      rd_check(16'h0040 + 16'(8 * s));
+      rd_check(16'h0044 + 16'(8 * s));
+      rd_check(16'h00C0 + 16'(8 * s));
+      rd_check(16'h00C4 + 16'(8 * s));
+    end
+    for (int i = 0; i < 3; i++)
+      rd_check(TOP_RATE_X + 16'(4 * i));
+    foreach (top_rw_registers[i])
+      rd_check(top_rw_registers[i]);
+    for (int s = 0; s < 8; s++) begin
+      rd_check(slice_addr(s, ADDR_KNOT + 10'(s)));
+      rd_check(slice_addr(s, ADDR_ATT_U + 10'(s)));
+      rd_check(slice_addr(s, ADDR_ATT_V + 10'(7 - s)));
+      rd_check(slice_addr(s, ADDR_SET_MAP));
+      rd_check(slice_addr(s, ADDR_RESEED));
+      rd_check(slice_addr(s, ADDR_CTRL));
+    end
     bring_up(slots, 1'b0, 1'b1);
     start = cycle + 20;
     run_slots(start, 0, 4);
@@ -1318,8 +1444,17 @@ module bws_top_tb;
       chip.slices[cut_addr[14:12]].cal[cut_addr[7:2]] = data[20:0];
       rd_check(slice_addr(trial, ADDR_CTRL));
       bring_up(slots, 1'b0, 1'b1);
-      start = cycle + 20;
-      run_slots(start, 0, 4);
+      if (trial < 2) begin
+        start = cycle + 20;
+        run_slots(start, 0, 4);
+      end else begin
+        preload_attitude();
+        start = cycle + 20;
+        commit_race(start);
+        wait_cycle(start + 150);
+        wr(TOP_RESEED_REQ, 32'hFF);
+        run_slots(start, 1, 3);
+      end
       start += SLOT_CYCLES * 3;
     end
     wait_cycle(start + 250);
