@@ -1,0 +1,1014 @@
+`timescale 1ns/1ps
+
+module bws_slice_tb;
+  import bws_model_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int NO_OFFSET       = -1000;
+  localparam int FAR             = 1 << 30;
+
+  real         period_ns;
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        bc_valid = 1'b0;
+  logic        bc_write = 1'b0;
+  logic [9:0]  bc_addr = '0;
+  logic [31:0] bc_wdata = '0;
+  logic        sc_start = 1'b0;
+  logic        rb_valid;
+  logic [31:0] rb_data;
+  logic        st_overrun;
+  logic [3:0]  link_valid;
+  logic [31:0] link_data;
+  logic [3:0]  scan_out;
+
+  bws_slice dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .bc_valid   (bc_valid),
+    .bc_write   (bc_write),
+    .bc_addr    (bc_addr),
+    .bc_wdata   (bc_wdata),
+    .sc_start   (sc_start),
+    .rb_valid   (rb_valid),
+    .rb_data    (rb_data),
+    .st_overrun (st_overrun),
+    .link_valid (link_valid),
+    .link_data  (link_data),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (4'b0),
+    .scan_out   (scan_out)
+  );
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // edge count and watchdog
+  int cycle = 0;
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES)
+      $fatal(1, "watchdog: run still going after %0d cycles", cycle);
+  end
+
+  typedef enum {CHECK_OFF, CHECK_LOOSE, CHECK_FULL} check_mode_t;
+
+  check_mode_t    mode = CHECK_OFF;
+  bws_slice_model model;
+  int             lanes = 4;
+  int             sweep_len = 136;
+  int             errors = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, what);
+    $error("%s", what);
+  endfunction
+
+  // expected link stream
+  int       stream_start = -FAR;
+  int       stream_cut = FAR;
+  bit [7:0] exp_bytes [4][FRAME_BYTES];
+  bit [7:0] exp_care [4][FRAME_BYTES];
+  int       run_length [4] = '{0, 0, 0, 0};
+  int       run_max = 0;
+  int       frames = 0;
+  int       frames_cut = 0;
+
+  // read return
+  bit        read_pending = 1'b0;
+  bit        read_done = 1'b0;
+  int        read_edge = 0;
+  bit [31:0] read_data = '0;
+  int        reads = 0;
+
+  int overrun_free_until = 0;
+
+  // output checks, every cycle
+  always @(negedge core_clk) begin
+    if (mode != CHECK_OFF) begin
+      check_links();
+      check_read_return();
+      if (mode == CHECK_FULL && cycle > overrun_free_until && st_overrun !== model.overrun)
+        fail($sformatf("st_overrun %b, expected %b", st_overrun, model.overrun));
+    end
+  end
+
+  function automatic void check_links();
+    int index;
+    bit expect_valid;
+    if ($isunknown(link_valid) || $isunknown(link_data)) begin
+      fail("link outputs unknown");
+      return;
+    end
+    index = cycle - stream_start;
+    expect_valid = index >= 0 && index < FRAME_BYTES && cycle < stream_cut;
+    for (int k = 0; k < 4; k++) begin
+      bit [7:0] data;
+      data = link_data[8 * k +: 8];
+      if (!link_valid[k] && data != 8'd0)
+        fail($sformatf("link %0d data %02h while link_valid is low", k, data));
+      if (link_valid[k] && mode == CHECK_FULL) begin
+        run_length[k]++;
+      end else begin
+        if (run_length[k] > run_max) run_max = run_length[k];
+        run_length[k] = 0;
+      end
+      if (mode == CHECK_FULL) begin
+        if (link_valid[k] != expect_valid)
+          fail($sformatf("link %0d link_valid %b, expected %b (byte %0d of the frame)", k, link_valid[k],
+                         expect_valid, index));
+        else if (expect_valid && ((data ^ exp_bytes[k][index]) & exp_care[k][index]) != 8'd0)
+          fail($sformatf("link %0d byte %0d: %02h, expected %02h (mask %02h)", k, index, data,
+                         exp_bytes[k][index], exp_care[k][index]));
+      end
+    end
+  endfunction
+
+  function automatic void check_read_return();
+    if ($isunknown(rb_valid) || (mode == CHECK_FULL && $isunknown(st_overrun))) begin
+      fail("rb_valid or st_overrun unknown");
+      return;
+    end
+    if (rb_valid) begin
+      if (mode == CHECK_FULL) begin
+        if (!read_pending)
+          fail($sformatf("rb_valid with no read outstanding, rb_data %08h", rb_data));
+        else if (cycle < read_edge + 2)
+          fail($sformatf("read return %0d cycles after the request", cycle - read_edge));
+        else begin
+          read_data    = rb_data;
+          read_pending = 1'b0;
+          read_done    = 1'b1;
+        end
+      end
+    end else begin
+      if (rb_data !== 32'd0)
+        fail($sformatf("rb_data %08h while rb_valid is low", rb_data));
+      if (mode == CHECK_FULL && read_pending && cycle >= read_edge + 5) begin
+        fail($sformatf("no read return within 5 cycles of the request at cycle %0d", read_edge));
+        read_data    = '0;
+        read_pending = 1'b0;
+        read_done    = 1'b1;
+      end
+    end
+  endfunction
+
+  // slot starts
+  int start_plan [$];
+  bit random_starts = 1'b0;
+  int last_start = -FAR;
+  int sweep_until = -FAR;
+  bit slot_swept = 1'b0;
+  int starts_ignored = 0;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (start_plan.size() != 0 && start_plan[0] <= cycle + 1) begin
+        if (start_plan[0] < cycle + 1)
+          fail("bench schedule: sc_start planned in the past");
+        void'(start_plan.pop_front());
+        sc_start = 1'b1;
+        if (mode == CHECK_FULL)
+          start_event(cycle + 1);
+      end else begin
+        sc_start = random_starts && $urandom_range(149) == 0;
+      end
+    end
+  end
+
+  // an sc_start loaded at edge s
+  function automatic void start_event(int s);
+    bit [7:0] bytes [FRAME_BYTES];
+    bit [7:0] care [FRAME_BYTES];
+    overrun_free_until = s + 4;
+    if (s <= last_start + FRAME_BYTES + 1 || s <= sweep_until) begin
+      model.ignored_start();
+      starts_ignored++;
+      return;
+    end
+    slot_swept   = model.take_start();
+    sweep_until  = slot_swept ? s + sweep_len : s;
+    last_start   = s;
+    stream_start = s + 2;
+    stream_cut   = FAR;
+    frames++;
+    for (int k = 0; k < 4; k++) begin
+      model.frame(k, bytes, care);
+      for (int i = 0; i < FRAME_BYTES; i++) begin
+        exp_bytes[k][i] = bytes[i];
+        exp_care[k][i]  = care[i];
+      end
+    end
+  endfunction
+
+  // broadcast bus; the main thread always runs just after a falling edge
+  int last_request = -FAR;
+
+  task automatic request(bit write, bit [9:0] addr, bit [31:0] data);
+    while (cycle + 1 < last_request + 2)
+      @(negedge core_clk);
+    bc_valid     = 1'b1;
+    bc_write     = write;
+    bc_addr      = addr;
+    bc_wdata     = data;
+    last_request = cycle + 1;
+    @(negedge core_clk);
+    bc_valid = 1'b0;
+    bc_write = 1'($urandom);
+    bc_addr  = 10'($urandom);
+    bc_wdata = $urandom;
+  endtask
+
+  task automatic wr(bit [9:0] addr, bit [31:0] data);
+    request(1'b1, addr, data);
+    if (mode == CHECK_FULL) begin
+      model.write(addr, data);
+      if (addr == ADDR_STATUS)
+        overrun_free_until = cycle + 4;
+    end
+  endtask
+
+  task automatic rd(bit [9:0] addr, output bit [31:0] data);
+    while (read_pending)
+      @(negedge core_clk);
+    read_done = 1'b0;
+    request(1'b0, addr, 32'd0);
+    read_edge    = last_request;
+    read_pending = 1'b1;
+    while (!read_done)
+      @(negedge core_clk);
+    reads++;
+    data = read_data;
+  endtask
+
+  task automatic rd_check(bit [9:0] addr);
+    bit [31:0] expected, got;
+    expected = model.read(addr);
+    rd(addr, got);
+    if (got !== expected)
+      fail($sformatf("read of %03h returned %08h, expected %08h", addr, got, expected));
+  endtask
+
+  task automatic wait_until(int target);
+    if (cycle > target)
+      fail($sformatf("bench schedule slipped to cycle %0d past %0d", cycle, target));
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  // stimulus values
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit [31:0] random_att();
+    case ($urandom_range(3))
+      0, 1: return 32'(pick(-16384, 16383));
+      2:    return 32'(pick(-(1 << 24), (1 << 24) - 1));
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic bit [23:0] random_map();
+    bit [2:0]  order [8];
+    bit [23:0] map;
+    foreach (order[i]) order[i] = 3'(i);
+    for (int i = 7; i > 0; i--) begin
+      int j;
+      bit [2:0] swap;
+      j        = pick(0, i);
+      swap     = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) map[3 * i +: 3] = order[i];
+    return map;
+  endfunction
+
+  function automatic bit [63:0] random_knot(int index, bit alternating);
+    bit [15:0] rate_u, rate_v;
+    if (!alternating)
+      return {$urandom, $urandom};
+    rate_u = 16'(pick(12000, 32767));
+    rate_v = 16'(pick(12000, 32767));
+    if ((index[0] ^ index[5]) == 1'b1) rate_u = -rate_u;
+    if ((index[0] ^ index[6]) == 1'b0) rate_v = -rate_v;
+    return {16'($urandom), 16'($urandom), rate_u, rate_v};
+  endfunction
+
+  function automatic bit [31:0] random_pos();
+    return {$urandom_range(7) != 0, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
+  endfunction
+
+  task automatic write_knot(int index, bit [63:0] value);
+    wr(10'(2 * index), value[31:0]);
+    wr(10'(2 * index + 1), value[63:32]);
+  endtask
+
+  task automatic init_memories(bit alternating);
+    for (int n = 0; n < 256; n++)
+      write_knot(n, random_knot(n, alternating));
+    for (int e = 0; e < 64; e++) begin
+      wr(10'(ADDR_POS + e), random_pos());
+      wr(10'(ADDR_CAL + e), $urandom);
+    end
+  endtask
+
+  // slot engine
+  typedef struct {
+    bit       commit;
+    bit       second_commit;
+    bit       random_shadow;
+    int       reseed;
+    bit [7:0] att_clear;
+    int       run_before;
+    int       run_after;
+    int       track_knots;
+    int       pos_cal_writes;
+    int       checks;
+    int       sweep_reads;
+    bit       clear_overrun;
+    bit       virus;
+    int       extra_start;
+    int       late_reseed;
+    int       reset_at;
+    int       length;
+  } slot_t;
+
+  function automatic slot_t plain_slot();
+    slot_t cfg;
+    cfg.commit         = 1'b1;
+    cfg.second_commit  = 1'b0;
+    cfg.random_shadow  = 1'b1;
+    cfg.reseed         = 0;
+    cfg.att_clear      = '0;
+    cfg.run_before     = -1;
+    cfg.run_after      = -1;
+    cfg.track_knots    = 2;
+    cfg.pos_cal_writes = 6;
+    cfg.checks         = 2;
+    cfg.sweep_reads    = 0;
+    cfg.clear_overrun  = 1'b0;
+    cfg.virus          = 1'b0;
+    cfg.extra_start    = NO_OFFSET;
+    cfg.late_reseed    = NO_OFFSET;
+    cfg.reset_at       = NO_OFFSET;
+    cfg.length         = SLOT_CYCLES;
+    return cfg;
+  endfunction
+
+  function automatic slot_t idle_slot();
+    slot_t cfg;
+    cfg = plain_slot();
+    cfg.commit         = 1'b0;
+    cfg.random_shadow  = 1'b0;
+    cfg.reseed         = -1;
+    cfg.track_knots    = 0;
+    cfg.pos_cal_writes = 0;
+    cfg.checks         = 0;
+    return cfg;
+  endfunction
+
+  int next_start;
+  int refresh_max = 0;
+  int late_seen_old = 0;
+  int late_seen_new = 0;
+  int status_reads = 0;
+  real virus_from_ns = -1.0;
+  real virus_to_ns = -1.0;
+
+  task automatic shadow_and_commit(slot_t cfg);
+    if (cfg.random_shadow) begin
+      for (int s = 0; s < 8; s++)
+        wr(10'(ADDR_KNOT + s), {(($urandom_range(3) == 0) ? 5'd31 : 5'($urandom)), 16'($urandom)} |
+                               (32'($urandom) & 32'hFFE0_0000));
+      for (int s = 0; s < 8; s++) begin
+        bit [31:0] c_u, c_v;
+        c_u = random_att();
+        c_v = random_att();
+        if (cfg.virus) begin
+          c_u = 32'(pick(1 << 20, 1 << 28));
+          c_v = s[0] ? 32'(pick(1 << 20, 1 << 28)) : -32'(pick(1 << 20, 1 << 28));
+          if (s[0]) c_u = -c_u;
+        end
+        wr(10'(ADDR_ATT_U + s), c_u);
+        wr(10'(ADDR_ATT_V + s), c_v);
+      end
+      wr(ADDR_SET_MAP, $urandom_range(2) == 0 ? {8'($urandom), IDENTITY_SET_MAP} : {8'($urandom), random_map()});
+    end
+    if (cfg.att_clear != 0)
+      wr(ADDR_ATT_CLR, {24'($urandom), cfg.att_clear});
+    if (cfg.reseed >= 0)
+      wr(ADDR_RESEED, {24'($urandom), 8'(cfg.reseed)});
+    wr(ADDR_COMMIT, $urandom);
+    if (cfg.second_commit)
+      wr(ADDR_COMMIT, $urandom);
+  endtask
+
+  // commit before the first slot; no sweep runs, so the take follows at once
+  task automatic prime(slot_t cfg);
+    shadow_and_commit(cfg);
+    void'(model.take_next_slot());
+    next_start = cycle + 100;
+  endtask
+
+  task automatic random_check();
+    int e;
+    e = pick(0, 63);
+    case ($urandom_range(4))
+      0: rd_check(10'(ADDR_POS + e));
+      1: rd_check(10'(ADDR_CAL + e));
+      2: rd_check(10'($urandom_range(511)));
+      3: rd_check(10'(ADDR_KNOT + $urandom_range(7)));
+      default: rd_check(10'(ADDR_ATT_U + $urandom_range(15)));
+    endcase
+  endtask
+
+  // POS or CAL write that the running sweep may or may not see
+  task automatic either_write(int e, bit is_pos);
+    bit [20:0] old_pos, old_cal;
+    old_pos = model.pos[e];
+    old_cal = model.cal[e];
+    if (is_pos)
+      wr(10'(ADDR_POS + e), {11'($urandom), ~old_pos[20], old_pos[19:0]});
+    else
+      wr(10'(ADDR_CAL + e), $urandom);
+    if (slot_swept)
+      model.either_element(e, old_pos, old_cal);
+  endtask
+
+  task automatic read_status();
+    bit [31:0] expected, got;
+    expected = model.read(ADDR_STATUS);
+    rd(ADDR_STATUS, got);
+    status_reads++;
+    if (got !== expected)
+      fail($sformatf("STATUS %08h, expected %08h", got, expected));
+    if (int'(got[15:0]) > refresh_max)
+      refresh_max = int'(got[15:0]);
+  endtask
+
+  task automatic run_slot(slot_t cfg);
+    int s, sweep_end;
+    s         = next_start;
+    sweep_end = s + sweep_len;
+    start_plan.push_back(s);
+    if (cfg.extra_start != NO_OFFSET)
+      start_plan.push_back(s + cfg.extra_start);
+    next_start = s + cfg.length;
+    wait_until(s + 2);
+
+    if (cfg.reset_at != NO_OFFSET) begin
+      wait_until(s + cfg.reset_at);
+      return;
+    end
+
+    if (cfg.virus && virus_from_ns < 0.0 && frames >= 4) begin
+      virus_from_ns = $realtime;
+      virus_to_ns   = virus_from_ns + 128.0 * period_ns;
+    end
+
+    // before the take: tracks, RUN, shadow registers
+    if (cfg.run_before >= 0)
+      wr(ADDR_CTRL, 32'(cfg.run_before));
+    if (cfg.virus) begin
+      int elements [$];
+      int used;
+      for (int i = 0; i < 64; i++) elements.push_back(i);
+      elements.shuffle();
+      used = 0;
+      while (cycle < sweep_end - 72) begin
+        int n;
+        n = pick(0, 255);
+        if ($urandom_range(3) == 0 || used == 64)
+          write_knot(n, random_knot(n, 1'b1));
+        else begin
+          either_write(elements[used], $urandom_range(1) == 1);
+          used++;
+        end
+      end
+    end else begin
+      for (int i = 0; i < cfg.track_knots; i++) begin
+        int n;
+        n = pick(0, 255);
+        write_knot(n, random_knot(n, 1'b0));
+      end
+      for (int i = 0; i < cfg.sweep_reads; i++) begin
+        if ($urandom_range(1) == 1) rd_check(10'(ADDR_POS + $urandom_range(63)));
+        else rd_check(10'(ADDR_CAL + $urandom_range(63)));
+      end
+    end
+    if (cfg.commit)
+      shadow_and_commit(cfg);
+    if (!slot_swept)
+      sweep_end = cycle - 4;
+    else if (last_request > sweep_end - 6)
+      fail("bench schedule: shadow writes reach the end of the sweep");
+
+    // take
+    if (cfg.late_reseed != NO_OFFSET) begin
+      bit [7:0]  value;
+      bit [31:0] got;
+      value = 8'($urandom_range(254) + 1);
+      wait_until(sweep_end + cfg.late_reseed - 1);
+      request(1'b1, ADDR_RESEED, {24'd0, value});
+      wait_until(sweep_end + 16);
+      rd(ADDR_RESEED, got);
+      if (got == {24'd0, value}) begin
+        late_seen_old++;
+        void'(model.take_next_slot());
+        model.write(ADDR_RESEED, {24'd0, value});
+      end else if (got == 32'd0) begin
+        late_seen_new++;
+        model.write(ADDR_RESEED, {24'd0, value});
+        void'(model.take_next_slot());
+      end else begin
+        fail($sformatf("RESEED %08h after a write of %02h around the take", got, value));
+      end
+    end else begin
+      wait_until(sweep_end + 4);
+      void'(model.take_next_slot());
+    end
+
+    // after the sweep: status, positions and calibration, reads
+    if (cycle < sweep_end + 6)
+      wait_until(sweep_end + 6);
+    read_status();
+    if (cfg.clear_overrun)
+      wr(ADDR_STATUS, 32'h0001_0000 | (32'($urandom) & 32'hFFFE_FFFF));
+    if (cfg.run_after >= 0)
+      wr(ADDR_CTRL, 32'(cfg.run_after));
+    if (cfg.virus) begin
+      while (cycle < s + cfg.length - 8) begin
+        int e;
+        e = pick(0, 63);
+        if ($urandom_range(1) == 1) wr(10'(ADDR_POS + e), random_pos());
+        else wr(10'(ADDR_CAL + e), $urandom);
+      end
+    end else begin
+      for (int i = 0; i < cfg.pos_cal_writes; i++) begin
+        int e;
+        e = pick(0, 63);
+        if ($urandom_range(1) == 1) wr(10'(ADDR_POS + e), random_pos());
+        else wr(10'(ADDR_CAL + e), $urandom);
+      end
+      for (int i = 0; i < cfg.checks; i++)
+        random_check();
+    end
+    if (last_request > s + cfg.length - 5)
+      fail("bench schedule: writes reach the next slot start");
+  endtask
+
+  // reset pulse of the given length at the next edge, with one request that the reset drops
+  task automatic reset_pulse(int length, bit drop_write, bit [9:0] drop_addr);
+    int first_edge;
+    rst_n        = 1'b0;
+    first_edge   = cycle + 1;
+    bc_valid     = 1'b1;
+    bc_write     = drop_write;
+    bc_addr      = drop_addr;
+    bc_wdata     = $urandom;
+    last_request = first_edge;
+    if (mode == CHECK_FULL) begin
+      if (read_pending)
+        fail("bench schedule: reset with a read outstanding");
+      model.reset();
+      stream_cut         = first_edge + 1;
+      if (cycle >= stream_start && cycle < stream_start + FRAME_BYTES)
+        frames_cut++;
+      overrun_free_until = first_edge;
+    end
+    last_start  = -FAR;
+    sweep_until = -FAR;
+    @(negedge core_clk);
+    bc_valid = 1'b0;
+    repeat (length - 1) @(negedge core_clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic read_all_registers();
+    for (int a = 'h300; a <= 'h31F; a++)
+      rd_check(10'(a));
+    for (int a = 'h320; a <= 'h327; a++)
+      rd_check(10'(a));
+    rd_check(10'h280);
+    rd_check(10'h2C5);
+    rd_check(10'h2FF);
+    rd_check(10'h340);
+    rd_check(10'h383);
+    rd_check(10'h3FF);
+  endtask
+
+  task automatic start_lanes();
+    bit [31:0] info;
+    rd(ADDR_INFO, info);
+    if (info != 32'd2 && info != 32'd4) begin
+      fail($sformatf("INFO reads %08h, expected LANES 2 or 4", info));
+      info = 32'd4;
+    end
+    lanes       = int'(info);
+    model.lanes = lanes;
+    sweep_len   = model.refresh_cycles();
+  endtask
+
+  task automatic power_on();
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    rst_n = 1'b1;
+    model.reset();
+    mode = CHECK_FULL;
+    start_lanes();
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    slot_t cfg;
+    init_memories(1'b0);
+    wr(ADDR_CTRL, 32'd1);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+    for (int i = 0; i < 8; i++) begin
+      cfg = plain_slot();
+      cfg.reseed         = ($urandom_range(2) == 0) ? int'($urandom_range(255)) : 0;
+      cfg.att_clear      = ($urandom_range(2) == 0) ? 8'($urandom) : 8'd0;
+      cfg.track_knots    = 4;
+      cfg.pos_cal_writes = (lanes == 4) ? 16 : 6;
+      cfg.checks         = (lanes == 4) ? 6 : 2;
+      if (i == 4) cfg.reseed = 8'hFF;
+      run_slot(cfg);
+    end
+    run_slot(idle_slot());
+  endtask
+
+  task automatic test_virus();
+    slot_t cfg;
+    init_memories(1'b1);
+    wr(ADDR_CTRL, 32'd1);
+    cfg = plain_slot();
+    cfg.virus  = 1'b1;
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+    for (int i = 0; i < 6; i++) begin
+      cfg = plain_slot();
+      cfg.virus  = 1'b1;
+      cfg.reseed = 0;
+      run_slot(cfg);
+    end
+    run_slot(idle_slot());
+  endtask
+
+  task automatic test_sram();
+    bit [63:0] knot;
+    int        n, m, e;
+    n = pick(0, 255);
+    m = (n + pick(1, 254)) % 256;
+    e = pick(0, 63);
+
+    // overwrite all ones with words that clear bits
+    write_knot(n, '1);
+    rd_check(10'(2 * n));
+    rd_check(10'(2 * n + 1));
+    knot = {$urandom, $urandom} & 64'h5A5A_0F0F_3C3C_00FF;
+    write_knot(n, knot);
+    rd_check(10'(2 * n));
+    rd_check(10'(2 * n + 1));
+    for (int cal_word = 0; cal_word < 2; cal_word++) begin
+      bit [9:0] addr;
+      addr = 10'((cal_word ? ADDR_CAL : ADDR_POS) + e);
+      wr(addr, 32'hFFFF_FFFF);
+      rd_check(addr);
+      wr(addr, 32'hFFE0_0000 | ($urandom & 32'h0015_5AA5));
+      rd_check(addr);
+      wr(addr, 32'd0);
+      rd_check(addr);
+    end
+
+    // track staging: a low half alone leaves the SRAM word untouched
+    write_knot(m, {$urandom, $urandom});
+    wr(10'(2 * n), $urandom);
+    rd_check(10'(2 * n));
+    rd_check(10'(2 * n + 1));
+    wr(10'(2 * m + 1), $urandom);
+    rd_check(10'(2 * m));
+    rd_check(10'(2 * m + 1));
+    rd_check(10'(2 * n));
+
+    // every word
+    init_memories(1'b0);
+    for (int a = 0; a < 'h280; a++)
+      rd_check(10'(a));
+
+    // reads while the sweep and the interpolator use the SRAMs
+    wr(ADDR_CTRL, 32'd1);
+    begin
+      slot_t cfg;
+      cfg = plain_slot();
+      cfg.reseed = 8'hFF;
+      prime(cfg);
+      for (int i = 0; i < 3; i++) begin
+        cfg = plain_slot();
+        cfg.random_shadow  = 1'b0;
+        cfg.track_knots    = 0;
+        cfg.sweep_reads    = (lanes == 4) ? 10 : 24;
+        cfg.pos_cal_writes = 0;
+        cfg.checks         = (lanes == 4) ? 20 : 5;
+        run_slot(cfg);
+      end
+      run_slot(idle_slot());
+    end
+  endtask
+
+  task automatic test_regs();
+    slot_t cfg;
+    bit [9:0] registers [$];
+
+    // reset values, then every register
+    read_all_registers();
+    init_memories(1'b0);
+    for (int a = 'h300; a <= 'h319; a++) registers.push_back(10'(a));
+    registers.push_back(ADDR_CTRL);
+    registers.shuffle();
+    foreach (registers[i]) wr(registers[i], $urandom);
+    read_all_registers();
+    wr(ADDR_CTRL, 32'hFFFF_FFFE);
+    rd_check(ADDR_CTRL);
+    wr(ADDR_CTRL, 32'hFFFF_FFFF);
+    rd_check(ADDR_CTRL);
+
+    // unused and read-only addresses ignore writes
+    foreach (registers[i]) wr(registers[i], $urandom);
+    for (int a = 'h280; a < 'h300; a += 9) wr(10'(a), $urandom);
+    for (int a = 'h31B; a <= 'h31F; a++) wr(10'(a), $urandom);
+    for (int a = 'h323; a <= 'h3FF; a += 5) wr(10'(a), 32'hFFFF_FFFF);
+    wr(ADDR_INFO, 32'h0000_FFF0);
+    wr(ADDR_STATUS, 32'hFFFE_FFFF);
+    wr(ADDR_CTRL, 32'd1);
+    read_all_registers();
+    for (int e = 0; e < 64; e++) begin
+      rd_check(10'(ADDR_POS + e));
+      rd_check(10'(ADDR_CAL + e));
+    end
+
+    // OVERRUN from a start with no results, kept by a write of 0, cleared by a write of 1
+    wr(ADDR_SET_MAP, IDENTITY_SET_MAP);
+    next_start = cycle + 20;
+    cfg = idle_slot();
+    run_slot(cfg);
+    wr(ADDR_STATUS, 32'hFFFE_FFFF);
+    rd_check(ADDR_STATUS);
+    wr(ADDR_STATUS, 32'h0001_0000);
+    rd_check(ADDR_STATUS);
+
+    // a full reseed, then a second COMMIT that must not add a take
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    cfg.att_clear = 8'hFF;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.second_commit = 1'b1;
+    run_slot(cfg);
+    run_slot(idle_slot());
+    cfg = idle_slot();
+    cfg.clear_overrun = 1'b1;
+    run_slot(cfg);
+
+    // attitude sums grow, then a clear of some sets and a full reseed shows them
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    run_slot(cfg);
+    for (int i = 0; i < 2; i++) begin
+      cfg = plain_slot();
+      cfg.reseed = 8'h0F;
+      run_slot(cfg);
+    end
+    cfg = plain_slot();
+    cfg.att_clear = 8'h5A;
+    cfg.reseed = 8'hFF;
+    run_slot(cfg);
+
+    // RESEED written around the take: old value taken and new one kept, or new value taken
+    for (int offset = -3; offset <= 4; offset++) begin
+      cfg = plain_slot();
+      cfg.reseed        = -1;
+      cfg.late_reseed   = offset;
+      cfg.track_knots   = 0;
+      cfg.random_shadow = ($urandom_range(1) == 1);
+      run_slot(cfg);
+    end
+    cfg = plain_slot();
+    cfg.reseed = -1;
+    run_slot(cfg);
+    run_slot(idle_slot());
+    $display("RESEED around the take: %0d slots took the old value, %0d the new one", late_seen_old,
+             late_seen_new);
+  endtask
+
+  task automatic test_overrun();
+    slot_t cfg;
+    init_memories(1'b0);
+    wr(ADDR_CTRL, 32'd1);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+
+    // streaming and sweeping
+    cfg = plain_slot();
+    cfg.extra_start   = 100;
+    cfg.clear_overrun = 1'b1;
+    run_slot(cfg);
+
+    // only one of the two busy
+    cfg = plain_slot();
+    cfg.extra_start   = (lanes == 4) ? 170 : 230;
+    cfg.clear_overrun = 1'b1;
+    run_slot(cfg);
+
+    // no commit: the next start swaps with no sweep and sets OVERRUN
+    cfg = idle_slot();
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.clear_overrun = 1'b1;
+    cfg.length        = 200;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.commit = 1'b0;
+    run_slot(cfg);
+    cfg = idle_slot();
+    cfg.run_after     = 0;
+    cfg.clear_overrun = 1'b1;
+    run_slot(cfg);
+
+    // with RUN at 0 a start with no results leaves OVERRUN clear
+    run_slot(idle_slot());
+    cfg = plain_slot();
+    cfg.run_before = 1;
+    cfg.reseed     = 8'hFF;
+    run_slot(cfg);
+    run_slot(idle_slot());
+    $display("%0d sc_start pulses ignored", starts_ignored);
+    if (starts_ignored != 2)
+      fail($sformatf("%0d sc_start pulses ignored, expected 2", starts_ignored));
+  endtask
+
+  task automatic test_startup();
+    slot_t cfg;
+    init_memories(1'b0);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+
+    cfg = plain_slot();
+    run_slot(cfg);
+    cfg = idle_slot();
+    cfg.run_after = 1;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.reseed        = 8'h7F;
+    cfg.clear_overrun = 1'b1;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    run_slot(cfg);
+    run_slot(plain_slot());
+    cfg = idle_slot();
+    cfg.run_after = 0;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.run_before = 1;
+    run_slot(cfg);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    run_slot(cfg);
+    run_slot(plain_slot());
+    run_slot(idle_slot());
+  endtask
+
+  task automatic test_reset_mid();
+    slot_t cfg;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        init_memories(1'b0);
+      wr(ADDR_CTRL, 32'd1);
+      cfg = plain_slot();
+      cfg.reseed = 8'hFF;
+      prime(cfg);
+      run_slot(plain_slot());
+      run_slot(plain_slot());
+
+      // reset inside a frame; the request at the first low edge is dropped
+      cfg = idle_slot();
+      cfg.reset_at = pick(2, FRAME_BYTES);
+      run_slot(cfg);
+      if (round == 0) begin
+        reset_pulse(2, 1'b1, ADDR_SET_MAP);
+        rd_check(ADDR_SET_MAP);
+      end else begin
+        reset_pulse(2, 1'b0, ADDR_INFO);
+        rd_check(ADDR_INFO);
+      end
+      read_all_registers();
+    end
+    wr(ADDR_CTRL, 32'd1);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+    run_slot(plain_slot());
+    run_slot(idle_slot());
+  endtask
+
+  task automatic test_reset_random();
+    slot_t cfg;
+    mode          = CHECK_LOOSE;
+    random_starts = 1'b1;
+    repeat (1500) begin
+      case ($urandom_range(15))
+        0: reset_pulse(pick(2, 4), 1'($urandom), 10'($urandom));
+        1: request(1'b1, ADDR_COMMIT, $urandom);
+        2: request(1'b1, ADDR_CTRL, $urandom);
+        3: request(1'b1, 10'(ADDR_KNOT + $urandom_range(26)), $urandom);
+        4, 5: request(1'b0, 10'($urandom), $urandom);
+        default: request(1'b1, 10'($urandom), $urandom);
+      endcase
+      repeat ($urandom_range(2)) @(negedge core_clk);
+    end
+    random_starts = 1'b0;
+    @(negedge core_clk);
+    reset_pulse(pick(2, 5), 1'b1, 10'(ADDR_KNOT + $urandom_range(7)));
+    model.reset();
+    stream_start       = -FAR;
+    stream_cut         = FAR;
+    overrun_free_until = cycle;
+    mode               = CHECK_FULL;
+    read_all_registers();
+    init_memories(1'b0);
+    wr(ADDR_CTRL, 32'd1);
+    cfg = plain_slot();
+    cfg.reseed = 8'hFF;
+    prime(cfg);
+    run_slot(plain_slot());
+    run_slot(plain_slot());
+    run_slot(idle_slot());
+  endtask
+
+  // main
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    model = new(4);
+    power_on();
+    case (test)
+      "workload":     test_workload();
+      "virus":        test_virus();
+      "sram":         test_sram();
+      "regs":         test_regs();
+      "overrun":      test_overrun();
+      "startup":      test_startup();
+      "reset_mid":    test_reset_mid();
+      "reset_random": test_reset_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    // let the last frame finish
+    while (cycle < stream_start + FRAME_BYTES + 8)
+      @(negedge core_clk);
+    for (int k = 0; k < 4; k++)
+      if (run_length[k] > run_max) run_max = run_length[k];
+    if (frames == 0)
+      fail("no frame was checked");
+    if (run_max != FRAME_BYTES)
+      fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
+    if (status_reads != 0 && refresh_max != sweep_len)
+      fail($sformatf("largest REFRESH_LEN %0d, expected %0d", refresh_max, sweep_len));
+    $display("test %s: LANES %0d, %0d frames, %0d reads, %0d cycles", test, lanes, frames, reads, cycle);
+    if (test == "workload") begin
+      $display("FIGURE link_cycles %0d", run_max);
+      $display("FIGURE refresh_cycles %0d", refresh_max);
+    end
+    if (test == "virus") begin
+      if (virus_from_ns < 0.0)
+        fail("no virus window was marked");
+      $display("FIGURE virus_from_ns %0d", $rtoi(virus_from_ns));
+      $display("FIGURE virus_to_ns %0d", $rtoi(virus_to_ns));
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
