@@ -30,15 +30,16 @@ First review
        SLVERR, and the core side drops the answer of an access whose
        control side was reset.
      - top bench ``+test=reset_axi`` (each reset in every cycle of a write
-       and of a read), ``+test=reset_first`` (access in the first cycle
-       after each reset)
+       and of a read) and ``+test=resets`` (each reset in mid-traffic, both
+       at their minimum lengths, an access in the first cycle after each)
    * - R2
      - A clock-gated bank whose enable is 0 in reset never sees an edge, so
        ``irq``, the next-slot registers and the set map stay unknown.
      - high
      - ``bws_clock_gate`` is open while its domain's reset is asserted.
-     - four-state reset simulation of both levels, benches started from a
-       random state
+     - slice bench ``+test=reset_random``, top bench ``+test=resets``
+       (registers read back after a reset from a random state); the
+       four-state reset simulation is not written yet
    * - R3
      - With one holding word the first three bytes of a frame cannot leave
        without a gap or a late first byte.
@@ -52,7 +53,8 @@ First review
        file's model has single-port pins unlike its LEF.
      - medium
      - Own models of the four macros with the LEF's pin names.
-     - sign-off macros check, slice bench ``+test=sram_readback``
+     - slice bench ``+test=sram``, top bench ``+test=axi``; the sign-off
+       macros check is not run yet
    * - R5
      - The kit's SRAM Liberty charges 2.7 mW a clock pin at 1 GHz, so IR
        analysis would carry 2.7 times the specified SRAM power.
@@ -65,27 +67,30 @@ First review
        output budget.
      - medium
      - ``irq`` comes from a ``ctl_clk`` register in the bridge.
-     - sign-off timing of ``irq`` in ``func``, top bench ``+test=axi``
+     - top bench ``+test=axi`` (``irq`` against ``IRQ_EN`` and STATUS);
+       sign-off timing of ``irq`` is not run yet
    * - R7
      - Registering ``test_mode`` and ``scan_en`` at the slice pins breaks
        shift and leaves test paths live in function.
      - medium
      - Both are only buffered in the slice, and the case analysis is set
        on the slice's own ports.
-     - slice SDC in both modes, scan shift simulation (not run yet)
+     - slice SDC in both modes (early sign-off); the scan shift simulation
+       is not written yet
    * - R8
      - A reset acts only after clock edges, so a frame can send two more
        bytes after ``core_rst_n`` falls.
      - medium
      - The specification gives the edge count of every reset, and every
        minimum length covers it.
-     - top bench ``+test=reset_traffic``, slice bench ``+test=reset``
+     - top bench ``+test=resets``, slice bench ``+test=reset_mid``
    * - R9
      - An interpolator started by ``sc_start`` delays the first issue and
        stretches the refresh.
      - low
      - The interpolator runs in the previous slot after the sweep.
-     - ``refresh_cycles`` of both workload runs, equal to 512/LANES + 8
+     - ``refresh_cycles`` of both workload runs, asserted equal to
+       512/LANES + 8 (136)
    * - R10
      - "every other edge" describes a 1 ns ``ctl_clk``.
      - low
@@ -121,7 +126,8 @@ Second review
      - A reseed interpolates u and v at the slot's fraction and adds the
        set's attitude sum, which is kept per set and cleared by
        ``ATT_CLR``.
-     - slice bench ``+test=reseed`` against the model
+     - slice bench ``+test=workload`` (random reseeds and attitude-sum
+       clears against the model), top bench ``+test=resets``
    * - S2
      - The virus run averages activity over whole slots, in which lanes
        are busy 40% and links 60% of the time, so IR drop is signed off at
@@ -154,4 +160,5 @@ Second review
      - A bank that no sweep has filled is sent as zeros, and every enable
        is 0 until ``CTRL.RUN`` is set and a sweep that reseeds every set
        has filled the bank.
-     - slice bench ``+test=startup``, top bench ``+test=workload``
+     - slice bench ``+test=startup``, top bench ``+test=workload`` and
+       ``+test=resets``
