@@ -86,3 +86,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# power from the window in which every lane and link runs together
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

@@ -65,3 +65,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# power from the window in which every lane and link runs together
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
