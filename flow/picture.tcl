@@ -8,3 +8,8 @@ read_def $build_dir/4_place.def
 
 # display controls need the GUI's own window, so the picture keeps the default layers
 save_image -resolution 0.1 $build_dir/4_place.png
+
+# a small one for the records, about 900 pixels wide
+set die [ord::get_die_area]
+set width [expr {[lindex $die 2] - [lindex $die 0]}]
+save_image -resolution [expr {$width / 900.0}] $build_dir/4_place_small.png
