@@ -250,9 +250,10 @@ reset had ``sweep_enable`` 1. Writing ``CTRL.RUN`` to 0 clears that memory,
 so after a reset or a stop every element sends enable 0 until software sets
 ``RUN`` and a sweep that reseeds all eight sets has filled the bank.
 
-An ``sc_start`` that arrives while the previous frame is still streaming or
-a sweep is still running is ignored, and ``STATUS.OVERRUN`` is set. An
-``sc_start`` that arrives when the interpolator holds no results swaps the
+An ``sc_start`` that arrives while the previous frame is still streaming, a
+sweep is still running or the holding registers are still loading (until
+about S+197) is ignored, and ``STATUS.OVERRUN`` is set. An
+``sc_start`` that arrives before the interpolator has finished swaps the
 banks and streams the frame, but runs no sweep, and the new back bank is
 marked not valid. ``OVERRUN`` is set in that case only while ``CTRL.RUN``
 is 1. ``st_overrun`` follows ``STATUS.OVERRUN``.
