@@ -263,64 +263,6 @@ module bws_slice_tb;
       @(negedge core_clk);
   endtask
 
-  // stimulus values
-  function automatic int pick(int low, int high);
-    return low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic bit [31:0] random_att();
-    case ($urandom_range(3))
-      0, 1: return 32'(pick(-16384, 16383));
-      2:    return 32'(pick(-(1 << 24), (1 << 24) - 1));
-      default: return $urandom;
-    endcase
-  endfunction
-
-  function automatic bit [23:0] random_map();
-    bit [2:0]  order [8];
-    bit [23:0] map;
-    foreach (order[i]) order[i] = 3'(i);
-    for (int i = 7; i > 0; i--) begin
-      int j;
-      bit [2:0] swap;
-      j        = pick(0, i);
-      swap     = order[i];
-      order[i] = order[j];
-      order[j] = swap;
-    end
-    foreach (order[i]) map[3 * i +: 3] = order[i];
-    return map;
-  endfunction
-
-  function automatic bit [63:0] random_knot(int index, bit alternating);
-    bit [15:0] rate_u, rate_v;
-    if (!alternating)
-      return {$urandom, $urandom};
-    rate_u = 16'(pick(12000, 32767));
-    rate_v = 16'(pick(12000, 32767));
-    if ((index[0] ^ index[5]) == 1'b1) rate_u = -rate_u;
-    if ((index[0] ^ index[6]) == 1'b0) rate_v = -rate_v;
-    return {16'($urandom), 16'($urandom), rate_u, rate_v};
-  endfunction
-
-  function automatic bit [31:0] random_pos();
-    return {$urandom_range(7) != 0, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
-  endfunction
-
-  task automatic write_knot(int index, bit [63:0] value);
-    wr(10'(2 * index), value[31:0]);
-    wr(10'(2 * index + 1), value[63:32]);
-  endtask
-
-  task automatic init_memories(bit alternating);
-    for (int n = 0; n < 256; n++)
-      write_knot(n, random_knot(n, alternating));
-    for (int e = 0; e < 64; e++) begin
-      wr(10'(ADDR_POS + e), random_pos());
-      wr(10'(ADDR_CAL + e), $urandom);
-    end
-  endtask
-
   // slot engine
   typedef struct {
     bit       commit;
@@ -342,40 +284,6 @@ module bws_slice_tb;
     int       length;
   } slot_t;
 
-  function automatic slot_t plain_slot();
-    slot_t cfg;
-    cfg.commit         = 1'b1;
-    cfg.second_commit  = 1'b0;
-    cfg.random_shadow  = 1'b1;
-    cfg.reseed         = 0;
-    cfg.att_clear      = '0;
-    cfg.run_before     = -1;
-    cfg.run_after      = -1;
-    cfg.track_knots    = 2;
-    cfg.pos_cal_writes = 6;
-    cfg.checks         = 2;
-    cfg.sweep_reads    = 0;
-    cfg.clear_overrun  = 1'b0;
-    cfg.virus          = 1'b0;
-    cfg.extra_start    = NO_OFFSET;
-    cfg.late_reseed    = NO_OFFSET;
-    cfg.reset_at       = NO_OFFSET;
-    cfg.length         = SLOT_CYCLES;
-    return cfg;
-  endfunction
-
-  function automatic slot_t idle_slot();
-    slot_t cfg;
-    cfg = plain_slot();
-    cfg.commit         = 1'b0;
-    cfg.random_shadow  = 1'b0;
-    cfg.reseed         = -1;
-    cfg.track_knots    = 0;
-    cfg.pos_cal_writes = 0;
-    cfg.checks         = 0;
-    return cfg;
-  endfunction
-
   int next_start;
   int refresh_max = 0;
   int late_seen_old = 0;
@@ -384,75 +292,521 @@ module bws_slice_tb;
   real virus_from_ns = -1.0;
   real virus_to_ns = -1.0;
 
-  task automatic shadow_and_commit(slot_t cfg);
-    if (cfg.random_shadow) begin
-      for (int s = 0; s < 8; s++)
-        wr(10'(ADDR_KNOT + s), {(($urandom_range(3) == 0) ? 5'd31 : 5'($urandom)), 16'($urandom)} |
-                               (32'($urandom) & 32'hFFE0_0000));
-      for (int s = 0; s < 8; s++) begin
-        bit [31:0] c_u, c_v;
-        c_u = random_att();
-        c_v = random_att();
-        if (cfg.virus) begin
-          c_u = 32'(pick(1 << 20, 1 << 28));
-          c_v = s[0] ? 32'(pick(1 << 20, 1 << 28)) : -32'(pick(1 << 20, 1 << 28));
-          if (s[0]) c_u = -c_u;
-        end
-        wr(10'(ADDR_ATT_U + s), c_u);
-        wr(10'(ADDR_ATT_V + s), c_v);
+  // operations, queued by the run builders and the slot engine, issued by one executor
+  typedef enum {OP_WRITE, OP_CHECK, OP_EITHER_POS, OP_EITHER_CAL, OP_STATUS, OP_TAKE, OP_START_AFTER,
+                OP_SLOT, OP_RESET, OP_GARBAGE, OP_WAKE} op_kind_t;
+
+  typedef struct {
+    op_kind_t  kind;
+    bit [9:0]  addr;
+    bit [31:0] data;
+    int        count;
+    slot_t     cfg;
+  } op_t;
+
+  op_t steps [$];
+
+  // stimulus and operation lists
+  class run_builder;
+    int  lanes;
+    op_t items [$];
+
+    function new(int lane_count);
+      lanes = lane_count;
+    endfunction
+
+    // stimulus values
+    function int pick(int low, int high);
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    function bit [31:0] random_att();
+      case ($urandom_range(3))
+        0, 1: return 32'(pick(-16384, 16383));
+        2:    return 32'(pick(-(1 << 24), (1 << 24) - 1));
+        default: return $urandom;
+      endcase
+    endfunction
+
+    function bit [23:0] random_map();
+      bit [2:0]  order [8];
+      bit [23:0] map;
+      foreach (order[i]) order[i] = 3'(i);
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        bit [2:0] swap;
+        j        = pick(0, i);
+        swap     = order[i];
+        order[i] = order[j];
+        order[j] = swap;
       end
-      wr(ADDR_SET_MAP, $urandom_range(2) == 0 ? {8'($urandom), IDENTITY_SET_MAP} : {8'($urandom), random_map()});
-    end
-    if (cfg.att_clear != 0)
-      wr(ADDR_ATT_CLR, {24'($urandom), cfg.att_clear});
-    if (cfg.reseed >= 0)
-      wr(ADDR_RESEED, {24'($urandom), 8'(cfg.reseed)});
-    wr(ADDR_COMMIT, $urandom);
-    if (cfg.second_commit)
-      wr(ADDR_COMMIT, $urandom);
-  endtask
+      foreach (order[i]) map[3 * i +: 3] = order[i];
+      return map;
+    endfunction
 
-  // commit before the first slot; no sweep runs, so the take follows at once
-  task automatic prime(slot_t cfg);
-    shadow_and_commit(cfg);
-    void'(model.take_next_slot());
-    next_start = cycle + 100;
-  endtask
+    function bit [63:0] random_knot(int index, bit alternating);
+      bit [15:0] rate_u, rate_v;
+      if (!alternating)
+        return {$urandom, $urandom};
+      rate_u = 16'(pick(12000, 32767));
+      rate_v = 16'(pick(12000, 32767));
+      if ((index[0] ^ index[5]) == 1'b1) rate_u = -rate_u;
+      if ((index[0] ^ index[6]) == 1'b0) rate_v = -rate_v;
+      return {16'($urandom), 16'($urandom), rate_u, rate_v};
+    endfunction
 
-  task automatic random_check();
-    int e;
-    e = pick(0, 63);
-    case ($urandom_range(4))
-      0: rd_check(10'(ADDR_POS + e));
-      1: rd_check(10'(ADDR_CAL + e));
-      2: rd_check(10'($urandom_range(511)));
-      3: rd_check(10'(ADDR_KNOT + $urandom_range(7)));
-      default: rd_check(10'(ADDR_ATT_U + $urandom_range(15)));
+    function bit [31:0] random_pos();
+      return {$urandom_range(7) != 0, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
+    endfunction
+
+    function slot_t plain_slot();
+      slot_t cfg;
+      cfg.commit         = 1'b1;
+      cfg.second_commit  = 1'b0;
+      cfg.random_shadow  = 1'b1;
+      cfg.reseed         = 0;
+      cfg.att_clear      = '0;
+      cfg.run_before     = -1;
+      cfg.run_after      = -1;
+      cfg.track_knots    = 2;
+      cfg.pos_cal_writes = 6;
+      cfg.checks         = 2;
+      cfg.sweep_reads    = 0;
+      cfg.clear_overrun  = 1'b0;
+      cfg.virus          = 1'b0;
+      cfg.extra_start    = NO_OFFSET;
+      cfg.late_reseed    = NO_OFFSET;
+      cfg.reset_at       = NO_OFFSET;
+      cfg.length         = SLOT_CYCLES;
+      return cfg;
+    endfunction
+
+    function slot_t idle_slot();
+      slot_t cfg;
+      cfg = plain_slot();
+      cfg.commit         = 1'b0;
+      cfg.random_shadow  = 1'b0;
+      cfg.reseed         = -1;
+      cfg.track_knots    = 0;
+      cfg.pos_cal_writes = 0;
+      cfg.checks         = 0;
+      return cfg;
+    endfunction
+
+    function slot_t full_reseed();
+      slot_t cfg;
+      cfg = plain_slot();
+      cfg.reseed = 8'hFF;
+      return cfg;
+    endfunction
+
+    function void put(op_kind_t kind, bit [9:0] addr = '0, bit [31:0] data = '0, int count = 0);
+      op_t op;
+      op.kind  = kind;
+      op.addr  = addr;
+      op.data  = data;
+      op.count = count;
+      op.cfg   = idle_slot();
+      items.push_back(op);
+    endfunction
+
+    function void put_slot(slot_t cfg);
+      op_t op;
+      op.kind = OP_SLOT;
+      op.cfg  = cfg;
+      items.push_back(op);
+    endfunction
+
+    function void put_write(bit [9:0] addr, bit [31:0] data);
+      put(OP_WRITE, addr, data);
+    endfunction
+
+    function void put_check(bit [9:0] addr);
+      put(OP_CHECK, addr);
+    endfunction
+
+    function void write_knot(int index, bit [63:0] value);
+      put_write(10'(2 * index), value[31:0]);
+      put_write(10'(2 * index + 1), value[63:32]);
+    endfunction
+
+    function void init_memories(bit alternating);
+      for (int n = 0; n < 256; n++)
+        write_knot(n, random_knot(n, alternating));
+      for (int e = 0; e < 64; e++) begin
+        put_write(10'(ADDR_POS + e), random_pos());
+        put_write(10'(ADDR_CAL + e), $urandom);
+      end
+    endfunction
+
+    function void shadow_and_commit(slot_t cfg);
+      if (cfg.random_shadow) begin
+        for (int s = 0; s < 8; s++)
+          put_write(10'(ADDR_KNOT + s), {(($urandom_range(3) == 0) ? 5'd31 : 5'($urandom)), 16'($urandom)} |
+                                        (32'($urandom) & 32'hFFE0_0000));
+        for (int s = 0; s < 8; s++) begin
+          bit [31:0] c_u, c_v;
+          c_u = random_att();
+          c_v = random_att();
+          if (cfg.virus) begin
+            c_u = 32'(pick(1 << 20, 1 << 28));
+            c_v = s[0] ? 32'(pick(1 << 20, 1 << 28)) : -32'(pick(1 << 20, 1 << 28));
+            if (s[0]) c_u = -c_u;
+          end
+          put_write(10'(ADDR_ATT_U + s), c_u);
+          put_write(10'(ADDR_ATT_V + s), c_v);
+        end
+        put_write(ADDR_SET_MAP, {8'($urandom), ($urandom_range(2) == 0) ? IDENTITY_SET_MAP : random_map()});
+      end
+      if (cfg.att_clear != 0)
+        put_write(ADDR_ATT_CLR, {24'($urandom), cfg.att_clear});
+      if (cfg.reseed >= 0)
+        put_write(ADDR_RESEED, {24'($urandom), 8'(cfg.reseed)});
+      put_write(ADDR_COMMIT, $urandom);
+      if (cfg.second_commit)
+        put_write(ADDR_COMMIT, $urandom);
+    endfunction
+
+    // commit before the first slot; no sweep runs, so the take follows at once
+    function void prime(slot_t cfg);
+      shadow_and_commit(cfg);
+      put(OP_TAKE);
+      put(OP_START_AFTER, '0, '0, 100);
+    endfunction
+
+    function void random_check();
+      bit [9:0] addr;
+      case ($urandom_range(4))
+        0: addr = 10'(ADDR_POS + $urandom_range(63));
+        1: addr = 10'(ADDR_CAL + $urandom_range(63));
+        2: addr = 10'($urandom_range(511));
+        3: addr = 10'(ADDR_KNOT + $urandom_range(7));
+        default: addr = 10'(ADDR_ATT_U + $urandom_range(15));
+      endcase
+      put_check(addr);
+    endfunction
+
+    function void read_all_registers();
+      for (int a = 'h300; a <= 'h327; a++)
+        put_check(10'(a));
+      put_check(10'h280);
+      put_check(10'h2C5);
+      put_check(10'h2FF);
+      put_check(10'h340);
+      put_check(10'h383);
+      put_check(10'h3FF);
+    endfunction
+
+    function void build_workload();
+      slot_t cfg;
+      init_memories(1'b0);
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+      for (int i = 0; i < 8; i++) begin
+        cfg = plain_slot();
+        cfg.reseed         = ($urandom_range(2) == 0) ? int'($urandom_range(255)) : 0;
+        cfg.att_clear      = ($urandom_range(2) == 0) ? 8'($urandom) : 8'd0;
+        cfg.track_knots    = 4;
+        cfg.pos_cal_writes = (lanes == 4) ? 16 : 6;
+        cfg.checks         = (lanes == 4) ? 6 : 2;
+        if (i == 4) cfg.reseed = 8'hFF;
+        put_slot(cfg);
+      end
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_virus();
+      slot_t cfg;
+      init_memories(1'b1);
+      put_write(ADDR_CTRL, 32'd1);
+      cfg = full_reseed();
+      cfg.virus = 1'b1;
+      prime(cfg);
+      for (int i = 0; i < 6; i++) begin
+        cfg = plain_slot();
+        cfg.virus = 1'b1;
+        put_slot(cfg);
+      end
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_sram();
+      bit [63:0] knot;
+      slot_t     cfg;
+      int        n, m, e;
+      n = pick(0, 255);
+      m = (n + pick(1, 254)) % 256;
+      e = pick(0, 63);
+
+      // overwrite all ones with words that clear bits
+      write_knot(n, '1);
+      put_check(10'(2 * n));
+      put_check(10'(2 * n + 1));
+      knot = {$urandom, $urandom} & 64'h5A5A_0F0F_3C3C_00FF;
+      write_knot(n, knot);
+      put_check(10'(2 * n));
+      put_check(10'(2 * n + 1));
+      for (int cal_word = 0; cal_word < 2; cal_word++) begin
+        bit [9:0] addr;
+        addr = 10'((cal_word ? ADDR_CAL : ADDR_POS) + e);
+        put_write(addr, 32'hFFFF_FFFF);
+        put_check(addr);
+        put_write(addr, 32'hFFE0_0000 | ($urandom & 32'h0015_5AA5));
+        put_check(addr);
+        put_write(addr, 32'd0);
+        put_check(addr);
+      end
+
+      // track staging: a low half alone leaves the SRAM word untouched
+      write_knot(m, {$urandom, $urandom});
+      put_write(10'(2 * n), $urandom);
+      put_check(10'(2 * n));
+      put_check(10'(2 * n + 1));
+      put_write(10'(2 * m + 1), $urandom);
+      put_check(10'(2 * m));
+      put_check(10'(2 * m + 1));
+      put_check(10'(2 * n));
+
+      // every word
+      init_memories(1'b0);
+      for (int a = 0; a < 'h280; a++)
+        put_check(10'(a));
+
+      // reads while the sweep and the interpolator use the SRAMs
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+      for (int i = 0; i < 3; i++) begin
+        cfg = plain_slot();
+        cfg.random_shadow  = 1'b0;
+        cfg.track_knots    = 0;
+        cfg.sweep_reads    = (lanes == 4) ? 10 : 24;
+        cfg.pos_cal_writes = 0;
+        cfg.checks         = (lanes == 4) ? 20 : 5;
+        put_slot(cfg);
+      end
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_regs();
+      slot_t    cfg;
+      bit [9:0] registers [$];
+
+      // reset values, then every register
+      read_all_registers();
+      init_memories(1'b0);
+      for (int a = 'h300; a <= 'h319; a++) registers.push_back(10'(a));
+      registers.push_back(ADDR_CTRL);
+      registers.shuffle();
+      foreach (registers[i]) put_write(registers[i], $urandom);
+      read_all_registers();
+      put_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      put_check(ADDR_CTRL);
+      put_write(ADDR_CTRL, 32'hFFFF_FFFF);
+      put_check(ADDR_CTRL);
+
+      // unused and read-only addresses ignore writes
+      foreach (registers[i]) put_write(registers[i], $urandom);
+      for (int a = 'h280; a < 'h300; a += 9) put_write(10'(a), $urandom);
+      for (int a = 'h31B; a <= 'h31F; a++) put_write(10'(a), $urandom);
+      for (int a = 'h323; a <= 'h3FF; a += 5) put_write(10'(a), 32'hFFFF_FFFF);
+      put_write(ADDR_STATUS, 32'hFFFE_FFFF);
+      put_write(ADDR_CTRL, 32'd1);
+      read_all_registers();
+      for (int e = 0; e < 64; e++) begin
+        put_check(10'(ADDR_POS + e));
+        put_check(10'(ADDR_CAL + e));
+      end
+
+      // OVERRUN from a start with no results, kept by a write of 0, cleared by a write of 1
+      put_write(ADDR_SET_MAP, IDENTITY_SET_MAP);
+      put(OP_START_AFTER, '0, '0, 20);
+      put_slot(idle_slot());
+      put_write(ADDR_STATUS, 32'hFFFE_FFFF);
+      put_check(ADDR_STATUS);
+      put_write(ADDR_STATUS, 32'h0001_0000);
+      put_check(ADDR_STATUS);
+
+      // a full reseed, then a second COMMIT that must not add a take
+      cfg = full_reseed();
+      cfg.att_clear = 8'hFF;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.second_commit = 1'b1;
+      put_slot(cfg);
+      put_slot(idle_slot());
+      cfg = idle_slot();
+      cfg.clear_overrun = 1'b1;
+      put_slot(cfg);
+
+      // attitude sums grow, then a clear of some sets and a full reseed shows them
+      put_slot(full_reseed());
+      for (int i = 0; i < 2; i++) begin
+        cfg = plain_slot();
+        cfg.reseed = 8'h0F;
+        put_slot(cfg);
+      end
+      cfg = full_reseed();
+      cfg.att_clear = 8'h5A;
+      put_slot(cfg);
+
+      // RESEED written around the take: old value taken and new one kept, or new value taken
+      for (int offset = -3; offset <= 4; offset++) begin
+        cfg = plain_slot();
+        cfg.reseed        = -1;
+        cfg.late_reseed   = offset;
+        cfg.track_knots   = 0;
+        cfg.random_shadow = ($urandom_range(1) == 1);
+        put_slot(cfg);
+      end
+      cfg = plain_slot();
+      cfg.reseed = -1;
+      put_slot(cfg);
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_overrun();
+      slot_t cfg;
+      init_memories(1'b0);
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+
+      // streaming and sweeping
+      cfg = plain_slot();
+      cfg.extra_start   = 100;
+      cfg.clear_overrun = 1'b1;
+      put_slot(cfg);
+
+      // only one of the two busy
+      cfg = plain_slot();
+      cfg.extra_start   = (lanes == 4) ? 170 : 230;
+      cfg.clear_overrun = 1'b1;
+      put_slot(cfg);
+
+      // no commit: the next start swaps with no sweep and sets OVERRUN
+      put_slot(idle_slot());
+      cfg = plain_slot();
+      cfg.clear_overrun = 1'b1;
+      cfg.length        = 200;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.commit = 1'b0;
+      put_slot(cfg);
+      cfg = idle_slot();
+      cfg.run_after     = 0;
+      cfg.clear_overrun = 1'b1;
+      put_slot(cfg);
+
+      // with RUN at 0 a start with no results leaves OVERRUN clear
+      put_slot(idle_slot());
+      cfg = full_reseed();
+      cfg.run_before = 1;
+      put_slot(cfg);
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_startup();
+      slot_t cfg;
+      init_memories(1'b0);
+      prime(full_reseed());
+      put_slot(plain_slot());
+      cfg = idle_slot();
+      cfg.run_after = 1;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.reseed        = 8'h7F;
+      cfg.clear_overrun = 1'b1;
+      put_slot(cfg);
+      put_slot(full_reseed());
+      put_slot(plain_slot());
+      cfg = idle_slot();
+      cfg.run_after = 0;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.run_before = 1;
+      put_slot(cfg);
+      put_slot(full_reseed());
+      put_slot(plain_slot());
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_reset_mid();
+      slot_t cfg;
+      init_memories(1'b0);
+      for (int round = 0; round < 2; round++) begin
+        put_write(ADDR_CTRL, 32'd1);
+        prime(full_reseed());
+        put_slot(plain_slot());
+        put_slot(plain_slot());
+
+        // reset inside a frame; the request at the first low edge is dropped
+        cfg = idle_slot();
+        cfg.reset_at = pick(2, FRAME_BYTES);
+        put_slot(cfg);
+        if (round == 0) begin
+          put(OP_RESET, ADDR_SET_MAP, 32'd1, 2);
+          put_check(ADDR_SET_MAP);
+        end else begin
+          put(OP_RESET, ADDR_INFO, 32'd0, 2);
+          put_check(ADDR_INFO);
+        end
+        read_all_registers();
+      end
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+      put_slot(plain_slot());
+      put_slot(idle_slot());
+    endfunction
+
+    function void build_reset_random();
+      put(OP_GARBAGE, '0, '0, 1500);
+      put(OP_RESET, 10'(ADDR_KNOT + $urandom_range(7)), 32'd1, pick(2, 5));
+      put(OP_WAKE);
+      read_all_registers();
+      init_memories(1'b0);
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+      put_slot(plain_slot());
+      put_slot(plain_slot());
+      put_slot(idle_slot());
+    endfunction
+
+  endclass
+
+  run_builder gen;
+
+  task automatic do_op(op_t op);
+    case (op.kind)
+      OP_WRITE: wr(op.addr, op.data);
+      OP_CHECK: rd_check(op.addr);
+      OP_EITHER_POS, OP_EITHER_CAL: begin
+        bit [20:0] old_pos, old_cal;
+        bit [31:0] data;
+        old_pos = model.pos[op.count];
+        old_cal = model.cal[op.count];
+        data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
+        wr(10'(((op.kind == OP_EITHER_POS) ? ADDR_POS : ADDR_CAL) + op.count), data);
+        if (slot_swept)
+          model.either_element(op.count, old_pos, old_cal);
+      end
+      OP_STATUS: begin
+        bit [31:0] expected, got;
+        expected = model.read(ADDR_STATUS);
+        rd(ADDR_STATUS, got);
+        status_reads++;
+        if (got !== expected)
+          fail($sformatf("STATUS %08h, expected %08h", got, expected));
+        if (int'(got[15:0]) > refresh_max)
+          refresh_max = int'(got[15:0]);
+      end
+      OP_TAKE: void'(model.take_next_slot());
+      OP_START_AFTER: next_start = cycle + op.count;
+      default: fail("bench: operation out of place");
     endcase
   endtask
 
-  // POS or CAL write that the running sweep may or may not see
-  task automatic either_write(int e, bit is_pos);
-    bit [20:0] old_pos, old_cal;
-    old_pos = model.pos[e];
-    old_cal = model.cal[e];
-    if (is_pos)
-      wr(10'(ADDR_POS + e), {11'($urandom), ~old_pos[20], old_pos[19:0]});
-    else
-      wr(10'(ADDR_CAL + e), $urandom);
-    if (slot_swept)
-      model.either_element(e, old_pos, old_cal);
-  endtask
-
-  task automatic read_status();
-    bit [31:0] expected, got;
-    expected = model.read(ADDR_STATUS);
-    rd(ADDR_STATUS, got);
-    status_reads++;
-    if (got !== expected)
-      fail($sformatf("STATUS %08h, expected %08h", got, expected));
-    if (int'(got[15:0]) > refresh_max)
-      refresh_max = int'(got[15:0]);
+  task automatic flush();
+    while (gen.items.size() != 0)
+      do_op(gen.items.pop_front());
   endtask
 
   task automatic run_slot(slot_t cfg);
@@ -477,7 +831,7 @@ module bws_slice_tb;
 
     // before the take: tracks, RUN, shadow registers
     if (cfg.run_before >= 0)
-      wr(ADDR_CTRL, 32'(cfg.run_before));
+      gen.put_write(ADDR_CTRL, 32'(cfg.run_before));
     if (cfg.virus) begin
       int elements [$];
       int used;
@@ -486,27 +840,27 @@ module bws_slice_tb;
       used = 0;
       while (cycle < sweep_end - 72) begin
         int n;
-        n = pick(0, 255);
+        n = gen.pick(0, 255);
         if ($urandom_range(3) == 0 || used == 64)
-          write_knot(n, random_knot(n, 1'b1));
+          gen.write_knot(n, gen.random_knot(n, 1'b1));
         else begin
-          either_write(elements[used], $urandom_range(1) == 1);
+          gen.put(($urandom_range(1) == 1) ? OP_EITHER_POS : OP_EITHER_CAL, '0, '0, elements[used]);
           used++;
         end
+        flush();
       end
     end else begin
       for (int i = 0; i < cfg.track_knots; i++) begin
         int n;
-        n = pick(0, 255);
-        write_knot(n, random_knot(n, 1'b0));
+        n = gen.pick(0, 255);
+        gen.write_knot(n, gen.random_knot(n, 1'b0));
       end
-      for (int i = 0; i < cfg.sweep_reads; i++) begin
-        if ($urandom_range(1) == 1) rd_check(10'(ADDR_POS + $urandom_range(63)));
-        else rd_check(10'(ADDR_CAL + $urandom_range(63)));
-      end
+      for (int i = 0; i < cfg.sweep_reads; i++)
+        gen.put_check(10'((($urandom_range(1) == 1) ? ADDR_POS : ADDR_CAL) + $urandom_range(63)));
     end
     if (cfg.commit)
-      shadow_and_commit(cfg);
+      gen.shadow_and_commit(cfg);
+    flush();
     if (!slot_swept)
       sweep_end = cycle - 4;
     else if (last_request > sweep_end - 6)
@@ -540,27 +894,26 @@ module bws_slice_tb;
     // after the sweep: status, positions and calibration, reads
     if (cycle < sweep_end + 6)
       wait_until(sweep_end + 6);
-    read_status();
+    gen.put(OP_STATUS);
     if (cfg.clear_overrun)
-      wr(ADDR_STATUS, 32'h0001_0000 | (32'($urandom) & 32'hFFFE_FFFF));
+      gen.put_write(ADDR_STATUS, 32'h0001_0000 | (32'($urandom) & 32'hFFFE_FFFF));
     if (cfg.run_after >= 0)
-      wr(ADDR_CTRL, 32'(cfg.run_after));
-    if (cfg.virus) begin
-      while (cycle < s + cfg.length - 8) begin
-        int e;
-        e = pick(0, 63);
-        if ($urandom_range(1) == 1) wr(10'(ADDR_POS + e), random_pos());
-        else wr(10'(ADDR_CAL + e), $urandom);
-      end
-    end else begin
+      gen.put_write(ADDR_CTRL, 32'(cfg.run_after));
+    if (!cfg.virus) begin
       for (int i = 0; i < cfg.pos_cal_writes; i++) begin
         int e;
-        e = pick(0, 63);
-        if ($urandom_range(1) == 1) wr(10'(ADDR_POS + e), random_pos());
-        else wr(10'(ADDR_CAL + e), $urandom);
+        e = gen.pick(0, 63);
+        gen.put_write(10'((($urandom_range(1) == 1) ? ADDR_POS : ADDR_CAL) + e), ($urandom_range(1) == 1) ? gen.random_pos() : $urandom);
       end
       for (int i = 0; i < cfg.checks; i++)
-        random_check();
+        gen.random_check();
+    end
+    flush();
+    while (cfg.virus && cycle < s + cfg.length - 8) begin
+      int e;
+      e = gen.pick(0, 63);
+      gen.put_write(10'((($urandom_range(1) == 1) ? ADDR_POS : ADDR_CAL) + e), ($urandom_range(1) == 1) ? gen.random_pos() : $urandom);
+      flush();
     end
     if (last_request > s + cfg.length - 5)
       fail("bench schedule: writes reach the next slot start");
@@ -593,17 +946,58 @@ module bws_slice_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic read_all_registers();
-    for (int a = 'h300; a <= 'h31F; a++)
-      rd_check(10'(a));
-    for (int a = 'h320; a <= 'h327; a++)
-      rd_check(10'(a));
-    rd_check(10'h280);
-    rd_check(10'h2C5);
-    rd_check(10'h2FF);
-    rd_check(10'h340);
-    rd_check(10'h383);
-    rd_check(10'h3FF);
+  // random traffic with random starts and resets, judged only by the zero rules
+  task automatic garbage(int requests);
+    mode          = CHECK_LOOSE;
+    random_starts = 1'b1;
+    repeat (requests) begin
+      bit       write;
+      bit [9:0] addr;
+      write = 1'b1;
+      case ($urandom_range(15))
+        0: begin
+          reset_pulse(gen.pick(2, 4), 1'($urandom), 10'($urandom));
+          continue;
+        end
+        1: addr = ADDR_COMMIT;
+        2: addr = ADDR_CTRL;
+        3: addr = 10'(ADDR_KNOT + $urandom_range(26));
+        4, 5: begin
+          write = 1'b0;
+          addr  = 10'($urandom);
+        end
+        default: addr = 10'($urandom);
+      endcase
+      request(write, addr, $urandom);
+      repeat ($urandom_range(2)) @(negedge core_clk);
+    end
+    random_starts = 1'b0;
+    @(negedge core_clk);
+  endtask
+
+  // exact checking again once a reset has acted
+  function automatic void wake();
+    model.reset();
+    stream_start       = -FAR;
+    stream_cut         = FAR;
+    overrun_free_until = cycle;
+    mode               = CHECK_FULL;
+  endfunction
+
+  task automatic run_steps();
+    steps = gen.items;
+    gen.items.delete();
+    while (steps.size() != 0) begin
+      op_t op;
+      op = steps.pop_front();
+      case (op.kind)
+        OP_SLOT:    run_slot(op.cfg);
+        OP_RESET:   reset_pulse(op.count, op.data[0], op.addr);
+        OP_GARBAGE: garbage(op.count);
+        OP_WAKE:    wake();
+        default:    do_op(op);
+      endcase
+    end
   endtask
 
   task automatic start_lanes();
@@ -628,338 +1022,6 @@ module bws_slice_tb;
     start_lanes();
   endtask
 
-  // runs
-
-  task automatic test_workload();
-    slot_t cfg;
-    init_memories(1'b0);
-    wr(ADDR_CTRL, 32'd1);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-    for (int i = 0; i < 8; i++) begin
-      cfg = plain_slot();
-      cfg.reseed         = ($urandom_range(2) == 0) ? int'($urandom_range(255)) : 0;
-      cfg.att_clear      = ($urandom_range(2) == 0) ? 8'($urandom) : 8'd0;
-      cfg.track_knots    = 4;
-      cfg.pos_cal_writes = (lanes == 4) ? 16 : 6;
-      cfg.checks         = (lanes == 4) ? 6 : 2;
-      if (i == 4) cfg.reseed = 8'hFF;
-      run_slot(cfg);
-    end
-    run_slot(idle_slot());
-  endtask
-
-  task automatic test_virus();
-    slot_t cfg;
-    init_memories(1'b1);
-    wr(ADDR_CTRL, 32'd1);
-    cfg = plain_slot();
-    cfg.virus  = 1'b1;
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-    for (int i = 0; i < 6; i++) begin
-      cfg = plain_slot();
-      cfg.virus  = 1'b1;
-      cfg.reseed = 0;
-      run_slot(cfg);
-    end
-    run_slot(idle_slot());
-  endtask
-
-  task automatic test_sram();
-    bit [63:0] knot;
-    int        n, m, e;
-    n = pick(0, 255);
-    m = (n + pick(1, 254)) % 256;
-    e = pick(0, 63);
-
-    // overwrite all ones with words that clear bits
-    write_knot(n, '1);
-    rd_check(10'(2 * n));
-    rd_check(10'(2 * n + 1));
-    knot = {$urandom, $urandom} & 64'h5A5A_0F0F_3C3C_00FF;
-    write_knot(n, knot);
-    rd_check(10'(2 * n));
-    rd_check(10'(2 * n + 1));
-    for (int cal_word = 0; cal_word < 2; cal_word++) begin
-      bit [9:0] addr;
-      addr = 10'((cal_word ? ADDR_CAL : ADDR_POS) + e);
-      wr(addr, 32'hFFFF_FFFF);
-      rd_check(addr);
-      wr(addr, 32'hFFE0_0000 | ($urandom & 32'h0015_5AA5));
-      rd_check(addr);
-      wr(addr, 32'd0);
-      rd_check(addr);
-    end
-
-    // track staging: a low half alone leaves the SRAM word untouched
-    write_knot(m, {$urandom, $urandom});
-    wr(10'(2 * n), $urandom);
-    rd_check(10'(2 * n));
-    rd_check(10'(2 * n + 1));
-    wr(10'(2 * m + 1), $urandom);
-    rd_check(10'(2 * m));
-    rd_check(10'(2 * m + 1));
-    rd_check(10'(2 * n));
-
-    // every word
-    init_memories(1'b0);
-    for (int a = 0; a < 'h280; a++)
-      rd_check(10'(a));
-
-    // reads while the sweep and the interpolator use the SRAMs
-    wr(ADDR_CTRL, 32'd1);
-    begin
-      slot_t cfg;
-      cfg = plain_slot();
-      cfg.reseed = 8'hFF;
-      prime(cfg);
-      for (int i = 0; i < 3; i++) begin
-        cfg = plain_slot();
-        cfg.random_shadow  = 1'b0;
-        cfg.track_knots    = 0;
-        cfg.sweep_reads    = (lanes == 4) ? 10 : 24;
-        cfg.pos_cal_writes = 0;
-        cfg.checks         = (lanes == 4) ? 20 : 5;
-        run_slot(cfg);
-      end
-      run_slot(idle_slot());
-    end
-  endtask
-
-  task automatic test_regs();
-    slot_t cfg;
-    bit [9:0] registers [$];
-
-    // reset values, then every register
-    read_all_registers();
-    init_memories(1'b0);
-    for (int a = 'h300; a <= 'h319; a++) registers.push_back(10'(a));
-    registers.push_back(ADDR_CTRL);
-    registers.shuffle();
-    foreach (registers[i]) wr(registers[i], $urandom);
-    read_all_registers();
-    wr(ADDR_CTRL, 32'hFFFF_FFFE);
-    rd_check(ADDR_CTRL);
-    wr(ADDR_CTRL, 32'hFFFF_FFFF);
-    rd_check(ADDR_CTRL);
-
-    // unused and read-only addresses ignore writes
-    foreach (registers[i]) wr(registers[i], $urandom);
-    for (int a = 'h280; a < 'h300; a += 9) wr(10'(a), $urandom);
-    for (int a = 'h31B; a <= 'h31F; a++) wr(10'(a), $urandom);
-    for (int a = 'h323; a <= 'h3FF; a += 5) wr(10'(a), 32'hFFFF_FFFF);
-    wr(ADDR_INFO, 32'h0000_FFF0);
-    wr(ADDR_STATUS, 32'hFFFE_FFFF);
-    wr(ADDR_CTRL, 32'd1);
-    read_all_registers();
-    for (int e = 0; e < 64; e++) begin
-      rd_check(10'(ADDR_POS + e));
-      rd_check(10'(ADDR_CAL + e));
-    end
-
-    // OVERRUN from a start with no results, kept by a write of 0, cleared by a write of 1
-    wr(ADDR_SET_MAP, IDENTITY_SET_MAP);
-    next_start = cycle + 20;
-    cfg = idle_slot();
-    run_slot(cfg);
-    wr(ADDR_STATUS, 32'hFFFE_FFFF);
-    rd_check(ADDR_STATUS);
-    wr(ADDR_STATUS, 32'h0001_0000);
-    rd_check(ADDR_STATUS);
-
-    // a full reseed, then a second COMMIT that must not add a take
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    cfg.att_clear = 8'hFF;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.second_commit = 1'b1;
-    run_slot(cfg);
-    run_slot(idle_slot());
-    cfg = idle_slot();
-    cfg.clear_overrun = 1'b1;
-    run_slot(cfg);
-
-    // attitude sums grow, then a clear of some sets and a full reseed shows them
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    run_slot(cfg);
-    for (int i = 0; i < 2; i++) begin
-      cfg = plain_slot();
-      cfg.reseed = 8'h0F;
-      run_slot(cfg);
-    end
-    cfg = plain_slot();
-    cfg.att_clear = 8'h5A;
-    cfg.reseed = 8'hFF;
-    run_slot(cfg);
-
-    // RESEED written around the take: old value taken and new one kept, or new value taken
-    for (int offset = -3; offset <= 4; offset++) begin
-      cfg = plain_slot();
-      cfg.reseed        = -1;
-      cfg.late_reseed   = offset;
-      cfg.track_knots   = 0;
-      cfg.random_shadow = ($urandom_range(1) == 1);
-      run_slot(cfg);
-    end
-    cfg = plain_slot();
-    cfg.reseed = -1;
-    run_slot(cfg);
-    run_slot(idle_slot());
-    $display("RESEED around the take: %0d slots took the old value, %0d the new one", late_seen_old,
-             late_seen_new);
-  endtask
-
-  task automatic test_overrun();
-    slot_t cfg;
-    init_memories(1'b0);
-    wr(ADDR_CTRL, 32'd1);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-
-    // streaming and sweeping
-    cfg = plain_slot();
-    cfg.extra_start   = 100;
-    cfg.clear_overrun = 1'b1;
-    run_slot(cfg);
-
-    // only one of the two busy
-    cfg = plain_slot();
-    cfg.extra_start   = (lanes == 4) ? 170 : 230;
-    cfg.clear_overrun = 1'b1;
-    run_slot(cfg);
-
-    // no commit: the next start swaps with no sweep and sets OVERRUN
-    cfg = idle_slot();
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.clear_overrun = 1'b1;
-    cfg.length        = 200;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.commit = 1'b0;
-    run_slot(cfg);
-    cfg = idle_slot();
-    cfg.run_after     = 0;
-    cfg.clear_overrun = 1'b1;
-    run_slot(cfg);
-
-    // with RUN at 0 a start with no results leaves OVERRUN clear
-    run_slot(idle_slot());
-    cfg = plain_slot();
-    cfg.run_before = 1;
-    cfg.reseed     = 8'hFF;
-    run_slot(cfg);
-    run_slot(idle_slot());
-    $display("%0d sc_start pulses ignored", starts_ignored);
-    if (starts_ignored != 2)
-      fail($sformatf("%0d sc_start pulses ignored, expected 2", starts_ignored));
-  endtask
-
-  task automatic test_startup();
-    slot_t cfg;
-    init_memories(1'b0);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-
-    cfg = plain_slot();
-    run_slot(cfg);
-    cfg = idle_slot();
-    cfg.run_after = 1;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.reseed        = 8'h7F;
-    cfg.clear_overrun = 1'b1;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    run_slot(cfg);
-    run_slot(plain_slot());
-    cfg = idle_slot();
-    cfg.run_after = 0;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.run_before = 1;
-    run_slot(cfg);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    run_slot(cfg);
-    run_slot(plain_slot());
-    run_slot(idle_slot());
-  endtask
-
-  task automatic test_reset_mid();
-    slot_t cfg;
-    for (int round = 0; round < 2; round++) begin
-      if (round == 0)
-        init_memories(1'b0);
-      wr(ADDR_CTRL, 32'd1);
-      cfg = plain_slot();
-      cfg.reseed = 8'hFF;
-      prime(cfg);
-      run_slot(plain_slot());
-      run_slot(plain_slot());
-
-      // reset inside a frame; the request at the first low edge is dropped
-      cfg = idle_slot();
-      cfg.reset_at = pick(2, FRAME_BYTES);
-      run_slot(cfg);
-      if (round == 0) begin
-        reset_pulse(2, 1'b1, ADDR_SET_MAP);
-        rd_check(ADDR_SET_MAP);
-      end else begin
-        reset_pulse(2, 1'b0, ADDR_INFO);
-        rd_check(ADDR_INFO);
-      end
-      read_all_registers();
-    end
-    wr(ADDR_CTRL, 32'd1);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-    run_slot(plain_slot());
-    run_slot(idle_slot());
-  endtask
-
-  task automatic test_reset_random();
-    slot_t cfg;
-    mode          = CHECK_LOOSE;
-    random_starts = 1'b1;
-    repeat (1500) begin
-      case ($urandom_range(15))
-        0: reset_pulse(pick(2, 4), 1'($urandom), 10'($urandom));
-        1: request(1'b1, ADDR_COMMIT, $urandom);
-        2: request(1'b1, ADDR_CTRL, $urandom);
-        3: request(1'b1, 10'(ADDR_KNOT + $urandom_range(26)), $urandom);
-        4, 5: request(1'b0, 10'($urandom), $urandom);
-        default: request(1'b1, 10'($urandom), $urandom);
-      endcase
-      repeat ($urandom_range(2)) @(negedge core_clk);
-    end
-    random_starts = 1'b0;
-    @(negedge core_clk);
-    reset_pulse(pick(2, 5), 1'b1, 10'(ADDR_KNOT + $urandom_range(7)));
-    model.reset();
-    stream_start       = -FAR;
-    stream_cut         = FAR;
-    overrun_free_until = cycle;
-    mode               = CHECK_FULL;
-    read_all_registers();
-    init_memories(1'b0);
-    wr(ADDR_CTRL, 32'd1);
-    cfg = plain_slot();
-    cfg.reseed = 8'hFF;
-    prime(cfg);
-    run_slot(plain_slot());
-    run_slot(plain_slot());
-    run_slot(idle_slot());
-  endtask
-
   // main
   initial begin
     string test;
@@ -970,17 +1032,19 @@ module bws_slice_tb;
       void'($urandom(seed));
     model = new(4);
     power_on();
+    gen = new(lanes);
     case (test)
-      "workload":     test_workload();
-      "virus":        test_virus();
-      "sram":         test_sram();
-      "regs":         test_regs();
-      "overrun":      test_overrun();
-      "startup":      test_startup();
-      "reset_mid":    test_reset_mid();
-      "reset_random": test_reset_random();
+      "workload":     gen.build_workload();
+      "virus":        gen.build_virus();
+      "sram":         gen.build_sram();
+      "regs":         gen.build_regs();
+      "overrun":      gen.build_overrun();
+      "startup":      gen.build_startup();
+      "reset_mid":    gen.build_reset_mid();
+      "reset_random": gen.build_reset_random();
       default:        fail($sformatf("unknown test %s", test));
     endcase
+    run_steps();
 
     // let the last frame finish
     while (cycle < stream_start + FRAME_BYTES + 8)
@@ -993,6 +1057,11 @@ module bws_slice_tb;
       fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
     if (status_reads != 0 && refresh_max != sweep_len)
       fail($sformatf("largest REFRESH_LEN %0d, expected %0d", refresh_max, sweep_len));
+    if (test == "overrun" && starts_ignored != 2)
+      fail($sformatf("%0d sc_start pulses ignored, expected 2", starts_ignored));
+    if (test == "regs")
+      $display("RESEED around the take: %0d slots took the old value, %0d the new one", late_seen_old,
+               late_seen_new);
     $display("test %s: LANES %0d, %0d frames, %0d reads, %0d cycles", test, lanes, frames, reads, cycle);
     if (test == "workload") begin
       $display("FIGURE link_cycles %0d", run_max);
