@@ -10,7 +10,7 @@ and in the simulator (``make sim-slice sim-top``).
 ========================= ============ ================== ====================
 Level                     Bench runs   Mutants (all)      Mutants (control)
 ========================= ============ ================== ====================
-slice                     8 of 8       28 of 30, 93%      18 of 20, 90%
+slice                     8 of 8       29 of 30, 97%      19 of 20, 95%
 top                       7 of 7       28 of 30, 93%      18 of 20, 90%
 ========================= ============ ================== ====================
 
@@ -46,20 +46,18 @@ writes visible. That run is tuned to the burst's timing to one ``ctl_clk``
 cycle, so a change of the burst's timing makes it fail and must be followed
 by a new offset.
 
-The survivors below are thought invisible at the ports; none is proved so.
+The survivors below are thought invisible at the ports, by reading the
+RTL; none is proved so.
 
 ===== ======= =========================================== ======================================
 Level Number  Change                                      Why no port shows it
 ===== ======= =========================================== ======================================
-slice 4       lane sum bit 12 inverted                    a flip of bit 12 never crosses a phase
-                                                          rounding edge, which lies on a multiple
-                                                          of 2^21, and the error it leaves in the
-                                                          accumulator stays far below a phase step
-slice 7       clock of one calibration prefetch gate      the bank captures the same stable SRAM
-              inverted                                    output half a cycle earlier
-slice 93      position SRAM enable stuck at 1             adds idle reads only
-slice 101     calibration write not held off by a fetch   not analysed; a write that lands in a
-                                                          fetch cycle needs a directed test
+slice 7       clock of one calibration prefetch gate      the bank loads half a cycle early from
+              inverted                                    a stable SRAM output, and no capture
+                                                          or write copy falls in that half cycle
+slice 93      position SRAM enable stuck at 1             adds idle reads only; every sampled
+                                                          output follows a read that the design
+                                                          makes anyway
 top   1       weight SRAM enable stuck at 1 in reset      adds reads during reset only
 top   15      reset value of one broadcast data bit       the data is sampled only with a valid
 top   97      holding-read state machine step             repeats reads of a word already held
@@ -67,9 +65,27 @@ top   102     prefetch register unreset in slice 0        overwritten one edge l
                                                           sweep
 ===== ======= =========================================== ======================================
 
-Survivor 101 of the slice is a weakness of the slice bench: its virus run
-writes calibration words during sweeps, but no run forces a write into the
-exact cycle of a fetch and then compares the word. It is left open.
+Two slice survivors of the first runs were then caught by directed checks
+in ``+test=sram``. Survivor 101 (a calibration write not held off by a
+prefetch read) is caught by position and calibration writes in every phase
+of a sweep's prefetch and right after a reset, each followed by a read-back
+of all 128 words. The bench had spaced its writes so that they always fell
+in the cycles between prefetch reads. Survivor 4 (lane sum bit 12 inverted)
+had been thought invisible, but the flipped bit is stored and the next
+update carries it upward, so an element held 2^11 below a phase rounding
+edge shows it.
+
+The slice bench was then restructured so that Verilator builds it in about
+20 s instead of 19 minutes, because Verilator inlines a bench's module
+tasks and the stimulus now lives in a class (commit 9e9e0f5). The slice's
+mutation run on that bench gave the same verdicts and survivors.
+
+Other weaknesses of the benches: the slice bench compares read latency only
+against the 2 to 5 cycle window, does not compare ``st_overrun`` for 4 to 5
+cycles after each set or clear, and never commits while the interpolator
+still holds unused results. The top bench's status checks allow a band of
+630 to 660 cycles for STROBE_MISSING, and its ``irq`` check waits for the
+expected level to be steady for 16 cycles.
 
 Not run here: coverage (from RTL freeze on), gate-level simulation and the
 four-state reset simulation.

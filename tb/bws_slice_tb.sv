@@ -282,6 +282,7 @@ module bws_slice_tb;
     int       late_reseed;
     int       reset_at;
     int       length;
+    bit       phase_writes;
   } slot_t;
 
   int next_start;
@@ -294,7 +295,7 @@ module bws_slice_tb;
 
   // operations, queued by the run builders and the slot engine, issued by one executor
   typedef enum {OP_WRITE, OP_CHECK, OP_EITHER_POS, OP_EITHER_CAL, OP_STATUS, OP_TAKE, OP_START_AFTER,
-                OP_SLOT, OP_RESET, OP_GARBAGE, OP_WAKE} op_kind_t;
+                OP_SLOT, OP_RESET, OP_GARBAGE, OP_WAKE, OP_WAIT} op_kind_t;
 
   typedef struct {
     op_kind_t  kind;
@@ -310,6 +311,8 @@ module bws_slice_tb;
   class run_builder;
     int  lanes;
     op_t items [$];
+    int  phase_elements [$];
+    int  phase_count;
 
     function new(int lane_count);
       lanes = lane_count;
@@ -378,6 +381,7 @@ module bws_slice_tb;
       cfg.late_reseed    = NO_OFFSET;
       cfg.reset_at       = NO_OFFSET;
       cfg.length         = SLOT_CYCLES;
+      cfg.phase_writes   = 1'b0;
       return cfg;
     endfunction
 
@@ -486,6 +490,86 @@ module bws_slice_tb;
       put_check(addr);
     endfunction
 
+    function void read_all_tables();
+      for (int e = 0; e < 64; e++) begin
+        put_check(10'(ADDR_POS + e));
+        put_check(10'(ADDR_CAL + e));
+      end
+    endfunction
+
+    // Writes three cycles apart meet every phase of the eight-cycle prefetch pattern, and the
+    // kind changes every eight writes. Each element is written once a sweep.
+    function void start_phase_writes();
+      phase_elements.delete();
+      for (int e = 0; e < 64; e++) phase_elements.push_back(e);
+      phase_elements.shuffle();
+      phase_count = 0;
+    endfunction
+
+    function void phase_write();
+      bit cal;
+      cal = ((phase_count / 8) % 2) == 1;
+      put(cal ? OP_EITHER_CAL : OP_EITHER_POS, '0, '0, phase_elements[phase_count % 64]);
+      put(OP_WAIT, '0, '0, 2);
+      phase_count++;
+    endfunction
+
+    // writes from the first cycle after a reset, across the prefetch of element group 0;
+    // the write at the first low edge is dropped
+    function void reset_phase_writes();
+      for (int cal = 0; cal < 2; cal++) begin
+        for (int delay = 0; delay < 3; delay++) begin
+          bit [9:0] base;
+          base = cal ? ADDR_CAL : ADDR_POS;
+          put(OP_RESET, 10'(base + pick(0, 63)), 32'd1, 2);
+          put(OP_WAIT, '0, '0, delay);
+          for (int i = 0; i < 4; i++) begin
+            put_write(10'(base + pick(0, 63)), cal ? $urandom : random_pos());
+            put(OP_WAIT, '0, '0, 2);
+          end
+        end
+      end
+      read_all_tables();
+    endfunction
+
+    // One element per link sits at x = 256, y = 0 with calibration phase 0. A reseed from
+    // u = 1 leaves 2^20 in its accumulators, and one update by D_u = 0x07BFE000 brings them
+    // to 0x1FFF800, 2^11 below a rounding edge of the phase, so a lost carry from the low
+    // bits of the stored accumulator shows in the weight.
+    function void build_rounding_edge();
+      slot_t cfg;
+      for (int s = 0; s < 8; s++) begin
+        write_knot(32 * s + 3, 64'h0001_0000_0000_0000);
+        write_knot(32 * s + 4, 64'h0001_0000_0000_0000);
+        put_write(10'(ADDR_KNOT + s), {11'($urandom), 5'd3, 16'd0});
+        put_write(10'(ADDR_ATT_U + s), 32'd0);
+        put_write(10'(ADDR_ATT_V + s), 32'd0);
+      end
+      put_write(ADDR_SET_MAP, IDENTITY_SET_MAP);
+      for (int link = 0; link < 4; link++) begin
+        int e;
+        e = 16 * link + pick(0, 15);
+        put_write(10'(ADDR_POS + e), {11'($urandom), 1'b1, 10'd256, 10'd0});
+        put_write(10'(ADDR_CAL + e), {11'($urandom), 11'd0, 10'($urandom)});
+      end
+      put_write(ADDR_CTRL, 32'd1);
+      cfg = full_reseed();
+      cfg.random_shadow = 1'b0;
+      cfg.att_clear     = 8'hFF;
+      prime(cfg);
+      put(OP_WAIT, '0, '0, 40);
+      for (int s = 0; s < 8; s++)
+        put_write(10'(ADDR_ATT_U + s), 32'h07BF_E000);
+      cfg = plain_slot();
+      cfg.random_shadow  = 1'b0;
+      cfg.track_knots    = 0;
+      cfg.pos_cal_writes = 0;
+      cfg.checks         = 0;
+      put_slot(cfg);
+      put_slot(cfg);
+      put_slot(idle_slot());
+    endfunction
+
     function void read_all_registers();
       for (int a = 'h300; a <= 'h327; a++)
         put_check(10'(a));
@@ -572,6 +656,9 @@ module bws_slice_tb;
       for (int a = 0; a < 'h280; a++)
         put_check(10'(a));
 
+      // table writes against the prefetch after a reset
+      reset_phase_writes();
+
       // reads while the sweep and the interpolator use the SRAMs
       put_write(ADDR_CTRL, 32'd1);
       prime(full_reseed());
@@ -584,7 +671,26 @@ module bws_slice_tb;
         cfg.checks         = (lanes == 4) ? 20 : 5;
         put_slot(cfg);
       end
+
+      // table writes in every phase of the sweep's prefetch, then a sweep that uses them
+      for (int i = 0; i < 2; i++) begin
+        cfg = plain_slot();
+        cfg.random_shadow  = 1'b0;
+        cfg.track_knots    = 0;
+        cfg.pos_cal_writes = 0;
+        cfg.checks         = 0;
+        cfg.phase_writes   = 1'b1;
+        put_slot(cfg);
+      end
+      cfg = full_reseed();
+      cfg.random_shadow  = 1'b0;
+      cfg.pos_cal_writes = 0;
+      put_slot(cfg);
       put_slot(idle_slot());
+      read_all_tables();
+
+      // accumulator carry at a rounding edge
+      build_rounding_edge();
     endfunction
 
     function void build_regs();
@@ -612,10 +718,7 @@ module bws_slice_tb;
       put_write(ADDR_STATUS, 32'hFFFE_FFFF);
       put_write(ADDR_CTRL, 32'd1);
       read_all_registers();
-      for (int e = 0; e < 64; e++) begin
-        put_check(10'(ADDR_POS + e));
-        put_check(10'(ADDR_CAL + e));
-      end
+      read_all_tables();
 
       // OVERRUN from a start with no results, kept by a write of 0, cleared by a write of 1
       put_write(ADDR_SET_MAP, IDENTITY_SET_MAP);
@@ -800,6 +903,7 @@ module bws_slice_tb;
       end
       OP_TAKE: void'(model.take_next_slot());
       OP_START_AFTER: next_start = cycle + op.count;
+      OP_WAIT: repeat (op.count) @(negedge core_clk);
       default: fail("bench: operation out of place");
     endcase
   endtask
@@ -865,6 +969,13 @@ module bws_slice_tb;
       sweep_end = cycle - 4;
     else if (last_request > sweep_end - 6)
       fail("bench schedule: shadow writes reach the end of the sweep");
+    if (cfg.phase_writes) begin
+      gen.start_phase_writes();
+      while (cycle + 1 <= sweep_end - 4 && gen.phase_count < 64) begin
+        gen.phase_write();
+        flush();
+      end
+    end
 
     // take
     if (cfg.late_reseed != NO_OFFSET) begin
