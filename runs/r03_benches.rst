@@ -3,8 +3,8 @@ Benches and mutation runs
 
 Both benches were run by the sign-off's function checks (``make ci``, which
 calls ``signoff run ... --only lock,design,bench,mutants`` at both levels) on
-a clean clone of commit d41731d with the sign-off configurations of this
-record. Every run of both benches passed in the sign-off's Verilator build,
+a clean clone, first of commit d41731d and last of f473b7a, whose figures
+the table gives. Every run of both benches passed in the sign-off's Verilator build,
 and in the simulator (``make sim-slice sim-top``).
 
 ========================= ============ ================== ====================
