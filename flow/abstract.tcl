@@ -3,7 +3,7 @@ set_thread_count $threads
 
 set views_dir $build_dir/views
 file mkdir $views_dir
-read_db $build_dir/4_place.odb
+read_db $build_dir/final.odb
 
 # one corner a session: with several loaded, a fast view takes the slow clock-to-output
 if {![info exists ::env(CORNER)]} {
@@ -19,5 +19,7 @@ foreach lib $lib_files($corner) {
 set ::no_driving_cell 1
 read_sdc $sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib

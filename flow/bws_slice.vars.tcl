@@ -52,7 +52,11 @@ set site asap7sc7p5t
 set core_utilization 0.53
 # scan flops, their tie cells, taps and placement buffers grow the synthesized area (measured on the last placed run)
 set placement_growth 1.24
-set core_margin 1.08
+set core_margin_x 1.08
+# the south core edge lies on both the row grid and the macro pin step
+set core_margin_y 2.16
+# macro pins lie 0.06 um above a 0.048 um step, so origins on that step put them on the M4 tracks
+set macro_pin_grid 0.048
 set macro_gap 1.08
 set macro_row_halo {2.0 2.0}
 set min_row_band 14.0
@@ -73,7 +77,7 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set macro_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
+set macro_m5_strap {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3}
 
 # scan
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
@@ -82,7 +86,33 @@ set scan_enable_port scan_en
 set tie_low_cell TIELOx1_ASAP7_75t_R
 # until the chains are stitched after placement, a scan output may have no timed path
 set unstitched_scan_ports {scan_out*}
+set scan_chain_count 4
+set scan_row_pitch 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.62
 set min_slack_ps {core_clk -50}
+
+# clock tree
+set clock_estimate_layer M5
+set macro_clock_pin_names {clk rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew_ps 40
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew_ps 25
+set setup_margin_ps 20
+set hold_margin_ps 15
+set clock_matching {}
+
+# routing and fill
+set route_adjustments {M2-M6 0.25}
+# every threshold flavour needs fillers of its own implant
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -77,6 +77,8 @@ set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # scan
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
@@ -85,7 +87,38 @@ set scan_enable_port scan_en
 set tie_low_cell TIELOx1_ASAP7_75t_R
 # until the chains are stitched after placement, a scan output may have no timed path
 set unstitched_scan_ports {scan_out*}
+set scan_core_chain_count 8
+set slice_chain_listing build/bws_slice/scan_chains.txt
+set scan_row_pitch 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.70
 set min_slack_ps {core_clk -50 ctl_clk -100}
+
+# clock tree
+set clock_estimate_layer M5
+set macro_clock_pin_names {clk rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew_ps 40
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew_ps 25
+set setup_margin_ps 20
+set hold_margin_ps 15
+# ctl_clk registers meet core_clk top registers within 30 ps (aim 10)
+set clock_matching {ctl_clk core_clk}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_match_tolerance_ps 10
+set clock_match_max_buffers 40
+
+# routing and fill
+set route_adjustments {M2-M7 0.25}
+# every threshold flavour needs fillers of its own implant
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

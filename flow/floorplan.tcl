@@ -55,28 +55,30 @@ if {$design eq "bws_slice"} {
   # the west column must leave rows of at least the tap distance above it, and the width gives way
   set column_height $min_row_band
   foreach inst [concat [insts_of fakeregfile_128x64] [insts_of fakeram7_64x21]] {
-    set column_height [expr {$column_height + [lindex [master_size $inst] 1] + $macro_gap}]
+    set column_height [expr {$column_height + [lindex [master_size $inst] 1] + $macro_gap + $macro_pin_grid}]
   }
   if {$column_height > $core_height} {
     puts [format "floorplan: core height raised from %.2f to %.2f um by the west column" $core_height $column_height]
     set core_height $column_height
   }
-  set core_height [snap $core_height 0.54]
+  # a core edge on both the row pair and the macro pin step lets the north macro sit flush and on tracks
+  set core_height [snap $core_height 2.16]
   set core_width [snap [expr {$core_area / $core_height}] 0.432]
-  set die_width [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
 } else {
   set slice_master [[ord::get_db] findMaster bws_slice]
   set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
   set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
   set die_width [snap [expr {4 * $slice_width + 3 * $channel + 2 * $margin}] 0.432]
   set die_height [snap [expr {2 * $slice_height + $strip_height + 2 * $margin}] 0.54]
-  set core_margin $margin
+  set core_margin_x $margin
+  set core_margin_y $margin
 }
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin \
-    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -91,7 +93,7 @@ if {$design eq "bws_slice"} {
   foreach inst [concat [insts_of fakeregfile_128x64] [insts_of fakeram7_64x21]] {
     lassign [master_size $inst] width height
     place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY -exact
-    set y [expr {$y + $height + $macro_gap}]
+    set y [snap [expr {$y + $height + $macro_gap}] $macro_pin_grid]
   }
 
   # east column: weight banks from the south, pins facing west
@@ -99,7 +101,7 @@ if {$design eq "bws_slice"} {
   foreach inst [insts_of fakeram7_128x64] {
     lassign [master_size $inst] width height
     place_macro -macro_name [$inst getName] -location [list [expr {$core_x1 - $width}] $y] -orientation R0 -exact
-    set y [expr {$y + $height + $macro_gap}]
+    set y [snap [expr {$y + $height + $macro_gap}] $macro_pin_grid]
   }
 
   # track memory in the north-east corner, pins facing the interpolator

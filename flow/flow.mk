@@ -20,15 +20,15 @@ $(SLICE)/3_scan.odb: $(SLICE)/2_pdn.odb flow/scan_swap.tcl flow/bws_slice.vars.t
 	$(call layout_step,bws_slice,flow/scan_swap.tcl,$(SLICE)/3_scan.log)
 	grep "^scan_swap:" $(SLICE)/3_scan.log
 
-$(SLICE)/4_place.odb $(SLICE)/4_place.def: $(SLICE)/3_scan.odb flow/place.tcl flow/bws_slice.vars.tcl
+$(SLICE)/4_place.odb $(SLICE)/4_place.def $(SLICE)/scan_chains.txt: $(SLICE)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/bws_slice.vars.tcl
 	$(call layout_step,bws_slice,flow/place.tcl,$(SLICE)/4_place.log)
 	grep "^place:" $(SLICE)/4_place.log
 
-$(SLICE)/views/bws_slice.lef: $(SLICE)/4_place.odb flow/abstract.tcl
+$(SLICE)/views/bws_slice.lef: $(SLICE)/final.odb flow/abstract.tcl
 	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract.log)
 
 # each corner's view is written in a session of its own
-$(SLICE)/views/bws_slice_%.lib: $(SLICE)/4_place.odb flow/abstract.tcl
+$(SLICE)/views/bws_slice_%.lib: $(SLICE)/final.odb flow/abstract.tcl
 	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract_$*.log,CORNER=$*)
 
 # top
@@ -43,7 +43,7 @@ $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/scan_swap.tcl flow/bws_top.vars.tcl
 	$(call layout_step,bws_top,flow/scan_swap.tcl,$(TOP)/3_scan.log)
 	grep "^scan_swap:" $(TOP)/3_scan.log
 
-$(TOP)/4_place.odb $(TOP)/4_place.def: $(TOP)/3_scan.odb flow/place.tcl flow/bws_top.vars.tcl
+$(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/scan_chains.txt: $(TOP)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/bws_top.vars.tcl $(SLICE)/scan_chains.txt
 	$(call layout_step,bws_top,flow/place.tcl,$(TOP)/4_place.log)
 	grep "^place:" $(TOP)/4_place.log
 
@@ -76,3 +76,54 @@ build/%/4_place.func.rpt build/%/4_place.shift.rpt: build/%/4_place.odb flow/rep
 
 report-modes-%: build/%/4_place.func.rpt
 	@grep -h "^mode" build/$*/4_place.func.rpt build/$*/4_place.shift.rpt
+
+# clock tree and repair after it
+$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/cts.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/cts.tcl,$(SLICE)/5_cts.log)
+	grep "^cts:" $(SLICE)/5_cts.log | tail -5
+
+$(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/route.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/route.tcl,$(SLICE)/6_route.log)
+	grep "^route:" $(SLICE)/6_route.log | tail -5
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/6_route.odb flow/final.tcl
+	$(call layout_step,bws_slice,flow/final.tcl,$(SLICE)/7_final.log)
+	grep -A3 "^final:" $(SLICE)/7_final.log
+
+# GDS: the routed DEF with the cells' own layouts; the kit's SRAM abstracts have no layout
+PYTHON ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS = $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x21,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --def $< --out $@ > $(SLICE)/8_gds.log 2>&1 || { tail -20 $(SLICE)/8_gds.log; exit 1; }
+	tail -1 $(SLICE)/8_gds.log
+
+.PHONY: gds-slice route-slice
+route-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+
+# top: tree, route and final, as for the slice
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/cts.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/cts.tcl,$(TOP)/5_cts.log)
+	grep "^cts:" $(TOP)/5_cts.log | tail -5
+
+$(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/route.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/route.tcl,$(TOP)/6_route.log)
+	grep "^route:" $(TOP)/6_route.log | tail -5
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_route.odb flow/final.tcl
+	$(call layout_step,bws_top,flow/final.tcl,$(TOP)/7_final.log)
+	grep -A3 "^final:" $(TOP)/7_final.log
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(SLICE)/views/bws_slice.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(SLICE)/final.gds) --def $< --out $@ > $(TOP)/8_gds.log 2>&1 || { tail -20 $(TOP)/8_gds.log; exit 1; }
+	tail -1 $(TOP)/8_gds.log
+
+.PHONY: route-top gds-top
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds

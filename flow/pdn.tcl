@@ -27,8 +27,8 @@ if {$design eq "bws_slice"} {
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
 } else {
-  # rails in the strip, M7 straps, M8 and M9 mesh
-  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  # rails in the strip, M7 straps, M8 and M9 mesh; the bumps are added as pins below
+  define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M7 {*}$m7_strap
@@ -47,6 +47,78 @@ if {$design eq "bws_slice"} {
   add_pdn_connect -grid slices -layers {M7 M8}
 }
 pdngen
+
+# Bumps stand at a 50 um pitch, VDD and VSS in a checkerboard, and none over the PLL keep-out. Each is a pin
+# on the M9 strap of its net nearest the bump centre, as long as the pad, so sign-off feeds the grid there.
+if {$design eq "bws_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set keep_out ""
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set keep_out [$blockage getBBox]
+    }
+  }
+  if {$keep_out eq ""} {
+    puts "pdn: no keep-out blockage found"
+    exit 1
+  }
+  set m9 [[ord::get_db_tech] findLayer M9]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps($net_name) {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set bterm($net_name) [odb::dbBTerm_create $net $net_name]
+    $bterm($net_name) setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm($net_name) setIoType INOUT
+  }
+  set pitch [expr {round($bump_pitch * $dbu)}]
+  set half_pad [expr {round($bump_pad / 2.0 * $dbu)}]
+  set bumps(VDD) 0
+  set bumps(VSS) 0
+  set skipped 0
+  for {set column 0} {[$die xMin] + $pitch / 2 + $column * $pitch < [$die xMax]} {incr column} {
+    for {set row 0} {[$die yMin] + $pitch / 2 + $row * $pitch < [$die yMax]} {incr row} {
+      set x [expr {[$die xMin] + $pitch / 2 + $column * $pitch}]
+      set y [expr {[$die yMin] + $pitch / 2 + $row * $pitch}]
+      if {$x + $half_pad > [$keep_out xMin] && $x - $half_pad < [$keep_out xMax]
+          && $y + $half_pad > [$keep_out yMin] && $y - $half_pad < [$keep_out yMax]} {
+        incr skipped
+        continue
+      }
+      set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      set best ""
+      foreach strap $straps($net_name) {
+        lassign $strap x0 y0 x1 y1
+        if {$y1 - $y0 < 2 * $half_pad} continue
+        set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $strap
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "pdn: no $net_name strap under the bump at column $column, row $row"
+        exit 1
+      }
+      # near the die edge the straps end short of the bump, and the pad slides along its strap
+      lassign $best x0 y0 x1 y1
+      set pad_y [expr {min(max($y, $y0 + $half_pad), $y1 - $half_pad)}]
+      set pin [odb::dbBPin_create $bterm($net_name)]
+      odb::dbBox_create $pin $m9 $x0 [expr {$pad_y - $half_pad}] $x1 [expr {$pad_y + $half_pad}]
+      $pin setPlacementStatus FIRM
+      incr bumps($net_name)
+    }
+  }
+  puts "pdn: $bumps(VDD) VDD and $bumps(VSS) VSS bumps, $skipped sites left out over the keep-out"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

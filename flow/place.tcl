@@ -29,49 +29,54 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # unconstrained endpoints: a pin held by a tie cell or timed by a path delay is no miss
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set setup_messages [utl::teeStringEnd]
-set tie_held 0
-set path_timed 0
-foreach line [split $setup_messages \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set pins [get_pins -quiet $pattern]
-  if {[llength $pins] == 0} {
-    set pins [get_ports -quiet $pattern]
-  }
-  if {[llength $pins] != 1} {
-    lappend misses "unconstrained endpoint: $name (not found again)"
-    continue
-  }
-  set held 0
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins] -filter "direction==output"] {
-    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      set held 1
+proc unconstrained_endpoints {waived_ports} {
+  set found {}
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set setup_messages [utl::teeStringEnd]
+  set tie_held 0
+  set path_timed 0
+  foreach line [split $setup_messages \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $pattern]
+    }
+    if {[llength $pins] != 1} {
+      lappend found "unconstrained endpoint: $name (not found again)"
+      continue
+    }
+    set held 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins] -filter "direction==output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      incr tie_held
+      continue
+    }
+    if {[llength [find_timing_paths -to $pins -path_delay max]] > 0} {
+      incr path_timed
+      continue
+    }
+    set waived 0
+    foreach port_pattern $waived_ports {
+      if {[string match $port_pattern $name]} {
+        set waived 1
+      }
+    }
+    if {$waived} {
+      puts "place: waived unconstrained $name, a scan output without a timed path until the chains are stitched"
+    } else {
+      lappend found "unconstrained endpoint: $name"
     }
   }
-  if {$held} {
-    incr tie_held
-    continue
-  }
-  if {[llength [find_timing_paths -to $pins -path_delay max]] > 0} {
-    incr path_timed
-    continue
-  }
-  set waived 0
-  foreach port_pattern $unstitched_scan_ports {
-    if {[string match $port_pattern $name]} {
-      set waived 1
-    }
-  }
-  if {$waived} {
-    puts "place: waived unconstrained $name, a scan output without a timed path until the chains are stitched"
-  } else {
-    lappend misses "unconstrained endpoint: $name"
-  }
+  puts "place: $tie_held endpoints held by tie cells, $path_timed timed by path delays alone"
+  return $found
 }
-puts "place: $tie_held endpoints held by tie cells, $path_timed timed by path delays alone"
+set misses [concat $misses [unconstrained_endpoints $unstitched_scan_ports]]
 
 # macros: fixed, on the grid, inside the core, apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -130,13 +135,26 @@ if {[llength $misses] > 0} {
   exit 1
 }
 
+# a buffer at each port that switches, so the port's load and the wire behind it are the cell's
+buffer_ports -buffer_cell $port_buffer
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# scan chains by location, then every endpoint must be timed
+source [file join [file dirname [info script]] scan_stitch.tcl]
+set stitch_misses [unconstrained_endpoints {}]
+if {[llength $stitch_misses] > 0} {
+  puts "place: [llength $stitch_misses] misses after stitching"
+  foreach miss [lrange $stitch_misses 0 49] {
+    puts "  $miss"
+  }
+  exit 1
+}
+
 # repair
 repair_design
-repair_tie_fanout -separation 1.0 $tie_low_cell/L
 detailed_placement
 repair_timing -setup -skip_pin_swap
 detailed_placement

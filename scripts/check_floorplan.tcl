@@ -244,6 +244,73 @@ if {$design eq "bws_slice"} {
     }
   }
 
+  # no wire below M8 and no bump over the keep-out
+  proc over_keep_out {box} {
+    upvar pll_x0 x0 pll_x1 x1 pll_y0 y0 pll_y1 y1
+    return [expr {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1 && [um [$box yMax]] > $y0 && [um [$box yMin]] < $y1}]
+  }
+  # each segment between two points of a path, on the layer that the path is on there
+  proc low_wire_over_keep_out {wire} {
+    upvar pll_x0 x0 pll_x1 x1 pll_y0 y0 pll_y1 y1 low_layers low_layers
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        set previous ""
+      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && [[$decoder getLayer] getName] in $low_layers} {
+          lassign $previous ax ay
+          lassign $point bx by
+          if {[um [expr {max($ax, $bx)}]] > $x0 && [um [expr {min($ax, $bx)}]] < $x1
+              && [um [expr {max($ay, $by)}]] > $y0 && [um [expr {min($ay, $by)}]] < $y1} {
+            return 1
+          }
+        }
+        set previous $point
+      }
+    }
+    return 0
+  }
+  set low_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < 8} {
+      lappend low_layers [$layer getName]
+    }
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [low_wire_over_keep_out $wire]} {
+      miss "net [$net getName] has wire below M8 over the PLL keep-out"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] eq "NULL"} continue
+        if {[[$box getTechLayer] getName] in $low_layers && [over_keep_out $box]} {
+          miss "supply net [$net getName] has [[$box getTechLayer] getName] wire over the PLL keep-out"
+          break
+        }
+      }
+    }
+  }
+  set bump_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr bump_count
+        if {[over_keep_out $box]} {
+          miss "bump of [$bterm getName] over the PLL keep-out"
+        }
+      }
+    }
+  }
+  puts "check: $bump_count bumps"
+  if {$bump_count == 0} {
+    miss "no bumps"
+  }
+
   # fence
   set fence_area 0.0
   set fenced_area 0.0

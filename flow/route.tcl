@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
+set_thread_count $threads
+set start [clock seconds]
+
+read_db $build_dir/5_cts.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $lib_files($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {$design eq "bws_top"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# scan enable stays free through repair, as in the tree stage
+unset_case_analysis [get_ports $scan_enable_port]
+
+# global route
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: after global route"
+report_checks -path_delay max -format slack_only -digits 1
+report_checks -path_delay min -format slack_only -digits 1
+
+# repair on global routes, then route the changes
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+repair_antennas
+check_antennas
+
+# fillers go in ahead of detailed routing, because decaps added after it can break spacing to wires
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# detailed route
+detailed_route -output_drc $build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+write_db $build_dir/6_route.odb
+write_def $build_dir/6_route.def
+write_verilog $build_dir/6_route.v
+puts [format "route: %d s" [expr {[clock seconds] - $start}]]
