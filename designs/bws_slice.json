@@ -42,6 +42,7 @@
       "+test=virus",
       "+test=sram",
       "+test=regs",
+      "+test=maps",
       "+test=overrun",
       "+test=startup",
       "+test=reset_mid",

@@ -315,8 +315,8 @@ package bws_model_pkg;
       overrun = 1'b1;
     endfunction
 
-    // A repeated set in the map would make the update order matter; the model updates every
-    // (element, set) pair once per sweep, which holds for a permutation.
+    // each set named in the map is updated once per element, and every position that names
+    // it sends the updated value
     function void sweep();
       bit [7:0] present;
       swept              = result;

@@ -280,15 +280,22 @@ module bws_slice_tb;
     bit       virus;
     int       extra_start;
     int       late_reseed;
+    int       late_clear;
     int       reset_at;
     int       length;
     bit       phase_writes;
+    bit       large_att;
+    bit       fixed_map;
+    bit [23:0] map;
   } slot_t;
 
   int next_start;
   int refresh_max = 0;
   int late_seen_old = 0;
   int late_seen_new = 0;
+  int clear_seen_old = 0;
+  int clear_seen_new = 0;
+  bit write_before_take [int];
   int status_reads = 0;
   real virus_from_ns = -1.0;
   real virus_to_ns = -1.0;
@@ -379,9 +386,13 @@ module bws_slice_tb;
       cfg.virus          = 1'b0;
       cfg.extra_start    = NO_OFFSET;
       cfg.late_reseed    = NO_OFFSET;
+      cfg.late_clear     = NO_OFFSET;
       cfg.reset_at       = NO_OFFSET;
       cfg.length         = SLOT_CYCLES;
       cfg.phase_writes   = 1'b0;
+      cfg.large_att      = 1'b0;
+      cfg.fixed_map      = 1'b0;
+      cfg.map            = IDENTITY_SET_MAP;
       return cfg;
     endfunction
 
@@ -452,7 +463,7 @@ module bws_slice_tb;
           bit [31:0] c_u, c_v;
           c_u = random_att();
           c_v = random_att();
-          if (cfg.virus) begin
+          if (cfg.virus || cfg.large_att) begin
             c_u = 32'(pick(1 << 20, 1 << 28));
             c_v = s[0] ? 32'(pick(1 << 20, 1 << 28)) : -32'(pick(1 << 20, 1 << 28));
             if (s[0]) c_u = -c_u;
@@ -460,7 +471,10 @@ module bws_slice_tb;
           put_write(10'(ADDR_ATT_U + s), c_u);
           put_write(10'(ADDR_ATT_V + s), c_v);
         end
-        put_write(ADDR_SET_MAP, {8'($urandom), ($urandom_range(2) == 0) ? IDENTITY_SET_MAP : random_map()});
+        put_write(ADDR_SET_MAP, {8'($urandom), cfg.fixed_map ? cfg.map :
+                                 ($urandom_range(2) == 0) ? IDENTITY_SET_MAP : random_map()});
+      end else if (cfg.fixed_map) begin
+        put_write(ADDR_SET_MAP, {8'($urandom), cfg.map});
       end
       if (cfg.att_clear != 0)
         put_write(ADDR_ATT_CLR, {24'($urandom), cfg.att_clear});
@@ -765,6 +779,75 @@ module bws_slice_tb;
       cfg.reseed = -1;
       put_slot(cfg);
       put_slot(idle_slot());
+
+      // ATT_CLR around the take, with corrections large enough that every reseed shows the sums
+      cfg = full_reseed();
+      cfg.large_att = 1'b1;
+      put_slot(cfg);
+      for (int offset = -3; offset <= 4; offset++) begin
+        cfg = full_reseed();
+        cfg.large_att   = 1'b1;
+        cfg.att_clear   = (offset % 2 == 0) ? 8'h0F : 8'h00;
+        cfg.late_clear  = offset;
+        cfg.track_knots = 0;
+        put_slot(cfg);
+      end
+      cfg = full_reseed();
+      cfg.large_att = 1'b1;
+      put_slot(cfg);
+      put_slot(idle_slot());
+    endfunction
+
+    // Repeated sets in the map. The later positions send the value that the first position
+    // updated, so the lanes forward sums from one to five issues back, and six or seven back
+    // read the accumulator file. Each map is swept once with a reseed and once without.
+    function void build_maps();
+      slot_t     cfg;
+      bit [23:0] map;
+      bit [23:0] labels;
+      bit [2:0]  patterns [10][8] = '{
+        '{0, 0, 1, 1, 2, 2, 3, 3},
+        '{0, 1, 0, 1, 2, 3, 2, 3},
+        '{0, 1, 2, 0, 1, 2, 3, 4},
+        '{0, 1, 2, 3, 0, 1, 2, 3},
+        '{0, 1, 2, 3, 4, 0, 1, 2},
+        '{0, 1, 2, 3, 4, 5, 0, 1},
+        '{0, 1, 2, 3, 4, 5, 6, 0},
+        '{0, 1, 0, 2, 0, 3, 3, 1},
+        '{5, 5, 5, 5, 5, 5, 5, 5},
+        '{0, 1, 2, 3, 4, 5, 6, 7}
+      };
+      init_memories(1'b0);
+      put_write(ADDR_CTRL, 32'd1);
+      cfg = full_reseed();
+      cfg.large_att = 1'b1;
+      prime(cfg);
+      foreach (patterns[i]) begin
+        labels = random_map();
+        foreach (patterns[i][p])
+          map[3 * p +: 3] = map_set(labels, patterns[i][p]);
+        for (int k = 0; k < 2; k++) begin
+          cfg = (k == 0) ? full_reseed() : plain_slot();
+          cfg.large_att   = 1'b1;
+          cfg.fixed_map   = 1'b1;
+          cfg.map         = map;
+          cfg.track_knots = 0;
+          put_slot(cfg);
+        end
+      end
+
+      // random maps, repeats likely
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < 8; p++)
+          map[3 * p +: 3] = 3'($urandom);
+        cfg = plain_slot();
+        cfg.reseed    = (i == 2) ? 8'hFF : 0;
+        cfg.large_att = 1'b1;
+        cfg.fixed_map = 1'b1;
+        cfg.map       = map;
+        put_slot(cfg);
+      end
+      put_slot(idle_slot());
     endfunction
 
     function void build_overrun();
@@ -988,14 +1071,38 @@ module bws_slice_tb;
       rd(ADDR_RESEED, got);
       if (got == {24'd0, value}) begin
         late_seen_old++;
+        write_before_take[cfg.late_reseed] = 1'b0;
         void'(model.take_next_slot());
         model.write(ADDR_RESEED, {24'd0, value});
       end else if (got == 32'd0) begin
         late_seen_new++;
+        write_before_take[cfg.late_reseed] = 1'b1;
         model.write(ADDR_RESEED, {24'd0, value});
         void'(model.take_next_slot());
       end else begin
         fail($sformatf("RESEED %08h after a write of %02h around the take", got, value));
+      end
+    end else if (cfg.late_clear != NO_OFFSET) begin
+      // ATT_CLR reads 0, so the order at each offset comes from the RESEED probe at that
+      // offset, because both registers are decoded in the same cycle. The late write clears
+      // only sets 4 to 7 and the early ones only sets 0 to 3, so a clear taken at the wrong
+      // take moves the attitude sums, which the next reseed shows in the weights.
+      bit [31:0] value;
+      value = {24'($urandom), 4'($urandom_range(14) + 1), 4'd0};
+      wait_until(sweep_end + cfg.late_clear - 1);
+      request(1'b1, ADDR_ATT_CLR, value);
+      wait_until(sweep_end + 4);
+      if (!write_before_take.exists(cfg.late_clear)) begin
+        fail($sformatf("bench: no RESEED probe at take offset %0d", cfg.late_clear));
+        void'(model.take_next_slot());
+      end else if (write_before_take[cfg.late_clear]) begin
+        clear_seen_new++;
+        model.write(ADDR_ATT_CLR, value);
+        void'(model.take_next_slot());
+      end else begin
+        clear_seen_old++;
+        void'(model.take_next_slot());
+        model.write(ADDR_ATT_CLR, value);
       end
     end else begin
       wait_until(sweep_end + 4);
@@ -1149,6 +1256,7 @@ module bws_slice_tb;
       "virus":        gen.build_virus();
       "sram":         gen.build_sram();
       "regs":         gen.build_regs();
+      "maps":         gen.build_maps();
       "overrun":      gen.build_overrun();
       "startup":      gen.build_startup();
       "reset_mid":    gen.build_reset_mid();
@@ -1170,9 +1278,14 @@ module bws_slice_tb;
       fail($sformatf("largest REFRESH_LEN %0d, expected %0d", refresh_max, sweep_len));
     if (test == "overrun" && starts_ignored != 2)
       fail($sformatf("%0d sc_start pulses ignored, expected 2", starts_ignored));
-    if (test == "regs")
+    if (test == "regs") begin
       $display("RESEED around the take: %0d slots took the old value, %0d the new one", late_seen_old,
                late_seen_new);
+      $display("ATT_CLR around the take: %0d slots kept the clear for the next take, %0d took it", clear_seen_old,
+               clear_seen_new);
+      if (clear_seen_old == 0 || clear_seen_new == 0)
+        fail("ATT_CLR around the take did not meet both sides of the take");
+    end
     $display("test %s: LANES %0d, %0d frames, %0d reads, %0d cycles", test, lanes, frames, reads, cycle);
     if (test == "workload") begin
       $display("FIGURE link_cycles %0d", run_max);

@@ -868,6 +868,11 @@ module bws_top_tb;
           wr(TOP_HO_SLOT, first_slot + 17);
           wr(TOP_HO_MAP, {8'd0, map_pairs});
         end
+        // attitude clears land after this slot's take and restart the sums at the next one
+        15: begin
+          wr(all_addr(ADDR_ATT_CLR), 32'h0000_00A5);
+          wr(slice_addr(4, ADDR_ATT_CLR), 32'hFFFF_FF18);
+        end
         16: begin
           rd_check(TOP_SET_MAP);
           rd_check(TOP_STATUS);
@@ -892,6 +897,30 @@ module bws_top_tb;
     rd_check(TOP_STATUS);
   endtask
 
+  // Slice SRAM reads and rewrites of the words the model holds, from the strobe at edge0 to
+  // past the end of the interpolation. The core side reaches the slices in one parity of
+  // core_clk, so a slot of each parity meets both phases of the prefetch and track reads.
+  task automatic sram_traffic(longint edge0);
+    for (int item = 0; cycle < edge0 + 200; item++) begin
+      int       s;
+      bit [9:0] word;
+      s = item % 8;
+      case (item % 3)
+        0: word = ADDR_POS + 10'((7 * item) % 64);
+        1: word = ADDR_CAL + 10'((5 * item) % 64);
+        default: word = {1'b0, 8'(37 * item), 1'b0};
+      endcase
+      if (word < ADDR_POS) begin
+        wr(slice_addr(s, word), chip.slices[s].track[word[8:1]][31:0]);
+        wr(slice_addr(s, word + 10'd1), chip.slices[s].track[word[8:1]][63:32]);
+        rd_check(slice_addr(s, word + 10'd1));
+      end else begin
+        rd_check(slice_addr(s, word));
+        wr(slice_addr(s, word), chip.slices[s].read(word));
+      end
+    end
+  endtask
+
   task automatic test_strobes();
     longint last;
     bit accepted;
@@ -914,11 +943,13 @@ module bws_top_tb;
     wr(TOP_STATUS, 32'h01);
     check_irq();
 
-    // exactly on time, then late, then a long pulse
+    // exactly on time, then late, then a long pulse; SRAM traffic in both slots of odd spacing
     strobe_expect(last + 320, first_slot + 3, 1'b1);
     last += 320;
+    sram_traffic(last);
     strobe_expect(last + 333, first_slot + 4, 1'b1);
     last += 333;
+    sram_traffic(last);
     strobe_at(last + 320, first_slot + 5, 6, accepted);
     last += 320;
     strobe_expect(last + 100, first_slot + 6, 1'b0);
@@ -1314,6 +1345,44 @@ module bws_top_tb;
           end
           repeat (10) @(negedge ctl_clk);
         end
+      end
+    end
+
+    // Core reset just after the handshake of an address beat alone, a data beat alone, and a
+    // write with a read that waits behind it in the bridge. None reaches the core side, so
+    // each is answered SLVERR once the reset has gone. The read data of a cut read is not
+    // specified and is not compared.
+    begin
+      bit [15:0] write_word, read_word;
+      string     held_case [3] = '{"an address beat alone", "a data beat alone", "a write and a read"};
+      write_word = slice_addr(2, ADDR_CAL + 10'd11);
+      read_word  = slice_addr(6, ADDR_POS + 10'd1);
+      wr(write_word, {11'd0, 21'($urandom)});
+      wr(read_word, {11'd0, 21'($urandom)});
+      for (int held = 0; held < 3; held++) begin
+        bit [1:0]  held_resp, read_resp_seen;
+        bit [31:0] read_value;
+        @(negedge ctl_clk);
+        fork
+          axi_write(write_word, {11'd0, 21'($urandom)}, held_resp, 4'hF, (held == 1) ? 40 : 0,
+                    (held == 0) ? 40 : 0);
+          if (held == 2)
+            axi_read(read_word, read_value, read_resp_seen);
+          begin
+            @(posedge ctl_clk);
+            @(negedge core_clk);
+            assert_core_reset();
+            repeat (8) @(negedge core_clk);
+            core_rst_n = 1'b1;
+          end
+        join
+        if (held_resp !== SLVERR)
+          fail($sformatf("core reset after %s: write answered %b", held_case[held], held_resp));
+        if (held == 2 && read_resp_seen !== SLVERR)
+          fail($sformatf("core reset after %s: read answered %b", held_case[held], read_resp_seen));
+        rd_check(write_word);
+        rd_check(read_word);
+        repeat (10) @(negedge ctl_clk);
       end
     end
   endtask
