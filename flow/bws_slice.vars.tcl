@@ -92,6 +92,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
+set static_ports {test_mode scan_en}
 set place_density 0.62
 set min_slack_ps {core_clk -50}
 

@@ -137,6 +137,35 @@ if {[llength $misses] > 0} {
 
 # a buffer at each port that switches, so the port's load and the wire behind it are the cell's
 buffer_ports -buffer_cell $port_buffer
+# buffer_ports passes by asynchronous inputs such as the resets; the test controls are static in every mode
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] in $clock_ports || [get_full_name $port] in $static_ports} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+  if {[llength $loads] == 0} continue
+  set name [string map {[ _ ] _} [get_full_name $port]]
+  insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name input_buf_$name -net_name input_$name
+}
+
+# port buffers stay through every later repair
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+    }
+  }
+}
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -106,6 +106,7 @@ proc remove_dangling {inst} {
     }
   }
   set inputs {}
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -143,6 +144,7 @@ proc drive_port {name net} {
   foreach iterm [$port getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
+      $inst setDoNotTouch 0
       $iterm disconnect
       remove_dangling $inst
     }
@@ -150,6 +152,7 @@ proc drive_port {name net} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] scan_out_buf_[string map {[ _ ] _} $name]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port
+  $buffer setDoNotTouch 1
   return $buffer
 }
 
