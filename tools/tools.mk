@@ -48,3 +48,17 @@ sim-slice:
 
 sim-top:
 	SIM=$(SIM) tools/sim.sh bws_top
+
+# scan shift through every chain, and the four-state reset check, on the routed netlists
+.PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top
+scan-shift-slice: build/bws_slice/final.v build/bws_slice/scan_chains.txt
+	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh bws_slice build/bws_slice/final.v build/bws_slice/scan_chains.txt
+
+scan-shift-top: build/bws_top/final.v build/bws_top/scan_chains.txt build/bws_slice/final.v
+	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh bws_top build/bws_top/final.v build/bws_top/scan_chains.txt build/bws_slice/final.v
+
+xcheck-slice: build/bws_slice/final.v
+	SIM=$(SIM) tools/reset_xcheck.sh bws_slice build/bws_slice/final.v
+
+xcheck-top: build/bws_top/final.v build/bws_slice/final.v
+	SIM=$(SIM) tools/reset_xcheck.sh bws_top build/bws_top/final.v build/bws_slice/final.v
