@@ -62,6 +62,13 @@ place-top: $(TOP)/4_place.odb
 picture-%: build/%/4_place.png
 	@echo build/$*/4_place.png
 
+.PRECIOUS: build/%/final.png
+build/%/final.png: build/%/final.def flow/picture.tcl
+	STAGE=final DESIGN=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/$*/picture_final.log 2>&1 || { tail -20 build/$*/picture_final.log; exit 1; }
+
+final-picture-%: build/%/final.png
+	@echo build/$*/final.png
+
 check-floorplan-slice: $(SLICE)/4_place.def
 	DESIGN=bws_slice $(OPENROAD) -exit scripts/check_floorplan.tcl
 

@@ -60,14 +60,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # utilization and macros
-set core_x0 [expr {[um [$die xMin]] + ($design eq "bws_slice" ? $core_margin : $margin)}]
-set core_y0 [expr {[um [$die yMin]] + ($design eq "bws_slice" ? $core_margin : $margin)}]
-set core_x1 [expr {$die_x1 - ($design eq "bws_slice" ? $core_margin : $margin)}]
-set core_y1 [expr {$die_y1 - ($design eq "bws_slice" ? $core_margin : $margin)}]
+set core_x0 [expr {[um [$die xMin]] + ($design eq "bws_slice" ? $core_margin_x : $margin)}]
+set core_y0 [expr {[um [$die yMin]] + ($design eq "bws_slice" ? $core_margin_y : $margin)}]
+set core_x1 [expr {$die_x1 - ($design eq "bws_slice" ? $core_margin_x : $margin)}]
+set core_y1 [expr {$die_y1 - ($design eq "bws_slice" ? $core_margin_y : $margin)}]
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fillers and decaps fill the rows after placement and are no part of the utilization
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

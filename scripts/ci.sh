@@ -24,8 +24,8 @@ run_check() {
 
 
 # function checks of both levels run beside the flow
-run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_slice &
-run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function_top &
+run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_slice &
+run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top &
 
 # slice flow through placement, then its checks
 run_check place_slice make place-slice
@@ -46,4 +46,5 @@ failed=$(cat "$status_dir"/*.status | grep -c '^FAIL')
 echo
 grep -h '^PASS\|^FAIL' "$status_dir"/*.status
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# a run in which no check reported is a failure too
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
