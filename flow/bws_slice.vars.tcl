@@ -117,3 +117,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# eco on the routed database: mends only what misses these margins
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5

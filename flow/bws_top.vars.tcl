@@ -53,8 +53,8 @@ set margin 4.05
 set channel 8.0
 set strip_height 52.0
 set fence_utilization 0.56
-# scan flops, their tie cells and placement buffers grow the synthesized area (measured on the last placed run)
-set placement_growth 1.24
+# scan flops, port, clock, repair and hold buffers grow the synthesized area (measured on the routed top)
+set placement_growth 1.31
 set pll_width 60.0
 set pll_height 40.0
 set pll_center_share [expr {1.0 / 3}]
@@ -123,3 +123,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# eco on the routed database: mends only what misses these margins
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5

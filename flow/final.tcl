@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
 set_thread_count $threads
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $lib_files($corner) {

@@ -93,7 +93,11 @@ $(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/route.tcl flow/bws_slice.vars.tcl
 	$(call layout_step,bws_slice,flow/route.tcl,$(SLICE)/6_route.log)
 	grep "^route:" $(SLICE)/6_route.log | tail -5
 
-$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/6_route.odb flow/final.tcl
+$(SLICE)/6_eco.odb: $(SLICE)/6_route.odb flow/eco.tcl flow/bws_slice.vars.tcl
+	$(call layout_step,bws_slice,flow/eco.tcl,$(SLICE)/6_eco.log)
+	grep "^eco:" $(SLICE)/6_eco.log
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/6_eco.odb flow/final.tcl
 	$(call layout_step,bws_slice,flow/final.tcl,$(SLICE)/7_final.log)
 	grep -A3 "^final:" $(SLICE)/7_final.log
 
@@ -122,7 +126,11 @@ $(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/route.tcl flow/bws_top.vars.tcl
 	$(call layout_step,bws_top,flow/route.tcl,$(TOP)/6_route.log)
 	grep "^route:" $(TOP)/6_route.log | tail -5
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_route.odb flow/final.tcl
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb flow/eco.tcl flow/bws_top.vars.tcl
+	$(call layout_step,bws_top,flow/eco.tcl,$(TOP)/6_eco.log)
+	grep "^eco:" $(TOP)/6_eco.log
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_eco.odb flow/final.tcl
 	$(call layout_step,bws_top,flow/final.tcl,$(TOP)/7_final.log)
 	grep -A3 "^final:" $(TOP)/7_final.log
 

@@ -20,6 +20,6 @@ foreach clock [get_clocks *] {
   }
   puts [format "mode %s: %s worst setup slack %.1f ps" $mode $name [get_property [lindex $paths 0] slack]]
 }
-puts [format "mode %s: tns %.1f ps" $mode [sta::total_negative_slack_cmd max]]
-puts [format "mode %s: worst hold slack %.1f ps" $mode [sta::worst_slack_cmd min]]
+puts [format "mode %s: tns %.1f ps" $mode [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "mode %s: worst hold slack %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay max -group_path_count 2 -digits 1

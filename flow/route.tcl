@@ -55,4 +55,8 @@ check_antennas
 write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
 write_verilog $build_dir/6_route.v
+
+# parasitics for the eco stage, taken after the database is written because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_route.spef
 puts [format "route: %d s" [expr {[clock seconds] - $start}]]

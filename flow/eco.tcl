@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
+set_thread_count $threads
+set start [clock seconds]
+
+read_db $build_dir/6_route.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $lib_files($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {$design eq "bws_top"} {
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports $scan_enable_port]
+
+# timing of the routed wires
+read_spef $build_dir/6_route.spef
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+# Only misses are mended, so a layout that meets both checks with their margins is left as routed.
+if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
+  puts "eco: nothing to mend"
+  write_db $build_dir/6_eco.odb
+  exit 0
+}
+
+remove_fillers
+global_route -start_incremental
+if {$hold_before < $eco_hold_margin_ps} {
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+}
+if {$setup_before < $eco_setup_margin_ps} {
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ps
+}
+detailed_placement
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build_dir/6_eco.odb
+
+# the final stage extracts again; this reading only tells the repair's result
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_spef $build_dir/6_eco.spef
+puts [format "eco: after repair worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: %d s" [expr {[clock seconds] - $start}]]
