@@ -212,8 +212,9 @@ module bws_top_tb;
   bit [31:0] prev_rdata;
   bit  stall_hold_free = 1'b0;
 
+  // the protocol is judged from the power-up reset on, since the state before it is arbitrary
   always @(posedge ctl_clk) begin
-    if (!ctl_rst_n) begin
+    if (!ctl_rst_n || !xcheck_on) begin
       aw_count = 0;
       w_count  = 0;
       b_count  = 0;
