@@ -22,12 +22,22 @@ lefdef.read_lef_with_def = False
 
 # cell masters are the LEF macros; everything else the DEF reader made (vias, the top) stays
 masters = set()
+block_sizes = {}
 for lef in args.lef:
+    macro = None
     with open(lef) as handle:
         for line in handle:
             match = re.match(r"\s*MACRO\s+(\S+)", line)
             if match:
-                masters.add(match.group(1))
+                macro = match.group(1)
+                masters.add(macro)
+                block = False
+            elif macro and re.match(r"\s*CLASS\s+BLOCK\b", line):
+                block = True
+            elif macro and block:
+                size = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", line)
+                if size:
+                    block_sizes[macro] = (float(size.group(1)), float(size.group(2)))
 
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -49,6 +59,35 @@ for gds in args.gds:
         target.clear()
         target.copy_tree(source)
         filled.add(source.name)
+
+# A block whose LEF names a foreign cell is placed by that cell's box, which is empty while the DEF is read, so a
+# mirrored block lands one height off. Blocks are placed again from the DEF's own placement and the LEF's size.
+placements = {}
+with open(args.def_file) as handle:
+    text = handle.read()
+scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
+    name, master, x, y, orient = match.groups()
+    if master in block_sizes:
+        placements[name.replace("\\", "")] = (master, int(x) / scale, int(y) / scale, orient)
+orientations = {"N": db.DTrans.R0, "FS": db.DTrans.M0, "FN": db.DTrans.M90, "S": db.DTrans.R180}
+placed = 0
+for instance in top.each_inst():
+    name = instance.property(1)
+    if name is None or str(name) not in placements:
+        continue
+    master, x, y, orient = placements[str(name)]
+    if orient not in orientations:
+        print(f"gds_merge: {name} has orientation {orient}, which this script does not place")
+        sys.exit(1)
+    width, height = block_sizes[master]
+    offset = {"N": (x, y), "FS": (x, y + height), "FN": (x + width, y), "S": (x + width, y + height)}[orient]
+    instance.dcplx_trans = db.DCplxTrans(db.DTrans(orientations[orient], db.DVector(*offset)))
+    placed += 1
+if placed != len(placements):
+    print(f"gds_merge: {placed} of {len(placements)} blocks found in the layout")
+    sys.exit(1)
 
 empty = []
 allowed = re.compile(args.allow_empty) if args.allow_empty else None

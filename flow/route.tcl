@@ -50,6 +50,15 @@ global_connect
 
 # detailed route
 detailed_route -output_drc $build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+# a call that ends with markers left is continued, since each call goes on from the wires it left
+for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+  puts "route: [detailed_route_num_drvs] violations left, routing again"
+  detailed_route -output_drc $build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[detailed_route_num_drvs] > 0} {
+  puts "route: [detailed_route_num_drvs] violations left"
+  exit 1
+}
 check_antennas
 
 write_db $build_dir/6_route.odb

@@ -156,8 +156,8 @@ proc drive_port {name net} {
   return $buffer
 }
 
-# the net is the port's, or reaches it through placement buffers
-proc fed_by_port {net name} {
+# the net is the output port's, or reaches it through placement buffers
+proc feeds_port {net name} {
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $name} {
@@ -166,8 +166,8 @@ proc fed_by_port {net name} {
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     set net $next
@@ -214,7 +214,8 @@ if {$design eq "bws_slice"} {
     puts "scan_stitch: chain $chain holds $length flops"
   }
 } else {
-  # a top core chain runs through its share of top flops, then into its slice's chains, which the netlist already links
+  # A top core chain runs through its slice's chains, which the netlist already links, and then through its
+  # share of top flops to the port, so that the slice's own scan inputs stay as the RTL has them.
   set slice_chains [dict create]
   set listing [open $slice_chain_listing r]
   while {[gets $listing line] >= 0} {
@@ -229,18 +230,32 @@ if {$design eq "bws_slice"} {
   dict for {index length} $slice_chains {
     incr slice_length $length
   }
+  set last_slice_chain [expr {[dict size $slice_chains] - 1}]
   set shares [stripes [dict get $scan_by_clock core_clk] $scan_core_chain_count]
   for {set chain 0} {$chain < $scan_core_chain_count} {incr chain} {
     set insts [lindex $shares $chain]
-    set slice_pin [[$block findInst u_slice_$chain] findITerm scan_in\[0\]]
-    set first [$slice_pin getNet]
-    if {![fed_by_port $first scan_in\[$chain\]]} {
-      puts "scan_stitch: u_slice_$chain/scan_in\[0\] is not fed by the port scan_in\[$chain\]"
+    set slice_pin [[$block findInst u_slice_$chain] findITerm scan_out\[$last_slice_chain\]]
+    set old_net [$slice_pin getNet]
+    if {![feeds_port $old_net scan_out\[$chain\]]} {
+      puts "scan_stitch: u_slice_$chain/scan_out\[$last_slice_chain\] does not feed the port scan_out\[$chain\]"
       exit 1
     }
     $slice_pin disconnect
+    set first [odb::dbNet_create $block scan_chain${chain}_slice_out]
+    $slice_pin connect $first
     set last [link_chain $first $insts $chain]
-    $slice_pin connect $last
+    foreach iterm [$old_net getITerms] {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $last
+      $load setDoNotTouch $kept
+    }
+    foreach bterm [$old_net getBTerms] {
+      $bterm connect $last
+    }
+    odb::dbNet_destroy $old_net
     set length [expr {[llength $insts] + $slice_length}]
     lappend chain_lines [list $chain $length [expr {$length % 2}]]
     puts "scan_stitch: chain $chain holds [llength $insts] top flops and $slice_length slice flops"
