@@ -17,7 +17,30 @@ help:
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
 	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
 	@echo "  ci                  every landing check, one line each and the totals"
+	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
+	@echo "  handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "Variables: THREADS (default $(THREADS))"
+
+# both levels from the netlists to GDS, the sign-off of each level and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
+# hand-off views of both levels under build/handoff
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: build/bws_slice/final.gds build/bws_top/final.gds $(SLICE_VIEWS)
+	mkdir -p $(HANDOFF)/bws_slice $(HANDOFF)/bws_top
+	cp build/bws_slice/final.gds $(HANDOFF)/bws_slice/bws_slice.gds
+	cp build/bws_slice/final.v $(HANDOFF)/bws_slice/bws_slice.v
+	cp build/bws_slice/final.spef $(HANDOFF)/bws_slice/bws_slice.spef
+	cp $(SLICE_VIEWS) $(HANDOFF)/bws_slice/
+	cp constraints/bws_slice_func.sdc constraints/bws_slice_shift.sdc $(HANDOFF)/bws_slice/
+	cp build/bws_top/final.gds $(HANDOFF)/bws_top/bws_top.gds
+	cp build/bws_top/final.v $(HANDOFF)/bws_top/bws_top.v
+	cp build/bws_top/final.spef $(HANDOFF)/bws_top/bws_top.spef
+	cp constraints/bws_top_func.sdc constraints/bws_top_shift.sdc $(HANDOFF)/bws_top/
+	ls -l $(HANDOFF)/bws_slice $(HANDOFF)/bws_top
 
 # landing checks: function checks of both levels, the slice flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the top's early sign-off

@@ -36,9 +36,40 @@ model = ["tb/macro_models/fakeram7_128x64.sv"]
 name = "fakeram7_64x21"
 model = ["tb/macro_models/fakeram7_64x21.sv"]
 
+# AXI protection bits carry nothing this slave uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "every access is served alike, so the protection attributes are not read"
+
+# resets: both ports are asynchronous and enter synchronizers only
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.rst_out_n", "u_core_rst_sync.stage_n"]
+reason = "core reset synchronizer, asserts at once and releases on the second core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_rst_sync.rst_out_n", "u_ctl_rst_sync.stage_n"]
+reason = "control reset synchronizer, asserts at once and releases on the second ctl_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ctl_bridge.u_sync_core_rst.stage"]
+reason = "the control side learns the core reset through a two-flop synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_bridge.u_sync_ctl_rst.stage"]
+reason = "the core side learns the control reset through a two-flop synchronizer on core_clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
