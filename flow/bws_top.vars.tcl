@@ -73,12 +73,15 @@ set pin_layer_horizontal M4
 # power grid
 set rail_width 0.018
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
-set m8_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
-set m9_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+# each slice draws its current at one point in the static analysis, so its M7 straps are twice as dense
+set slice_m7_strap {-width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0}
+set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
+set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_strap_reach 2.0
 
 # scan
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}

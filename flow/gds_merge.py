@@ -105,5 +105,8 @@ if refused:
 
 # subcells of the pasted layouts that nothing references any more
 layout.cleanup()
-layout.write(args.out)
+# no time stamps, so that the same database always gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds_merge: {args.out} with {len(filled)} cell layouts, top {top.name}")

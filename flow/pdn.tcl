@@ -42,7 +42,7 @@ if {$design eq "bws_slice"} {
 
   # slices: M7 straps down onto their M6 pins
   define_pdn_grid -name slices -voltage_domains CORE -macro -cells {bws_slice} -halo {0 0 0 0}
-  add_pdn_stripe -grid slices -layer M7 {*}$m7_strap
+  add_pdn_stripe -grid slices -layer M7 {*}$slice_m7_strap
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid slices -layers {M7 M8}
 }
@@ -88,16 +88,23 @@ if {$design eq "bws_top"} {
     for {set row 0} {[$die yMin] + $pitch / 2 + $row * $pitch < [$die yMax]} {incr row} {
       set x [expr {[$die xMin] + $pitch / 2 + $column * $pitch}]
       set y [expr {[$die yMin] + $pitch / 2 + $row * $pitch}]
-      if {$x + $half_pad > [$keep_out xMin] && $x - $half_pad < [$keep_out xMax]
-          && $y + $half_pad > [$keep_out yMin] && $y - $half_pad < [$keep_out yMax]} {
+      # the straps under a pad reach a strap width beyond it
+      set reach [expr {$half_pad + round($bump_strap_reach * $dbu)}]
+      if {$x + $reach > [$keep_out xMin] && $x - $reach < [$keep_out xMax]
+          && $y + $reach > [$keep_out yMin] && $y - $reach < [$keep_out yMax]} {
         incr skipped
         continue
       }
       set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      # the pad lands on every strap of its net that passes under it, or on the nearest one
+      set under {}
       set best ""
       foreach strap $straps($net_name) {
         lassign $strap x0 y0 x1 y1
         if {$y1 - $y0 < 2 * $half_pad} continue
+        if {$x1 > $x - $half_pad && $x0 < $x + $half_pad} {
+          lappend under $strap
+        }
         set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $strap
@@ -108,11 +115,16 @@ if {$design eq "bws_top"} {
         puts "pdn: no $net_name strap under the bump at column $column, row $row"
         exit 1
       }
-      # near the die edge the straps end short of the bump, and the pad slides along its strap
-      lassign $best x0 y0 x1 y1
-      set pad_y [expr {min(max($y, $y0 + $half_pad), $y1 - $half_pad)}]
+      if {[llength $under] == 0} {
+        set under [list $best]
+      }
+      # near the die edge the straps end short of the bump, and the pad slides along them
       set pin [odb::dbBPin_create $bterm($net_name)]
-      odb::dbBox_create $pin $m9 $x0 [expr {$pad_y - $half_pad}] $x1 [expr {$pad_y + $half_pad}]
+      foreach strap $under {
+        lassign $strap x0 y0 x1 y1
+        set pad_y [expr {min(max($y, $y0 + $half_pad), $y1 - $half_pad)}]
+        odb::dbBox_create $pin $m9 $x0 [expr {$pad_y - $half_pad}] $x1 [expr {$pad_y + $half_pad}]
+      }
       $pin setPlacementStatus FIRM
       incr bumps($net_name)
     }
