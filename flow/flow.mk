@@ -142,3 +142,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds_merge.py
 .PHONY: route-top gds-top
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
+
+# Sign-off reads the SRAMs' Liberty views without their internal and leakage power, because the kit's views
+# charge every clock edge and the specification counts each SRAM at 2 mW, which the limits add.
+SRAM_MASTERS := fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x21
+SRAM_POWER_VIEWS := $(foreach macro,$(SRAM_MASTERS),build/macro_views/$(macro).lib)
+build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_power.py
+	$(PYTHON) scripts/strip_macro_power.py $< $@
+
+.PHONY: macro-views
+macro-views: $(SRAM_POWER_VIEWS)

@@ -14,21 +14,26 @@ sdc = ["constraints/bws_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/bws_slice_shift.sdc"]
 
+# the SRAMs' views without internal and leakage power; the limits add each SRAM's 2 mW
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macro_models/fakeram_256x64.sv"]
+lib = { slow = "build/macro_views/fakeram_256x64.lib", typical = "build/macro_views/fakeram_256x64.lib", fast = "build/macro_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macro_models/fakeregfile_128x64.sv"]
+lib = { slow = "build/macro_views/fakeregfile_128x64.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macro_models/fakeram7_128x64.sv"]
+lib = { slow = "build/macro_views/fakeram7_128x64.lib", typical = "build/macro_views/fakeram7_128x64.lib", fast = "build/macro_views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x21"
 model = ["tb/macro_models/fakeram7_64x21.sv"]
+lib = { slow = "build/macro_views/fakeram7_64x21.lib", typical = "build/macro_views/fakeram7_64x21.lib", fast = "build/macro_views/fakeram7_64x21.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
