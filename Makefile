@@ -26,6 +26,36 @@ help:
 signoff:
 	bash scripts/signoff.sh
 
+# own checks on the signed-off layouts: flat timing and cross-level skew (one corner and mode a session),
+# the SLVT share of each level and the IR hot spots of each rail
+SIGNOFF_SLICE ?= build/signoff/bws_slice
+SIGNOFF_TOP ?= build/signoff/bws_top
+MODE ?= func
+CORNER ?= slow
+corner_code = $(if $(filter slow,$(CORNER)),SS,FF)
+.PHONY: flat-timing check-slvt ir-hotspots
+flat-timing:
+	mkdir -p build/flat_timing
+	MODE=$(MODE) CORNER=$(CORNER) WORK=build/flat_timing \
+	  TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(corner_code).spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$(corner_code).spef \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER)_$(MODE).log 2>&1; \
+	  status=$$?; grep -h "miss\|PASS\|FAIL\|worst\|spread\|gap" build/flat_timing/$(CORNER)_$(MODE).log; exit $$status
+
+check-slvt:
+	python3 scripts/check_slvt.py build/bws_slice/final.def build/bws_top/final.def
+
+ir-hotspots:
+	python3 scripts/ir_hotspots.py --level bws_slice $(SIGNOFF_SLICE)/ir
+	python3 scripts/ir_hotspots.py --level bws_top $(SIGNOFF_TOP)/ir
+
+# every own check must fail on its bad input: each case exits 0 only when its check failed as expected
+CASES := $(wildcard tests/cases/*.sh)
+.PHONY: check-cases
+check-cases:
+	status=0; for case in $(CASES); do if bash $$case > build/$$(basename $$case .sh).case.log 2>&1; \
+	  then echo "PASS $$case"; else echo "FAIL $$case, see build/$$(basename $$case .sh).case.log"; status=1; fi; done; exit $$status
+
 # hand-off views of both levels under build/handoff
 HANDOFF := build/handoff
 .PHONY: handoff
