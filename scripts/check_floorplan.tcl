@@ -300,8 +300,8 @@ if {$design eq "bws_slice"} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
+      incr bump_count
       foreach box [$bpin getBoxes] {
-        incr bump_count
         if {[over_keep_out $box]} {
           miss "bump of [$bterm getName] over the PLL keep-out"
         }
