@@ -114,30 +114,12 @@ dict for {inst_name pairs} $macro_pins_by_inst {
 }
 detailed_placement
 
-# A clock whose registers talk to another clock's is delayed at its root until their mean arrivals match,
-# because the builder balances each tree alone and the core tree waits for the slices' own insertion delay.
-proc mean_register_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
+source [file join [file dirname [info script]] clock_match.tcl]
 foreach {follower leader} $clock_matching {
   estimate_parasitics -placement
-  set root_net [get_nets -of_objects [get_ports $follower]]
-  for {set added 0} {$added < $clock_match_max_buffers} {incr added} {
-    set gap [expr {[mean_register_latency $leader] - [mean_register_latency $follower]}]
-    if {$gap < $clock_match_tolerance_ps} break
-    insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name $root_net] \
-      -buffer_name ${follower}_delay_$added -net_name ${follower}_delay_$added
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s delayed by %d buffers, mean register arrival %.1f ps against %.1f ps on %s" $follower $added \
-    [mean_register_latency $follower] [mean_register_latency $leader] $leader]
+  delay_clock $follower $leader -placement
+  puts [format "cts: %s delayed by %d buffers, mean register arrival %.1f ps against %.1f ps on %s" $follower \
+    [llength [delay_chain $follower]] [mean_register_latency $follower] [mean_register_latency $leader] $leader]
 }
 
 # port budgets follow the built tree

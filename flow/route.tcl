@@ -32,6 +32,16 @@ puts "route: after global route"
 report_checks -path_delay max -format slack_only -digits 1
 report_checks -path_delay min -format slack_only -digits 1
 
+# The tree stage matched the clocks on estimated wires, and routed trunks run faster than those, so the
+# delay chains are trimmed again on the global routes. The repair below routes the changed nets.
+source [file join [file dirname [info script]] clock_match.tcl]
+foreach {follower leader} $clock_matching {
+  set removed [hasten_clock $follower $leader -global_routing]
+  delay_clock $follower $leader -global_routing
+  puts [format "route: %s delay chain of %d buffers, %d taken out, mean register arrival %.1f ps against %.1f ps on %s" \
+    $follower [llength [delay_chain $follower]] $removed [mean_register_latency $follower] [mean_register_latency $leader] $leader]
+}
+
 # repair on global routes, then route the changes
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps

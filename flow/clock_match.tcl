@@ -1,0 +1,72 @@
+# A clock whose registers talk to another clock's is delayed at its root until their mean arrivals match,
+# because the builder balances each tree alone and the core tree waits for the slices' own insertion delay.
+
+proc mean_register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# the delay buffers from the clock port on, in the order the clock passes them
+proc delay_chain {clock} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm $clock] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${clock}_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# adds buffers at the root while the follower runs early
+proc delay_clock {follower leader estimate} {
+  set root_net [get_nets -of_objects [get_ports $follower]]
+  set added [llength [delay_chain $follower]]
+  while {$added < $::clock_match_max_buffers} {
+    set gap [expr {[mean_register_latency $leader] - [mean_register_latency $follower]}]
+    if {$gap < $::clock_match_tolerance_ps} break
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [get_full_name $root_net] \
+      -buffer_name ${follower}_delay_$added -net_name ${follower}_delay_$added
+    estimate_parasitics {*}$estimate
+    incr added
+  }
+}
+
+# takes buffers out at the root, one at a time, while the follower runs late
+proc hasten_clock {follower leader estimate} {
+  set removed 0
+  while {1} {
+    set chain [delay_chain $follower]
+    set gap [expr {[mean_register_latency $follower] - [mean_register_latency $leader]}]
+    if {$gap < $::clock_match_tolerance_ps || [llength $chain] == 0} {
+      return $removed
+    }
+    set inst [lindex $chain 0]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    estimate_parasitics {*}$estimate
+    incr removed
+  }
+}
