@@ -38,8 +38,9 @@ First review
      - high
      - ``bws_clock_gate`` is open while its domain's reset is asserted.
      - slice bench ``+test=reset_random``, top bench ``+test=resets``
-       (registers read back after a reset from a random state); the
-       four-state reset simulation is not written yet
+       (registers read back after a reset from a random state), and the
+       four-state reset check of both routed netlists
+       (``make xcheck-slice xcheck-top``)
    * - R3
      - With one holding word the first three bytes of a frame cannot leave
        without a gap or a late first byte.
@@ -53,30 +54,32 @@ First review
        file's model has single-port pins unlike its LEF.
      - medium
      - Own models of the four macros with the LEF's pin names.
-     - slice bench ``+test=sram``, top bench ``+test=axi``; the sign-off
-       macros check is not run yet
+     - slice bench ``+test=sram``, top bench ``+test=axi``, and the
+       sign-off macros check of the slice
    * - R5
      - The kit's SRAM Liberty charges 2.7 mW a clock pin at 1 GHz, so IR
        analysis would carry 2.7 times the specified SRAM power.
      - medium
      - Sign-off reads copies of the SRAM Liberty views without internal and
        leakage power, and adds exactly 2 mW a macro.
-     - slice sign-off power report (not run yet)
+     - slice sign-off power report: 14.1 mW of macro power in 26.9 mW
+       (r04), and the IR checks of both levels
    * - R6
      - ``irq`` from a core register cannot meet its 0.9 ns ``ctl_clk``
        output budget.
      - medium
      - ``irq`` comes from a ``ctl_clk`` register in the bridge.
-     - top bench ``+test=axi`` (``irq`` against ``IRQ_EN`` and STATUS);
-       sign-off timing of ``irq`` is not run yet
+     - top bench ``+test=axi`` (``irq`` against ``IRQ_EN`` and STATUS),
+       and the top's sign-off timing of ``irq`` in ``func``
    * - R7
      - Registering ``test_mode`` and ``scan_en`` at the slice pins breaks
        shift and leaves test paths live in function.
      - medium
      - Both are only buffered in the slice, and the case analysis is set
        on the slice's own ports.
-     - slice SDC in both modes (early sign-off); the scan shift simulation
-       is not written yet
+     - sign-off timing of the slice in both modes, and the scan shift
+       simulation of both routed netlists (``make scan-shift-slice
+       scan-shift-top``)
    * - R8
      - A reset acts only after clock edges, so a frame can send two more
        bytes after ``core_rst_n`` falls.
@@ -102,8 +105,8 @@ First review
        300 um.
      - low
      - The plan uses 400 um, about 0.35 ns buffered at the slow corner.
-     - routed flat timing of the broadcast and ``sc_start`` paths (not run
-       yet)
+     - flat timing across both levels (``make flat-timing``), which
+       reports the broadcast and ``sc_start`` paths to the farthest slice
 
 Second review
 -------------
@@ -136,7 +139,8 @@ Second review
      - Both virus runs print the window in which every lane and link runs
        together, and power is taken from that window alone.
      - ``+test=virus`` at both levels (``virus_from_ns``,
-       ``virus_to_ns``); the IR run is not done yet
+       ``virus_to_ns``), and the sign-off power and IR checks of both
+       levels, which take that window
    * - S3
      - An asynchronous core reset changes the AXI ready outputs near a
        ``ctl_clk`` edge, so master and slave disagree on a handshake.
@@ -144,15 +148,16 @@ Second review
      - The control side sees the core reset through a two-flop
        synchronizer, and the ready outputs are register outputs that
        change only at ``ctl_clk`` edges.
-     - top bench ``+test=reset_axi``, sign-off crossings check (not run
-       yet)
+     - top bench ``+test=reset_axi``, and the top's sign-off crossings
+       check with the four reset synchronizers listed
    * - S4
      - Hold between ``ctl_clk`` and ``core_clk`` assumes no skew between
        the two clock ports.
      - medium
      - The integration notes allow 20 ps between the ports, and the SDC
        adds it to the setup and hold uncertainty between the clocks.
-     - sign-off timing of the bridge paths at both corners (not run yet)
+     - the top's sign-off timing of the bridge paths at SS and FF, and
+       flat timing across both levels
    * - S5
      - After a core reset the links send frames of weights that were never
        computed, with random enables.

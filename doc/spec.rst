@@ -363,6 +363,25 @@ The ``ctl_clk`` tree drives only the AXI slave and the control side of the
 bridge. Its insertion delay is matched to the top's ``core_clk`` registers
 within 30 ps.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's tree is built with LVT buffers (BUFx4, BUFx8 and BUFx12, a
+BUFx16f at the root), aimed at 40 ps of slew at the register pins at the
+slow corner and 25 ps of skew, with the clock wires estimated on M5. The
+SRAM clock pins are taken off the tree while it is built, because the
+builder would give them a tree of their own that runs early against the
+registers. Each SRAM then gets a BUFx12 of its own on the net above its
+nearest register leaf, so that it is clocked with the registers beside it
+and adds no load to a leaf.
+
+At the top, the ``core_clk`` tree runs from the west port along the strip,
+with a branch to each slice's clock pin. The builder takes each slice's
+insertion delay from its timing view, so the slice registers and the top's
+registers see the same arrival. The ``ctl_clk`` tree is built alone and then
+delayed at its root by a chain of BUFx4 until the mean arrival at its
+registers is within 10 ps of the mean at the top's ``core_clk`` registers.
+
 Resets
 ------
 
@@ -463,11 +482,15 @@ kept free of cells along each pin edge for hold buffers. Broadcast,
 read-return, clock, reset and scan pins are on the north edge, with
 ``core_clk`` at its centre, and the links on the south edge.
 
-The slice outline follows from the placed cell area at 53% utilization,
+The slice outline follows from the routed cell area at 53% utilization,
 counted as standard cells, taps and macros over the core. The west column
 of memories (two accumulator files and two small SRAMs with their gaps)
-needs 107.9 um of core height, so the core is that tall and its width
-gives the 53%. The trial placement gives a slice of 108.4 x 110.2 um.
+needs 108.1 um of core height, so the core is 110.16 um tall, the next
+multiple of 2.16 um, and its width gives the 53%. The core's south edge lies
+2.16 um above the die's, a multiple of both the row pair and the 0.048 um
+step on which the SRAM pins stand, so every macro origin on that step puts
+its pins on the M4 tracks. The slice is 106.272 x 114.480 um (core
+104.112 x 110.160 um), and the routed slice fills 52.7% of its core.
 
 The top is a rectangle four slices wide, with three 8 um channels and two
 4.05 um margins, and two slices high, with the 52 um strip and the same
@@ -476,8 +499,8 @@ gap above and below it. The keep-out's centre lies a third of the die width
 from the west edge, in the middle of the strip. No cell is placed there and
 no wire below M8 crosses it, and no bump is placed over it. The top's own
 logic is fenced into a region at the west end of the strip, next to its
-ports, sized to 56% utilization. The trial placement gives a die of
-466.1 x 280.8 um and a fence of 51.4 x 52.0 um. AXI, interrupt, slot timing,
+ports, sized to 56% utilization of the routed area. The die is
+457.488 x 289.440 um and the fence 54.4 x 52.0 um. AXI, interrupt, slot timing,
 clocks, resets and scan ports are on the west edge. The upper row's links
 leave north and the lower row's south, each above or below its slice.
 
@@ -488,14 +511,20 @@ M7 straps over the slices to reach their M6 pins.
 Power grid and IR drop
 ----------------------
 
-Bumps stand at a 50 um pitch over the whole die, alternating VDD and VSS,
-with none over the keep-out. The static drop limit is 3% a rail at 1.25
+Bumps stand at a 50 um pitch over the whole die, VDD and VSS in a
+checkerboard, with none over the keep-out (26 of each, 2 sites left out).
+Each bump is a 16 um pad whose pin covers every M9 strap of its net that
+passes under it. The static drop limit is 3% a rail at 1.25
 times the power-virus load, so 2.4% at the virus load itself. It is shared
 as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
 the slice (slice pin to cell). Each SRAM counts exactly 2 mW. The slice grid
 has M1 rails, M5 straps at a 5.4 um pitch and M6 straps at 5.4 um, and the
-SRAMs get M5 straps at 2.16 um. The top grid adds M7 straps at 10.8 um and
-an M8 and M9 mesh at 21.6 um. The virus runs print the window in which every
+SRAMs get M5 straps of 0.216 um at 2.16 um. The top grid has M7 straps at
+10.8 um in the strip and at 2.7 um over the slices, down onto the slices' M6
+pins, and an M8 and M9 mesh of 2 um straps (the layers' widest) at a 6 um
+pitch. The static analysis takes each slice's current at its pins in the
+middle of the slice, so the grid over the slices is denser than the slices'
+spread load alone would need. The virus runs print the window in which every
 lane and every link runs together, and power for IR analysis is taken from
 that window alone, because whole slots would average the lanes at 40% and
 the links at 60% of their load.
@@ -506,8 +535,24 @@ Scan
 Every flip-flop is a scan flip-flop except those of the reset synchronizers
 and the first stage of each two-flop synchronizer. A slice has four
 balanced chains (``scan_in[3:0]`` and ``scan_out[3:0]``). The top has nine
-chains. Chain *c* (0 to 7) runs through the top's own ``core_clk``
-registers of its share and then slice *c*'s chains 0 to 3 in order. Chain
-8 holds the ``ctl_clk`` registers. No chain crosses a clock domain or ends
-on a synchronizer's first stage. In the RTL the scan outputs of both levels
-are tied low, and scan is inserted after synthesis.
+chains. Chain *c* (0 to 7) runs through slice *c*'s chains 0 to 3 in
+order and then through the top's own ``core_clk`` registers of its share,
+so that the slices' scan inputs are wired as the RTL has them. Chain 8 holds
+the ``ctl_clk`` registers. No chain crosses a clock domain or ends on a
+synchronizer's first stage. In the RTL the scan outputs of both levels are
+tied low, and scan is inserted after synthesis: the flip-flops are swapped
+for SDFH scan flops after the floorplan and stitched by location after
+global placement, in rows of 5.4 um taken in turn east and west. SDFH has
+only an inverting output, so each stage inverts, and the chain listing of
+each level (``scan_chains.txt`` in its build folder) gives every chain's
+length and whether its output is inverted. The slice chains hold 1,364 and
+1,365 flops, the top's core chains 5,737 or 5,738 and the ``ctl_clk`` chain
+169.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c64f95f, the last commit that changed
+``rtl/``. The first full pass of both levels to GDS called for no RTL
+change. From now on an RTL change needs a reason from a report, a review or
+a failing test.

@@ -7,3 +7,5 @@ r02,c9ace66,bws_slice,placement,shift,7780.2,0,,,,11945,25312,
 r02,c9ace66,bws_top,placement,func,34.6,0,,,,130889,,core_clk; ctl_clk +560.9 ps; fence 56.9%
 r02,c9ace66,bws_top,placement,shift,7776.2,0,,,,130889,,
 r02,c9ace66,bws_slice,global route,func,48.8,0,,0,,11945,25312,assessment only (no clock tree); 16.5% of routing resources used
+r04,2273a80,bws_slice,sign-off,func,37.0,0,11.6,0,0,12166,22989,SIGNOFF PASS; SS setup, FF hold; IR 0.432/0.406 %; utilization 52.7 %
+r04,2273a80,bws_slice,sign-off,shift,7689.2,0,11.6,0,0,12166,22989,
