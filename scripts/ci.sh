@@ -28,7 +28,7 @@ run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,b
 run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top &
 
 # slice flow through placement, then its checks
-run_check place_slice make place-slice
+run_check place_slice make place-slice macro-views
 if grep -q '^PASS' "$status_dir/place_slice.status"; then
   run_check equivalence_slice make eq-slice-placed
   run_check early_slice signoff run signoff/bws_slice.toml --early build/bws_slice/4_place.def -j "$jobs" --out build/signoff/ci_early_slice

@@ -24,7 +24,7 @@ if [ "$good_status" -ne 0 ]; then
   echo "FAIL: the check failed the balanced stand-in (exit $good_status)"
   exit 1
 fi
-if [ "$detour_status" -ne 0 ] && grep -q "miss: clock arrival at the port registers spreads" "$work/detour.log"; then
+if [ "$detour_status" -ne 0 ] && grep -q "miss: a port register.s clock arrives" "$work/detour.log"; then
   echo "PASS: the check failed on the slow clock branch (exit $detour_status)"
   exit 0
 fi
