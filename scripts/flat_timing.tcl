@@ -213,8 +213,12 @@ if {[catch {
   set_timing_derate -late 1.10 -cell_delay $sram_cells
   # A clock gate whose test enable is held at 1 passes no rising edge in this timer, which would leave every
   # register behind a gate untimed in shift. The gates are open in shift, so test_mode is left free instead.
+  # The tester sets test_mode before shift and holds it, so it is timed as an input at the clock edge for
+  # setup alone, which keeps the gates' test enables from reading as unconstrained.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports test_mode]
+    set_input_delay 0 -clock core_clk [get_ports test_mode]
+    set_false_path -hold -from [get_ports test_mode]
   }
   if {!$estimate} {
     foreach clock [all_clocks] {
