@@ -9,7 +9,7 @@ r02,c9ace66,bws_top,placement,shift,7776.2,0,,,,130889,,
 r02,c9ace66,bws_slice,global route,func,48.8,0,,0,,11945,25312,assessment only (no clock tree); 16.5% of routing resources used
 r04,2273a80,bws_slice,sign-off,func,37.0,0,11.6,0,0,12166,22989,SIGNOFF PASS; SS setup, FF hold; IR 0.432/0.406 %; utilization 52.7 %
 r04,2273a80,bws_slice,sign-off,shift,7689.2,0,11.6,0,0,12166,22989,
-r05,c37e5ca,bws_top,sign-off,func,36.2,0,12.5,0,6886,132418,,drc M4.W.3 open (pending); IR 0.848/0.762 %; fence 57.5 %; 28 checks passed
+r05,c37e5ca,bws_top,sign-off,func,36.2,0,12.5,0,6886,132418,,SIGNOFF OPEN; drc M4.W.3 pending; IR 0.848/0.762 %; fence 57.5 %
 r05,c37e5ca,bws_top,sign-off,shift,441.7,0,12.5,0,6886,132418,,
 r05,c37e5ca,both,flat timing,func,36.6,0,11.6,,,,,SS setup, FF hold; ctl_clk +6.9 ps from core_clk at SS
 r05,c37e5ca,both,flat timing,shift,441.7,0,11.6,,,,,
