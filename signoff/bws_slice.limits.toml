@@ -32,3 +32,8 @@ max = 192
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 320
+
+# outline at 53% utilization: core 103.68 x 110.16 um, die 105.84 x 114.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 12117

@@ -70,3 +70,8 @@ max = 192
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 320
+
+# outline from the 53% slices, 8 um channels and the strip: die 455.76 x 289.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 131916
