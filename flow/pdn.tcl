@@ -48,6 +48,90 @@ if {$design eq "bws_slice"} {
 }
 pdngen
 
+# M4.W.3 forbids an M4 height that is an even multiple of 24 nm. The SRAM supply pins are 0.096 um tall and
+# have no layout behind them, so each M4-M5 via on them is rebuilt with one cut and 0.072 um of M4 inside the pin.
+proc rebuild_macro_supply_vias {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set height 72
+  set bars {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "M4"} {
+          lappend bars [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+
+  set found {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        set via [$box getBlockVia]
+        if {[[$via getBottomLayer] getName] ne "M4"} continue
+        lappend found [list $swire $box $via]
+      }
+    }
+  }
+
+  set heights_before {}
+  set heights_after {}
+  set rebuilt 0
+  array set new_vias {}
+  foreach entry $found {
+    lassign $entry swire box via
+    lassign [$box getViaXY] x y
+    foreach shape [$via getBoxes] {
+      if {[[$shape getTechLayer] getName] eq "M4"} {
+        set x0 [expr {$x + [$shape xMin]}]
+        set x1 [expr {$x + [$shape xMax]}]
+        set y0 [expr {$y + [$shape yMin]}]
+        set y1 [expr {$y + [$shape yMax]}]
+      }
+    }
+    dict incr heights_before [expr {$y1 - $y0}]
+    set bar ""
+    foreach candidate $bars {
+      lassign $candidate bx0 by0 bx1 by1
+      if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+        set bar $candidate
+        break
+      }
+    }
+    if {$bar eq "" || ($y1 - $y0) % 48 != 0} {
+      dict incr heights_after [expr {$y1 - $y0}]
+      continue
+    }
+
+    # one cut, enclosed by 24 nm above and below, edges on the 24 nm grid from the pin's lower edge
+    set width [expr {$x1 - $x0}]
+    set bottom [expr {[lindex $bar 1] - $y}]
+    set key $width,$bottom
+    if {![info exists new_vias($key)]} {
+      set name [format "macro_supply_via45_%d_%d" $width [expr {$bottom + 1000}]]
+      set new_vias($key) [odb::dbVia_create $block $name]
+      foreach {layer_name low high} [list M4 0 $height V4 24 48 M5 0 $height] {
+        odb::dbBox_create $new_vias($key) [$tech findLayer $layer_name] \
+          [expr {-$width / 2}] [expr {$bottom + $low}] [expr {$width / 2}] [expr {$bottom + $high}]
+      }
+    }
+    set type [$box getWireShapeType]
+    odb::dbSBox_create $swire $new_vias($key) [expr {($x0 + $x1) / 2}] $y $type
+    odb::dbSBox_destroy $box
+    dict incr heights_after $height
+    incr rebuilt
+  }
+  puts "pdn: M4-M5 supply vias by M4 height in nm, before {$heights_before} after {$heights_after},\
+    $rebuilt rebuilt on macro supply pins"
+}
+rebuild_macro_supply_vias
+
 # Bumps stand at a 50 um pitch, VDD and VSS in a checkerboard, and none over the PLL keep-out. Each is a pin
 # on the M9 strap of its net nearest the bump centre, as long as the pad, so sign-off feeds the grid there.
 if {$design eq "bws_top"} {
