@@ -50,8 +50,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
 # floorplan
 set site asap7sc7p5t
 set core_utilization 0.53
-# scan flops, their tie cells, taps and placement buffers grow the synthesized area (measured on the last placed run)
-set placement_growth 1.24
+# scan flops, taps, port, clock, repair and hold buffers grow the synthesized area (routed over synthesized cell area)
+set placement_growth 1.235
 set core_margin_x 1.08
 # the south core edge lies on both the row grid and the macro pin step
 set core_margin_y 2.16

@@ -54,7 +54,7 @@ set channel 8.0
 set strip_height 52.0
 set fence_utilization 0.56
 # scan flops, port, clock, repair and hold buffers grow the synthesized area (measured on the routed top)
-set placement_growth 1.31
+set placement_growth 1.336
 set pll_width 60.0
 set pll_height 40.0
 set pll_center_share [expr {1.0 / 3}]
@@ -72,7 +72,9 @@ set pin_layer_horizontal M4
 
 # power grid
 set rail_width 0.018
-set m7_strap {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
+# The stacks from the rails to each M7 strap pair take horizontal tracks in their column, and at a 10.8 um pitch the
+# fence's east-west wiring overflowed there in every trial. The strip's own cells draw little, so 21.6 um serves.
+set m7_strap {-width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0}
 # each slice draws its current at one point in the static analysis, so its M7 straps are twice as dense
 set slice_m7_strap {-width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0}
 set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}

@@ -111,16 +111,19 @@ if {$design eq "bws_slice"} {
       -location [list [expr {$core_x1 - $width}] [expr {$core_y1 - $height}]] -orientation R0 -exact
   }
 } else {
-  # slices: lower row R0, upper row mirrored to face the strip
+  # Slices: lower row R0, upper row mirrored to face the strip. Both rows are centred in the height that the
+  # die's snap leaves. Stacked from the south core edge, the upper row's link pins lay in a global routing cell
+  # wholly over the slice, where no layer has room, so each of their routes counted as overflow.
+  set row_y0 [expr {$core_y0 + ($die_height - 2 * $margin - 2 * $slice_height - $strip_height) / 2.0}]
   foreach inst [insts_of bws_slice] {
     regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
     set column [expr {$index % 4}]
     # x on the M5 pitch keeps the slices' pins on the top's tracks
     set x [snap [expr {$core_x0 + $column * ($slice_width + $channel)}] 0.048]
     if {$index < 4} {
-      place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+      place_macro -macro_name [$inst getName] -location [list $x $row_y0] -orientation R0 -exact
     } else {
-      set y [expr {$core_y0 + $slice_height + $strip_height}]
+      set y [expr {$row_y0 + $slice_height + $strip_height}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
     }
   }
@@ -149,7 +152,7 @@ if {$design eq "bws_slice"} {
   }
 } else {
   set pll_x0 [expr {$die_width * $pll_center_share - $pll_width / 2.0}]
-  set pll_y0 [expr {$core_y0 + $slice_height + ($strip_height - $pll_height) / 2.0}]
+  set pll_y0 [expr {$row_y0 + $slice_height + ($strip_height - $pll_height) / 2.0}]
   set pll_x1 [expr {$pll_x0 + $pll_width}]
   set pll_y1 [expr {$pll_y0 + $pll_height}]
   create_blockage -region [list $pll_x0 $pll_y0 $pll_x1 $pll_y1]
@@ -160,7 +163,7 @@ if {$design eq "bws_slice"} {
   }
 
   # fence for the top's own logic at the west end of the strip
-  set fence_y0 [expr {$core_y0 + $slice_height}]
+  set fence_y0 [expr {$row_y0 + $slice_height}]
   set fence_y1 [expr {$fence_y0 + $strip_height}]
   set fence_width [snap [expr {$cell_area * $placement_growth / $fence_utilization / $strip_height}] 0.432]
   set fence_x1 [expr {$core_x0 + $fence_width}]

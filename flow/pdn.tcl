@@ -36,7 +36,9 @@ if {$design eq "bws_slice"} {
   add_pdn_stripe -grid core -layer M9 {*}$m9_strap
   # default via arrays break the V6 and V8 spacing rules
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+  # Full-width stacks from the rails to each M7 strap closed M3 and M5 under the strap, and the cells there
+  # escaped on M2 alone, which overflowed the fence. The top's own cells draw little, so two columns of cuts serve.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -48,7 +48,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 100 -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 repair_antennas
 check_antennas

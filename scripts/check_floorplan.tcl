@@ -79,8 +79,8 @@ set tolerance 0.01
 if {$design eq "bws_slice"} {
   set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
   puts [format "check: utilization %.1f %%" $utilization]
-  if {$utilization < 50.0 || $utilization > 56.0} {
-    miss [format "utilization %.1f %% is off the planned 53 %% by more than 3 points" $utilization]
+  if {abs($utilization - 53.0) > 1.0} {
+    miss [format "utilization %.1f %% is off the planned 53 %% by more than 1 point" $utilization]
   }
   array set planned_orient {fakeregfile_128x64 MY fakeram7_64x21 MY fakeram7_128x64 R0 fakeram_256x64 R0}
   array set planned_count {fakeregfile_128x64 2 fakeram7_64x21 2 fakeram7_128x64 2 fakeram_256x64 1}
@@ -334,8 +334,8 @@ if {$design eq "bws_slice"} {
   } else {
     set fence_utilization_pct [expr {100.0 * $fenced_area / $fence_area}]
     puts [format "check: fence utilization %.1f %%" $fence_utilization_pct]
-    if {$fence_utilization_pct < 50.0 || $fence_utilization_pct > 62.0} {
-      miss [format "fence utilization %.1f %% is off the planned 56 %% by more than 6 points" $fence_utilization_pct]
+    if {abs($fence_utilization_pct - 56.0) > 1.0} {
+      miss [format "fence utilization %.1f %% is off the planned 56 %% by more than 1 point" $fence_utilization_pct]
     }
     if {$fence_x0 > $core_x0 + 0.1 || $fence_x1 > $pll_x0} {
       miss "fence does not sit at the west end of the strip"
