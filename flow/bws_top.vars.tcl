@@ -50,6 +50,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
 set site asap7sc7p5t
 # 4.05 um puts the core corner on both the site and the row grid
 set margin 4.05
+set row_margin 0.54
 set channel 8.0
 set strip_height 52.0
 set fence_utilization 0.56
@@ -73,9 +74,9 @@ set pin_layer_horizontal M4
 # power grid
 set rail_width 0.018
 # The stacks from the rails to each M7 strap pair take horizontal tracks in their column, and at a 10.8 um pitch the
-# fence's east-west wiring overflowed there in every trial. The strip's own cells draw little, so 21.6 um serves.
+# fence's east-west wiring overflowed there in every trial. The strip's own cells draw about 2 mW, so 21.6 um serves.
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0}
-# each slice draws its current at one point in the static analysis, so its M7 straps are twice as dense
+# each slice draws its current at one point in the static analysis, so its M7 straps are four times as dense
 set slice_m7_strap {-width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0}
 set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
 set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
@@ -120,7 +121,7 @@ set clock_match_tolerance_ps 10
 set clock_match_max_buffers 40
 
 # routing and fill
-set route_adjustments {M2-M7 0.25}
+set route_adjustments {M2-M7 0.10}
 # every threshold flavour needs fillers of its own implant
 set fill_cells {}
 foreach vt {R L SL} {

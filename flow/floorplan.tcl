@@ -73,7 +73,8 @@ if {$design eq "bws_slice"} {
   set die_width [snap [expr {4 * $slice_width + 3 * $channel + 2 * $margin}] 0.432]
   set die_height [snap [expr {2 * $slice_height + $strip_height + 2 * $margin}] 0.54]
   set core_margin_x $margin
-  set core_margin_y $margin
+  # rows reach into the north and south margins, where each link's port buffer stands between its slice and its port
+  set core_margin_y $row_margin
 }
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -114,7 +115,7 @@ if {$design eq "bws_slice"} {
   # Slices: lower row R0, upper row mirrored to face the strip. Both rows are centred in the height that the
   # die's snap leaves. Stacked from the south core edge, the upper row's link pins lay in a global routing cell
   # wholly over the slice, where no layer has room, so each of their routes counted as overflow.
-  set row_y0 [expr {$core_y0 + ($die_height - 2 * $margin - 2 * $slice_height - $strip_height) / 2.0}]
+  set row_y0 [expr {$margin + ($die_height - 2 * $margin - 2 * $slice_height - $strip_height) / 2.0}]
   foreach inst [insts_of bws_slice] {
     regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index
     set column [expr {$index % 4}]

@@ -136,31 +136,7 @@ if {[llength $misses] > 0} {
 }
 
 # a buffer at each port that switches, so the port's load and the wire behind it are the cell's
-buffer_ports -inputs -buffer_cell $port_buffer
-# A hardened block's output already leaves through the block's own port buffer. Any buffer on the few microns
-# to the port would stand in the strip and pull the link across the slice and back on M7, so these nets are kept
-# as they are through every repair, hold repair included.
-set block_driven_outputs 0
-foreach port [get_ports -filter "direction == output" *] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} continue
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set scan_port 0
-  foreach pattern $unstitched_scan_ports {
-    if {[string match $pattern [get_full_name $port]]} {
-      set scan_port 1
-    }
-  }
-  if {!$scan_port && [llength $driver] == 1
-      && [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getMaster] isBlock]} {
-    set_dont_touch $net
-    incr block_driven_outputs
-    continue
-  }
-  set name [string map {[ _ ] _} [get_full_name $port]]
-  insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name output_buf_$name -net_name output_$name
-}
-puts "place: $block_driven_outputs outputs driven by hardened blocks left without a port buffer"
+buffer_ports -buffer_cell $port_buffer
 # buffer_ports passes by asynchronous inputs such as the resets; the test controls are static in every mode
 set clock_ports {}
 foreach clock [all_clocks] {
