@@ -489,8 +489,10 @@ needs 108.1 um of core height, so the core is 110.16 um tall, the next
 multiple of 2.16 um, and its width gives the 53%. The core's south edge lies
 2.16 um above the die's, a multiple of both the row pair and the 0.048 um
 step on which the SRAM pins stand, so every macro origin on that step puts
-its pins on the M4 tracks. The slice is 106.272 x 114.480 um (core
-104.112 x 110.160 um), and the routed slice fills 52.7% of its core.
+its pins on the M4 tracks. The synthesized cell area grows by 1.235 times
+to the routed one (scan flops, taps, port, clock, repair and hold buffers),
+which gives a slice of 105.840 x 114.480 um (core 103.680 x 110.160 um). The
+routed slice fills 52.8% of its core.
 
 The top is a rectangle four slices wide, with three 8 um channels and two
 4.05 um margins, and two slices high, with the 52 um strip and the same
@@ -499,10 +501,16 @@ gap above and below it. The keep-out's centre lies a third of the die width
 from the west edge, in the middle of the strip. No cell is placed there and
 no wire below M8 crosses it, and no bump is placed over it. The top's own
 logic is fenced into a region at the west end of the strip, next to its
-ports, sized to 56% utilization of the routed area. The die is
-457.488 x 289.440 um and the fence 54.4 x 52.0 um. AXI, interrupt, slot timing,
-clocks, resets and scan ports are on the west edge. The upper row's links
-leave north and the lower row's south, each above or below its slice.
+ports, sized to 56% utilization of the routed area, for which the
+synthesized cell area grows by 1.336 times. The die is 455.760 x 289.440 um
+and the fence 55.3 x 52.0 um. The die height is a multiple of two rows, which
+leaves 0.38 um over the slices, strip and margins, and the two slice rows are
+centred in it. AXI, interrupt, slot timing, clocks, resets and scan ports are
+on the west edge. The upper row's links leave north and the lower row's
+south, each above or below its slice. The top's rows reach into the north
+and south margins, 0.54 um from the die edge, so that each link's port
+buffer stands between its slice and its port. A port buffer in the strip
+would draw the link across its slice and back.
 
 The slices route signals on M1 to M6, and their power pins are their M6
 straps. The top routes signals on M1 to M7 and its power on M8 and M9, with
@@ -519,10 +527,15 @@ times the power-virus load, so 2.4% at the virus load itself. It is shared
 as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
 the slice (slice pin to cell). Each SRAM counts exactly 2 mW. The slice grid
 has M1 rails, M5 straps at a 5.4 um pitch and M6 straps at 5.4 um, and the
-SRAMs get M5 straps of 0.216 um at 2.16 um. The top grid has M7 straps at
-10.8 um in the strip and at 2.7 um over the slices, down onto the slices' M6
-pins, and an M8 and M9 mesh of 2 um straps (the layers' widest) at a 6 um
-pitch. The static analysis takes each slice's current at its pins in the
+SRAMs get M5 straps of 0.216 um at 2.16 um. The SRAM supply pins are
+0.096 um tall, which the M4 width rule (M4.W.3) does not allow as a drawn
+height, and the SRAMs have no layout. Each M4-M5 via on them therefore has
+one cut and an M4 enclosure of 0.072 um that lies inside the pin. The top
+grid has M7 straps at 21.6 um in the strip and at 2.7 um over the slices,
+down onto the slices' M6 pins, and an M8 and M9 mesh of 2 um straps (the
+layers' widest) at a 6 um pitch. The stacks from the strip's rails to its M7
+straps are two cuts wide, because wider stacks, and straps at 10.8 um, took
+enough horizontal tracks to overflow the fence's routing. The static analysis takes each slice's current at its pins in the
 middle of the slice, so the grid over the slices is denser than the slices'
 spread load alone would need. The virus runs print the window in which every
 lane and every link runs together, and power for IR analysis is taken from
