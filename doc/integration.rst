@@ -1,9 +1,20 @@
 Integration notes
 =================
 
-These notes give what the SoC must provide around lakeside-bws and what it
-can rely on at the block's pins. Ports and registers are specified in the
-interface document, and timing budgets in the specification.
+lakeside-bws is integrated as one hard block, ``bws_top``, of
+457.488 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
+instances (``u_slice_0`` to ``_3`` in the south row, ``u_slice_4`` to ``_7``
+in the north row) and the top's own logic in a fence at the west end of the
+strip between them. These notes give what the SoC must provide around the
+block and what it can rely on at the block's pins. Ports and registers are
+specified in the lakeside-bws interface, and the budgets behind the figures
+below in the lakeside-bws specification.
+
+Figures come from the layouts of commit c37e5ca (the slice's unchanged
+since 2273a80) and the records in ``runs/``: r04 is the sign-off of the
+slice and r05 the sign-off of the top with the own checks. Each table names its run. The top's sign-off ended
+SIGNOFF OPEN with one DRC rule pending (M4.W.3 at the SRAM supply vias), so
+the top's views are not signed off until that rule is closed.
 
 Clocks
 ------
@@ -13,44 +24,325 @@ clock generator, which divides ``ctl_clk`` from the same source so that
 every rising edge of ``ctl_clk`` coincides with every other rising edge of
 ``core_clk``. The bridge between the two domains has no synchronizer and
 relies on that alignment. The two clock ports must arrive within 20 ps of
-each other at the block's pins, at every corner. The block's constraints add
-those 20 ps to the setup and hold uncertainty of every path between the two
-clocks, in both directions, so a larger skew is not covered by the
-sign-off. In shift mode the tester drives both clock ports at 10 ns.
+each other at the block's pins, at every corner. The block's constraints
+add those 20 ps to the setup and hold uncertainty of every path between
+the two clocks, in both directions, so a larger skew is not covered by the
+sign-off. In shift mode the tester drives both clock ports with a 10 ns
+period.
+
+================ ========= ====== =========== =========== ==========================
+Clock            Function  Shift  Setup       Hold        Mean register arrival,
+                 period    period uncertainty uncertainty SS / TT / FF
+================ ========= ====== =========== =========== ==========================
+``core_clk``     1.000 ns  10 ns  30 ps       8 ps        393.3 / 284.6 / 222.8 ps
+``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        400.1 / 289.8 / 226.3 ps
+between clocks                    +20 ps      +20 ps
+================ ========= ====== =========== =========== ==========================
+
+The mean arrivals are the top's sign-off figures (r05), from the clock port
+to the top's own registers. The slices' registers are reached through the
+same tree, which takes each slice's insertion delay from its timing view.
+The ``ctl_clk`` tree is delayed at its root to arrive with ``core_clk``
+(+6.9 ps at SS and +3.5 ps at FF in flat timing, r05).
 
 Resets
 ------
 
 ``core_rst_n`` and ``ctl_rst_n`` are active low and may be asserted and
-released asynchronously. Both clocks must run while either reset is
-asserted. ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles,
-and ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles. The edge counts after
-which each reset takes effect at the ports are given in the specification.
-The SRAMs are not cleared by a reset, so after a core reset every link sends
-zero weights, and every element enable stays 0 until software sets
-``CTRL.RUN`` in the slices and a sweep that reseeds all eight sets has
-filled the bank.
+released asynchronously. Each enters a reset synchronizer, which releases
+on the second edge of its clock. Both clocks must run while either reset
+is asserted.
+
+=============== ========== ============================ ============================
+Port            Clock      Minimum assertion            Bound to its synchronizers
+=============== ========== ============================ ============================
+``core_rst_n``  core_clk   8 ``core_clk`` cycles        1.0 ns
+``ctl_rst_n``   ctl_clk    4 ``ctl_clk`` cycles         1.0 ns
+=============== ========== ============================ ============================
+
+The bound is a ``set_max_delay`` without clock latency, so that every
+synchronizer of a reset is reached within one core cycle. The edge counts
+after which each reset takes effect at the ports are given in the
+lakeside-bws specification, section Resets. The SRAMs are not cleared by a
+reset, so after a core reset every link sends zero weights, and every
+element enable stays 0 until software sets ``CTRL.RUN`` in the slices and
+a sweep that reseeds all eight sets has filled the bank.
 
 Ports
 -----
 
 Every input is expected to be driven by a cell no weaker than
 BUFx4_ASAP7_75t_R, and every output to see at most 4 fF (6 fF on the
-links). The AXI port and ``irq`` are timed against ``ctl_clk`` with 0.9 ns
-outside the block, the slot strobe and time base against ``core_clk`` with
-0.5 ns, and the links with 0.4 ns. Port delays count from the mean clock
-arrival at the block's registers. The links of slices 4 to 7 leave on the
-north edge and those of slices 0 to 3 on the south edge, each above or
-below its slice, so the PHY of each subarray sits next to its slice.
+links). Sign-off timed the block with exactly these drivers and loads.
+
+===================================== ======== ====================== ========
+Ports                                 Clock    Outside the block      Load
+===================================== ======== ====================== ========
+``s_axi_*`` inputs                    ctl_clk  0.9 ns
+``s_axi_*`` outputs, ``irq``          ctl_clk  0.9 ns                 4 fF
+``slot_strobe``, ``slot_time``        core_clk 0.5 ns
+``link_valid``, ``link_data``         core_clk 0.4 ns                 6 fF
+``scan_in[7:0]``, ``scan_out[7:0]``   core_clk 0.5 ns in function     4 fF
+``scan_in[8]``, ``scan_out[8]``       ctl_clk  1.0 ns in function     4 fF
+every data port in shift              both     2.0 ns                 4 fF
+===================================== ======== ====================== ========
+
+The time outside the block counts from the mean clock arrival at the
+block's registers, not from the clock port. Seen from the clock ports, an
+input therefore has its budget plus the clock's arrival at the block's
+mean register, and an output its budget minus that arrival. The hand-off
+SDC holds these port delays resolved at each corner, from the register
+nearest the mean (``make handoff`` on the layouts of r04 and r05):
+
+========== ===================== ===================== =====================
+Clock      SS, early / late      TT, early / late      FF, early / late
+========== ===================== ===================== =====================
+core_clk   365.9 / 420.6 ps      264.7 / 304.5 ps      208.4 / 237.2 ps
+ctl_clk    375.0 / 425.3 ps      271.8 / 307.8 ps      212.2 / 240.5 ps
+========== ===================== ===================== =====================
+
+For example, at SS the SoC must launch ``slot_time`` so that it reaches
+the port no later than 920.6 ps (0.5 ns plus the late arrival) and no
+earlier than 365.9 ps after the ``core_clk`` edge at the clock port. A ``-max`` delay is counted from the late arrival and a
+``-min`` delay from the early one, as the timer counts a reference pin.
+
+Pins
+~~~~
+
+Every signal pin of the top is a shape 0.024 um wide that reaches
+0.084 um into the die from its edge. Positions are from the final DEF of
+r05, in um from the die's south-west corner.
+
+================================================ ====== ===== ========================
+Ports                                            Edge   Layer Position
+================================================ ====== ===== ========================
+``core_clk``                                     west   M4    y 147.180
+``ctl_clk``                                      west   M4    y 143.820
+``core_rst_n``, ``ctl_rst_n``                    west   M4    y 141.228, 141.708
+``s_axi_*`` but the protection bits, ``irq``     west   M4    y 128.652 to 153.516
+``slot_strobe``, ``slot_time``                   west   M4    y 125.196 to 144.108
+``test_mode``, ``scan_en``                       west   M4    y 145.644, 144.492
+``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.188 to 118.860
+``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.220 to 170.892
+``scan_out[8]``                                  west   M4    y 140.844
+``scan_in[8]``                                   west   M4    y 2.028
+``s_axi_awprot[2:1]``                            west   M4    y 2.124, 2.220
+``s_axi_awprot[0]``, ``s_axi_arprot``            west   M4    y 286.476 to 287.340
+``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 29.292 to 430.380
+``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 29.292 to 430.380
+================================================ ====== ===== ========================
+
+The protection bits, which are not read, and ``scan_in[8]`` stand apart
+from the port group, near the ends of the west edge. The links of each
+slice leave above or below it, so the PHY of each subarray sits next to
+its slice:
+
+=========== ================ =============== =========== ================ =============== =====================
+South slice ``link_valid``   ``link_data``   North slice ``link_valid``   ``link_data``   Pins, x
+=========== ================ =============== =========== ================ =============== =====================
+0           [3:0]            [31:0]          4           [19:16]          [159:128]       29.292 to 87.564
+1           [7:4]            [63:32]         5           [23:20]          [191:160]       143.628 to 201.900
+2           [11:8]           [95:64]         6           [27:24]          [223:192]       257.868 to 316.140
+3           [15:12]          [127:96]        7           [31:28]          [255:224]       372.108 to 430.380
+=========== ================ =============== =========== ================ =============== =====================
+
+Inside the top each slice has its broadcast, read-return, clock, reset and
+scan pins on M5 along its strip-facing edge (the north edge in the slice's
+own frame, x 2.028 to 104.172) and its link pins on M5 along the far edge
+(x 25.260 to 83.532), from the final DEF of r04.
 
 Power and the PLL
 -----------------
 
-Supply bumps are expected at a 50 um pitch over the whole die, alternating
-VDD and VSS, with none over the PLL keep-out. The keep-out is 60 x 40 um in
-the strip between the slice rows, centred a third of the die width from the
-west edge. The block places no cell there and routes nothing below M8 over
-it. The block's own power straps use M8 and M9.
+The block has one supply, VDD, and its ground, VSS. Each is brought in by
+26 bumps on M9, in a checkerboard at a nominal 50 um pitch over the whole
+die (columns 48 or 54 um apart, on the 6 um strap grid), with none over
+the PLL keep-out (two sites left out). Each bump is a 16 um pad
+whose pin covers every M9 strap of its net that passes under it. The top's
+own grid uses M8 and M9 straps of 2 um at a 6 um pitch and M7 down to the
+slices' M6 straps.
+
+================ ============== ======================================================
+Net              Bumps          Centres in um (r05)
+================ ============== ======================================================
+VDD              26             rows y 25, 125, 225 at x 33.05, 129.05, 231.05, 333.05,
+                                429.05, and rows y 75, 175, 275 at x 81.05, 183.05,
+                                279.05, 381.05 (none at 129.05, 125)
+VSS              26             rows y 75, 175, 275 at x 30.05, 132.05, 228.05, 330.05,
+                                432.05, and rows y 25, 125, 225 at x 78.05, 180.05,
+                                282.05, 378.05 (none at 180.05, 125)
+================ ============== ======================================================
+
+The PLL keep-out is 60 x 40 um in the strip between the slice rows, centred
+a third of the die width from the west edge. The block places no cell
+there, routes nothing below M8 over it and places no bump over it.
+
+Power at virus load
+~~~~~~~~~~~~~~~~~~~
+
+Power is taken from the window of the power-virus bench in which every lane
+and every link run together, at the typical corner (0.70 V, 25 C). The
+current is the power over 0.70 V.
+
+===================== ============ ============ ======
+Part                  Power        Current      Run
+===================== ============ ============ ======
+one slice             26.9 mW      38.4 mA      r04
+eight slices          215.3 mW     307.5 mA     r05
+top's own cells       3.0 mW       4.3 mA       r05
+block                 218.3 mW     311.9 mA     r05
+===================== ============ ============ ======
+
+Of a slice's 26.9 mW, 14.1 mW are its seven SRAMs (r04).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail
+at 1.25 times the virus load, so 2.4% at the virus load itself. It is
+split as 1.8% for the top (bump to slice pin and to the top's cells) and
+0.6% for the slice (slice pin to cell), and each level's sign-off judges
+its share at the virus load. Sign-off read 0.432% (VDD) and 0.406% (VSS)
+in the slice (r04) and 0.848% and 0.762% in the top (r05).
+
+The top's analysis takes each slice's current at one point in the middle
+of the slice, so the drop in a slice instance is the top's drop at that
+point plus the slice's own worst drop. ``make ir-instances`` adds the two
+for every instance and rail, scales the sum by 1.25 and holds it to 3%. The
+figures below are from its run on the IR results of r04 and r05, at
+0.70 V.
+
+=========== ===== ========== ======== ============ ============ ========
+Instance    Rail  Top, mV    Slice,   Sum at virus At 1.25x     Share
+                             mV       load, mV     load, mV
+=========== ===== ========== ======== ============ ============ ========
+u_slice_0   VDD   5.93       3.02     8.96         11.20        1.600%
+u_slice_0   VSS   4.27       2.84     7.11         8.89         1.270%
+u_slice_1   VDD   4.55       3.02     7.57         9.46         1.352%
+u_slice_1   VSS   2.82       2.84     5.66         7.07         1.010%
+u_slice_2   VDD   5.59       3.02     8.61         10.77        1.538%
+u_slice_2   VSS   3.28       2.84     6.12         7.65         1.092%
+u_slice_3   VDD   5.88       3.02     8.90         11.13        1.589%
+u_slice_3   VSS   5.33       2.84     8.17         10.22        1.460%
+u_slice_4   VDD   5.60       3.02     8.63         10.78        1.541%
+u_slice_4   VSS   4.29       2.84     7.13         8.92         1.274%
+u_slice_5   VDD   3.85       3.02     6.87         8.59         1.227%
+u_slice_5   VSS   2.62       2.84     5.46         6.82         0.974%
+u_slice_6   VDD   5.07       3.02     8.09         10.11        1.445%
+u_slice_6   VSS   3.33       2.84     6.17         7.72         1.102%
+u_slice_7   VDD   5.83       3.02     8.86         11.07        1.582%
+u_slice_7   VSS   5.11       2.84     7.95         9.93         1.419%
+top cells   VDD   4.58                4.58         5.72         0.817%
+top cells   VSS   4.76                4.76         5.94         0.849%
+=========== ===== ========== ======== ============ ============ ========
+
+The worst instance is ``u_slice_0`` on VDD at 1.600% of the supply against
+3%. The SoC's grid must deliver VDD and VSS at the bumps within its own
+budget, which these figures leave out.
+
+Scan
+----
+
+The block has nine chains. Chain *c* (0 to 7) runs through slice *c*'s four
+chains and then through the top's own ``core_clk`` registers of its share.
+Chain 8 holds the ``ctl_clk`` registers. In shift mode ``test_mode`` and
+``scan_en`` are held at 1 and both clocks run at 10 ns. Each stage of a
+chain inverts, so the listing gives whether a chain's output is inverted.
+Lengths are from the chain listings of the layouts of r05.
+
+========== ============ ========== ============ ===========
+Chain      Ports        Clock      Flops        Inverted
+========== ============ ========== ============ ===========
+0 to 6     ``[0]`` to   core_clk   5,737 each   yes
+           ``[6]``
+7          ``[7]``      core_clk   5,738        no
+8          ``[8]``      ctl_clk    169          yes
+========== ============ ========== ============ ===========
+
+One load takes 5,738 shift cycles of the longest chain, 57.4 us at
+100 MHz. A slice alone has four chains of 1,364, 1,365, 1,365 and 1,365
+flops (13.7 us a load), of which only chain 0 is not inverted.
+
+SRAM models
+-----------
+
+Each slice holds seven of the kit's SRAM macros, 56 in the block. Their
+views limit what the hand-off can promise:
+
+* The kit gives each SRAM one Liberty view, at the typical corner. Every
+  SRAM arc at SS and FF is that view with a 10% derate (0.90 early, 1.10
+  late) instead of the 5% of the cells, so slack through an SRAM at SS
+  and FF is an estimate.
+* The kit's SRAM abstracts have no layout. The GDS of both levels holds
+  the four SRAM cells empty, so the SRAM areas are not covered by DRC or
+  LVS here, and the SoC must merge the SRAMs' layouts.
+* Each SRAM counts exactly 2 mW in power and IR analysis, because the
+  kit's views charge every clock edge. The views are read without their
+  internal and leakage power and the limits add the 2 mW.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views below into ``build/handoff`` from the
+signed-off layouts, without rebuilding anything, writes the stand-alone
+SDC and a manifest, and reads every view back. A view that sign-off read
+(GDS, LEF, the slice's Liberty, the constraints) must carry the hash
+recorded in that level's sign-off report, or the target fails. Netlists and
+SPEF are those written by each level's sign-off run.
+
+=================================== ================================================
+File                                Content
+=================================== ================================================
+``bws_top/bws_top.gds``             top layout with the eight slices
+``bws_top/bws_top.v``               netlist, slices as ``bws_slice`` instances
+``bws_top/bws_top.pg.v``            the same with supply connections
+``bws_top/bws_top_SS.spef``         parasitics from sign-off's extraction, also
+                                    ``_TT`` and ``_FF``
+``bws_top/bws_top_func_SS.sdc``     stand-alone SDC of function mode at SS, one
+                                    file for each of ``func`` and ``shift`` at
+                                    ``SS``, ``TT`` and ``FF``
+``bws_slice/bws_slice.lef``         slice abstract
+``bws_slice/bws_slice.gds``         slice layout
+``bws_slice/bws_slice_slow.lib``    slice timing at SS (0.63 V, 100 C), also
+                                    ``typical`` (0.70 V, 25 C), ``fast``
+                                    (0.77 V, 0 C)
+``bws_slice/bws_slice.v``,          slice netlist, without and with supply
+``bws_slice/bws_slice.pg.v``        connections
+``bws_slice/bws_slice_SS.spef``     slice parasitics, also ``_TT`` and ``_FF``
+``bws_slice/bws_slice_func_SS.sdc`` slice SDC of a mode and corner, as for the top
+``MANIFEST``                        every file with its sha256 and source, the
+                                    commit and the sign-off verdicts
+=================================== ================================================
+
+The three SPEF files of a level are the same extraction, because the kit
+has one set of extraction rules. The SDC sources no file of the sign-off
+tool. Every port delay is a number counted from the clock port's edge, so
+there is one file for each mode and corner, and each clock is propagated.
+The block was signed off with on-chip variation analysis and with
+recovery, removal and gated-clock checks enabled, which no SDC command
+carries. The top is timed with the slice's Liberty view of the same
+corner, as in sign-off.
+
+The kit's clock-gate cells (ICGx) carry a condition on their arc from CLK
+to a falling GCLK, under which the timer passes no clock edge once ``test_mode`` is held
+at 1. Timed with the kit's Liberty as it stands, the registers behind
+every clock gate go unclocked in shift mode. Sign-off and the read-back
+read the sequential cells without that condition.
+
+The read-back (``make handoff-check``, which ``make handoff`` runs) reads
+the LEF and both GDS files in KLayout and the Liberty, netlists, SPEF and
+SDC in the timer, level by level, at every mode and corner. The netlists
+with supply connections are only linked. The read-back passes when each
+worst setup and hold slack equals sign-off's, and every port's slacks
+those of the constraints as sign-off reads them, within 0.05 ps. On the
+layouts of r04 and r05 all 24 worst slacks matched within 0.001 ps, and
+the slacks of every port within 0.05 ps.
+
+Timing through an SRAM rests on the typical-only SRAM view at SS and FF in
+these views: the slice's netlist with its SPEF and SDC at SS and FF, and
+the sign-off slacks that they reproduce. The slice's Liberty views hold no
+arc through an SRAM, because every slice port is registered, and the top
+holds no SRAM of its own.
 
 Software bring-up
 -----------------
