@@ -66,7 +66,9 @@ proc hasten_clock {follower leader estimate} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
-    estimate_parasitics {*}$estimate
+    if {[llength $estimate]} {
+      estimate_parasitics {*}$estimate
+    }
     incr removed
   }
 }

@@ -27,8 +27,18 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 
+# The route stage matched the clocks on global routes, which read the core tree slower than the extracted wires
+# do (ctl_clk came out 43 ps late at SS in one layout). The delay chain is trimmed again on the extracted wires,
+# where a removed buffer's loads keep their wires and read no new ones.
+source [file join [file dirname [info script]] clock_match.tcl]
+set clock_gaps {}
+foreach {follower leader} $clock_matching {
+  lappend clock_gaps [expr {[mean_register_latency $follower] - [mean_register_latency $leader]}]
+}
+set clocks_matched [expr {[llength $clock_gaps] == 0 || [tcl::mathfunc::max {*}$clock_gaps] < $clock_match_tolerance_ps}]
+
 # Only misses are mended, so a layout that meets both checks with their margins is left as routed.
-if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps} {
+if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps && $clocks_matched} {
   puts "eco: nothing to mend"
   write_db $build_dir/6_eco.odb
   exit 0
@@ -36,6 +46,13 @@ if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps
 
 remove_fillers
 global_route -start_incremental
+foreach {follower leader} $clock_matching {
+  set removed [hasten_clock $follower $leader {}]
+  puts [format "eco: %s delay chain of %d buffers, %d taken out, mean register arrival %.1f ps against %.1f ps on %s" \
+    $follower [llength [delay_chain $follower]] $removed [mean_register_latency $follower] [mean_register_latency $leader] $leader]
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_before < $eco_hold_margin_ps} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps
 }
