@@ -18,7 +18,8 @@ help:
 	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
 	@echo "  ci                  every landing check, one line each and the totals"
 	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
-	@echo "  handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
+	@echo "  handoff-check       read the views in build/handoff back against sign-off"
 	@echo "Variables: THREADS (default $(THREADS))"
 
 # both levels from the netlists to GDS, the sign-off of each level and the own checks
@@ -42,12 +43,43 @@ flat-timing:
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER)_$(MODE).log 2>&1; \
 	  status=$$?; grep -h "miss\|PASS\|FAIL\|worst\|spread\|gap" build/flat_timing/$(CORNER)_$(MODE).log; exit $$status
 
+# worst paths of each level and mode against sign-off's worst slacks, the flat worst paths through the slice ports,
+# and the run record written from them; name the commit of the signed-off layouts, as in LAYOUT_COMMIT=c37e5ca
+PATHS_VIEWS ?= build/bws_slice/views
+PATHS_WORK ?= build/worst_paths
+PATHS_RECORD ?= runs/r06_worst_paths.rst
+.PHONY: worst-paths
+worst-paths:
+	@test -n "$(LAYOUT_COMMIT)" || { echo "worst-paths: set LAYOUT_COMMIT to the commit of the signed-off layouts"; exit 1; }
+	mkdir -p $(PATHS_WORK)
+	rm -f $(PATHS_WORK)/*.tsv
+	status=0; \
+	for level in bws_slice bws_top flat; do for mode in func shift; do for corner in slow fast; do \
+	  code=$$([ $$corner = slow ] && echo SS || echo FF); signoff=$(SIGNOFF_SLICE); [ $$level = bws_top ] && signoff=$(SIGNOFF_TOP); \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner WORK=$(PATHS_WORK) SIGNOFF=$$signoff SLICE_VIEWS=$(PATHS_VIEWS) \
+	    TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v \
+	    TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$code.spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$$code.spef \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl \
+	    > $(PATHS_WORK)/$${level}_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -h "sign-off\|PASS\|FAIL\|cannot run" $(PATHS_WORK)/$${level}_$${mode}_$${corner}.log || status=1; \
+	done; done; done; \
+	LEVEL=record WORK=$(PATHS_WORK) RECORD=$(PATHS_RECORD) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	  sta -no_init -no_splash -exit scripts/worst_paths.tcl || status=1; \
+	exit $$status
+
 check-slvt:
 	python3 scripts/check_slvt.py build/bws_slice/final.def build/bws_top/final.def
 
 ir-hotspots:
 	python3 scripts/ir_hotspots.py --level bws_slice $(SIGNOFF_SLICE)/ir
 	python3 scripts/ir_hotspots.py --level bws_top $(SIGNOFF_TOP)/ir
+
+# each slice instance: the top's drop over it plus the slice's own, and the top's own cells, at 1.25 times the virus load
+TOP_DEF ?= $(SIGNOFF_TOP)/layout/final.def
+SLICE_LEF ?= build/bws_slice/views/bws_slice.lef
+.PHONY: ir-instances
+ir-instances:
+	python3 scripts/ir_instances.py --top $(SIGNOFF_TOP)/ir --slice $(SIGNOFF_SLICE)/ir --def $(TOP_DEF) --lef $(SLICE_LEF)
 
 # every own check must fail on its bad input: each case exits 0 only when its check failed as expected
 CASES := $(wildcard tests/cases/*.sh)
@@ -56,21 +88,16 @@ check-cases:
 	status=0; for case in $(CASES); do if bash $$case > build/$$(basename $$case .sh).case.log 2>&1; \
 	  then echo "PASS $$case"; else echo "FAIL $$case, see build/$$(basename $$case .sh).case.log"; status=1; fi; done; exit $$status
 
-# hand-off views of both levels under build/handoff
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: build/bws_slice/final.gds build/bws_top/final.gds $(SLICE_VIEWS)
-	mkdir -p $(HANDOFF)/bws_slice $(HANDOFF)/bws_top
-	cp build/bws_slice/final.gds $(HANDOFF)/bws_slice/bws_slice.gds
-	cp build/bws_slice/final.v $(HANDOFF)/bws_slice/bws_slice.v
-	cp build/bws_slice/final.spef $(HANDOFF)/bws_slice/bws_slice.spef
-	cp $(SLICE_VIEWS) $(HANDOFF)/bws_slice/
-	cp constraints/bws_slice_func.sdc constraints/bws_slice_shift.sdc $(HANDOFF)/bws_slice/
-	cp build/bws_top/final.gds $(HANDOFF)/bws_top/bws_top.gds
-	cp build/bws_top/final.v $(HANDOFF)/bws_top/bws_top.v
-	cp build/bws_top/final.spef $(HANDOFF)/bws_top/bws_top.spef
-	cp constraints/bws_top_func.sdc constraints/bws_top_shift.sdc $(HANDOFF)/bws_top/
-	ls -l $(HANDOFF)/bws_slice $(HANDOFF)/bws_top
+# hand-off views of both levels from the signed-off layouts, each read back; nothing is rebuilt here
+# HANDOFF_FROM names the build tree that holds the layouts and build/signoff, so another tree can be handed off
+HANDOFF ?= build/handoff
+HANDOFF_FROM ?= build
+.PHONY: handoff handoff-check
+handoff:
+	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff.sh
+
+handoff-check:
+	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff_check.sh
 
 # landing checks: function checks of both levels, the slice flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the top's early sign-off

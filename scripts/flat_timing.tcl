@@ -199,8 +199,74 @@ if {[catch {
   }
 
   # constraints
+  # In shift the SDC holds test_mode at 1 at the port. A clock gate whose test enable is held at 1 passes no rising
+  # edge in this timer, because the held condition of its falling arc turns off its unconditioned arc, and every
+  # register behind the gate would go untimed. So the value goes to every load of the test_mode tree but the gates'
+  # test enables, before the SDC measures its clock arrivals. The tester sets test_mode before shift and holds it,
+  # so at the test enables it is timed as an input at the clock edge for setup alone.
+  proc test_mode_loads {port value} {
+    set loads {}
+    set drivers [list $port $value]
+    while {[llength $drivers]} {
+      set drivers [lassign $drivers driver level]
+      foreach pin [get_fanout -from $driver -flat -pin_levels 1] {
+        if {[get_full_name $pin] eq [get_full_name $driver] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -quiet -of_objects $cell]
+        if {[llength $master] && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
+          set output [get_pins -of_objects $cell -filter "direction == output"]
+          lappend drivers $output [expr {[get_property $master is_inverter] ? 1 - $level : $level}]
+        } else {
+          lappend loads $pin $level
+        }
+      }
+    }
+    return $loads
+  }
+  set test_enables {}
+  set test_mode_held {}
+  set test_mode_cased 0
+  if {$mode eq "shift"} {
+    rename ::set_case_analysis ::flat_set_case_analysis
+    proc ::set_case_analysis {value objects} {
+      set others {}
+      foreach pin [sta::get_port_pins_error objects $objects] {
+        if {[get_full_name $pin] ne "test_mode" || ![get_property $pin is_port]} {
+          lappend others $pin
+          continue
+        }
+        if {$value ni {0 1}} {
+          error "set_case_analysis $value on test_mode; only 0 or 1 can be moved to its loads"
+        }
+        set ::test_mode_cased 1
+        foreach {load level} [test_mode_loads $pin $value] {
+          if {[regexp {^ICG} [get_property [get_cells -of_objects $load] ref_name]] && [get_property $load lib_pin_name] eq "SE"} {
+            lappend ::test_enables $load
+          } else {
+            ::flat_set_case_analysis $level $load
+            lappend ::test_mode_held $load
+          }
+        }
+      }
+      if {[llength $others]} {
+        ::flat_set_case_analysis $value $others
+      }
+    }
+  }
   set clock_tree_built [expr {!$estimate}]
   source $sdc
+  if {$mode eq "shift"} {
+    rename ::set_case_analysis {}
+    rename ::flat_set_case_analysis ::set_case_analysis
+    if {!$test_mode_cased} {
+      error "$sdc does not hold test_mode in shift"
+    }
+    set_input_delay 0 -clock core_clk [get_ports test_mode]
+    set_false_path -hold -from [get_ports test_mode]
+    puts "$tag: test_mode loads: [llength $test_mode_held] held by case analysis, [llength $test_enables] clock-gate test enables left free"
+  }
   if {![llength [all_clocks]]} {
     error "$sdc defines no clock"
   }
@@ -211,15 +277,6 @@ if {[catch {
   }
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late 1.10 -cell_delay $sram_cells
-  # A clock gate whose test enable is held at 1 passes no rising edge in this timer, which would leave every
-  # register behind a gate untimed in shift. The gates are open in shift, so test_mode is left free instead.
-  # The tester sets test_mode before shift and holds it, so it is timed as an input at the clock edge for
-  # setup alone, which keeps the gates' test enables from reading as unconstrained.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
-    set_input_delay 0 -clock core_clk [get_ports test_mode]
-    set_false_path -hold -from [get_ports test_mode]
-  }
   if {!$estimate} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {
@@ -236,6 +293,11 @@ if {[catch {
   puts "$tag: cannot run: $message"
   puts "$tag: FAIL"
   exit 1
+}
+
+# worst_paths.tcl reads the flat design through this script and reports on its own
+if {[info exists ::flat_load_only]} {
+  return
 }
 
 if {[catch {

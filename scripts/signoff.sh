@@ -42,6 +42,7 @@ fi
   run_check signoff_top signoff run signoff/bws_top.toml -j "$jobs" $signoff_args
   run_check ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice/ir
   run_check ir_hotspots_top python3 scripts/ir_hotspots.py --level bws_top build/signoff/bws_top/ir
+  run_check ir_instances make ir-instances
   for mode in func shift; do
     for corner in slow fast; do
       run_check "flat_timing_${mode}_${corner}" make flat-timing MODE="$mode" CORNER="$corner" THREADS="$threads" &
@@ -54,12 +55,17 @@ fi
 run_check floorplan_slice env DESIGN=bws_slice DEF=build/bws_slice/final.def openroad -exit scripts/check_floorplan.tcl
 run_check floorplan_top env DESIGN=bws_top DEF=build/bws_top/final.def openroad -exit scripts/check_floorplan.tcl
 run_check slvt make check-slvt
-run_check failing_cases make check-cases
 run_check reset_xcheck_slice make xcheck-slice THREADS="$threads"
 run_check reset_xcheck_top make xcheck-top THREADS="$threads"
 run_check scan_shift_slice make scan-shift-slice THREADS="$threads"
 run_check scan_shift_top make scan-shift-top THREADS="$threads"
 wait
+
+# hand-off views from the signed-off layouts, each read back
+run_check handoff make handoff THREADS="$threads"
+
+# some failing cases start from the sign-off's outputs or the hand-off
+run_check failing_cases make check-cases
 
 passed=$(cat "$status_dir"/*.status | grep -c '^PASS')
 failed=$(cat "$status_dir"/*.status | grep -c '^FAIL')
