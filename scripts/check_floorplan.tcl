@@ -66,21 +66,32 @@ set core_x1 [expr {$die_x1 - ($design eq "bws_slice" ? $core_margin_x : $margin)
 set core_y1 [expr {$die_y1 - ($design eq "bws_slice" ? $core_margin_y : $margin)}]
 set area 0.0
 set macros {}
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   # fillers and decaps fill the rows after placement and are no part of the utilization
-  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    incr fill_count
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
 set tolerance 0.01
+
+# A routed layout is held to 1 point of its target. A placed slice still lacks the clock tree and the repair and
+# hold buffers, about 2 points of the 53%, so a placed layout is held to 3.
+set utilization_tolerance [expr {$fill_count > 0 ? 1.0 : 3.0}]
+set utilization_window [expr {$fill_count > 0 ? "1 point" : "3 points"}]
+set utilization_stage [expr {$fill_count > 0 ? "routed" : "placed"}]
 if {$design eq "bws_slice"} {
   set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
   puts [format "check: utilization %.1f %%" $utilization]
-  if {abs($utilization - 53.0) > 1.0} {
-    miss [format "utilization %.1f %% is off the planned 53 %% by more than 1 point" $utilization]
+  if {abs($utilization - 53.0) > $utilization_tolerance} {
+    miss [format "%s utilization %.1f %% is off the planned 53 %% by more than %s" \
+      $utilization_stage $utilization $utilization_window]
   }
   array set planned_orient {fakeregfile_128x64 MY fakeram7_64x21 MY fakeram7_128x64 R0 fakeram_256x64 R0}
   array set planned_count {fakeregfile_128x64 2 fakeram7_64x21 2 fakeram7_128x64 2 fakeram_256x64 1}
@@ -334,8 +345,9 @@ if {$design eq "bws_slice"} {
   } else {
     set fence_utilization_pct [expr {100.0 * $fenced_area / $fence_area}]
     puts [format "check: fence utilization %.1f %%" $fence_utilization_pct]
-    if {abs($fence_utilization_pct - 56.0) > 1.0} {
-      miss [format "fence utilization %.1f %% is off the planned 56 %% by more than 1 point" $fence_utilization_pct]
+    if {abs($fence_utilization_pct - 56.0) > $utilization_tolerance} {
+      miss [format "%s fence utilization %.1f %% is off the planned 56 %% by more than %s" \
+        $utilization_stage $fence_utilization_pct $utilization_window]
     }
     if {$fence_x0 > $core_x0 + 0.1 || $fence_x1 > $pll_x0} {
       miss "fence does not sit at the west end of the strip"

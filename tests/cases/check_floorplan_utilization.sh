@@ -10,7 +10,7 @@ status=0
 
 awk '/^DIEAREA/ { $7 = $7 + 6000 } { print }' "$slice_good" > "$work/wide_die.def"
 awk '/TYPE FENCE/ { $8 = $8 + 4000 } { print }' "$top_good" > "$work/wide_fence.def"
-for bad in wide_die:bws_slice:"utilization .* is off the planned 53 %" wide_fence:bws_top:"fence utilization .* is off the planned 56 %"; do
+for bad in wide_die:bws_slice:"routed utilization .* is off the planned 53 %" wide_fence:bws_top:"routed fence utilization .* is off the planned 56 %"; do
   IFS=: read -r name design message <<< "$bad"
   if cmp -s "$work/$name.def" "$([ "$design" = bws_slice ] && echo "$slice_good" || echo "$top_good")"; then
     echo "FAIL: $name.def is unchanged"
