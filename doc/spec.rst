@@ -378,9 +378,13 @@ and adds no load to a leaf.
 At the top, the ``core_clk`` tree runs from the west port along the strip,
 with a branch to each slice's clock pin. The builder takes each slice's
 insertion delay from its timing view, so the slice registers and the top's
-registers see the same arrival. The ``ctl_clk`` tree is built alone and then
-delayed at its root by a chain of BUFx4 until the mean arrival at its
-registers is within 10 ps of the mean at the top's ``core_clk`` registers.
+registers see the same arrival, but it balances the slices' pins against
+each other only coarsely. A slice pin more than 10 ps early against the
+slices' median therefore gets BUFx2 delay buffers until it is within 10 ps.
+The ``ctl_clk`` tree is built alone and then delayed at its root by a chain
+of BUFx4 until the mean arrival at its registers is within 10 ps of the mean
+at the top's ``core_clk`` registers. The chain is trimmed again on the
+global routes and once more on the extracted wires after detailed routing.
 
 Resets
 ------
@@ -510,7 +514,10 @@ on the west edge. The upper row's links leave north and the lower row's
 south, each above or below its slice. The top's rows reach into the north
 and south margins, 0.54 um from the die edge, so that each link's port
 buffer stands between its slice and its port. A port buffer in the strip
-would draw the link across its slice and back.
+would draw the link across its slice and back. The west edge's port
+buffers belong to the fence with the logic they serve. The slices' link
+pins and the top's link ports keep clear of the top's M7 straps over the
+slices.
 
 The slices route signals on M1 to M6, and their power pins are their M6
 straps. The top routes signals on M1 to M7 and its power on M8 and M9, with
@@ -532,8 +539,11 @@ SRAMs get M5 straps of 0.216 um at 2.16 um. The SRAM supply pins are
 height, and the SRAMs have no layout. Each M4-M5 via on them therefore has
 one cut and an M4 enclosure of 0.072 um that lies inside the pin. The top
 grid has M7 straps at 21.6 um in the strip and at 2.7 um over the slices,
-down onto the slices' M6 pins, and an M8 and M9 mesh of 2 um straps (the
-layers' widest) at a 6 um pitch. The stacks from the strip's rails to its M7
+down onto the slices' M6 pins, M8 straps of 0.96 um at a 3 um pitch and M9
+straps of 2 um (the layer's widest) at a 6 um pitch. The margin rows reach
+the mesh only through short M7 stubs that end at the slices, and M8 at
+3 um puts a strap of each net over every margin. The M8 width stays under
+1 um, at which the layer's spacing doubles. The stacks from the strip's rails to its M7
 straps are two cuts wide, because wider stacks, and straps at 10.8 um, took
 enough horizontal tracks to overflow the fence's routing. The static analysis takes each slice's current at its pins in the
 middle of the slice, so the grid over the slices is denser than the slices'

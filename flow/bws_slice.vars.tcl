@@ -63,6 +63,8 @@ set min_row_band 14.0
 set pin_edge_band 4.0
 set strip_edge top
 set link_edge bottom
+# the top's M7 strap pairs over a slice: offset, pitch and width of a pair with its spacing, in um
+set top_strap_columns {2.0 2.7 1.568}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -106,6 +108,10 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew_ps 25
 set setup_margin_ps 20
 set hold_margin_ps 15
+# hardened blocks whose clock pins are balanced against each other
+set balanced_block_clocks {}
+set block_clock_delay_buffer {}
+set block_clock_delay_step_ps 0
 set clock_matching {}
 
 # routing and fill

@@ -78,7 +78,9 @@ set rail_width 0.018
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0}
 # each slice draws its current at one point in the static analysis, so its M7 straps are four times as dense
 set slice_m7_strap {-width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0}
-set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
+# The margin rows' M7 stubs end at the slices and reach the mesh only through M8, so VDD and VSS straps on M8
+# stand within 3 um of each other: 0.96 um wide (under the 1 um at which spacing doubles) at a 3 um pitch.
+set m8_strap {-width 0.96 -spacing 0.54 -pitch 3.0 -offset 1.0}
 set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
@@ -115,6 +117,11 @@ set clock_max_skew_ps 25
 set setup_margin_ps 20
 set hold_margin_ps 15
 # ctl_clk registers meet core_clk top registers within 30 ps (aim 10)
+# hardened blocks whose clock pins are balanced against each other
+set balanced_block_clocks {core_clk bws_slice}
+# delay of one BUFx2 on a slice clock pin at SS, measured on the routed top (4 buffers added 94.7 ps)
+set block_clock_delay_buffer BUFx2_ASAP7_75t_L
+set block_clock_delay_step_ps 24
 set clock_matching {ctl_clk core_clk}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_tolerance_ps 10

@@ -35,7 +35,12 @@ set clock_gaps {}
 foreach {follower leader} $clock_matching {
   lappend clock_gaps [expr {[mean_register_latency $follower] - [mean_register_latency $leader]}]
 }
-set clocks_matched [expr {[llength $clock_gaps] == 0 || [tcl::mathfunc::max {*}$clock_gaps] < $clock_match_tolerance_ps}]
+set early_pins {}
+foreach {clock masters} $balanced_block_clocks {
+  set early_pins [concat $early_pins [early_block_clock_pins $clock $masters]]
+}
+set clocks_matched [expr {([llength $clock_gaps] == 0 || [tcl::mathfunc::max {*}$clock_gaps] < $clock_match_tolerance_ps)
+                          && [llength $early_pins] == 0}]
 
 # Only misses are mended, so a layout that meets both checks with their margins is left as routed.
 if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps && $clocks_matched} {
@@ -46,6 +51,13 @@ if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps
 
 remove_fillers
 global_route -start_incremental
+foreach {pin count lead} $early_pins {
+  for {set step 0} {$step < $count} {incr step} {
+    set name block_clock_delay_[string map {. _ / _} [get_full_name $pin]]_$step
+    insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins $pin -buffer_name $name -net_name $name
+  }
+  puts [format "eco: %s %.1f ps early against the blocks' median, %d delay buffers" [get_full_name $pin] $lead $count]
+}
 foreach {follower leader} $clock_matching {
   set removed [hasten_clock $follower $leader {}]
   puts [format "eco: %s delay chain of %d buffers, %d taken out, mean register arrival %.1f ps against %.1f ps on %s" \

@@ -260,7 +260,30 @@ if {$design eq "bws_slice"} {
     set_io_pin_constraint -pin_names $link_pins -region [format "%s:%.3f-%.3f" $edge $x0 $x1]
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+# The top crosses each slice with M7 straps, and the global router finds no room at a link pin under one of them.
+# The top's link ports also keep half a routing cell away from the straps, since their routes climb over the slice.
+set pin_exclusions {}
+if {$design eq "bws_slice"} {
+  lassign $top_strap_columns strap_offset strap_pitch strap_span
+  for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    lappend pin_exclusions -exclude [format "%s:%.3f-%.3f" $link_edge $x [expr {min($x + $strap_span, $die_width)}]]
+  }
+} else {
+  set strap_span [expr {2 * [dict get $slice_m7_strap -width] + [dict get $slice_m7_strap -spacing]}]
+  set strap_clearance 0.3
+  foreach inst [insts_of bws_slice] {
+    set box [$inst getBBox]
+    set slice_x0 [expr {[$box xMin] / double($dbu)}]
+    set slice_x1 [expr {[$box xMax] / double($dbu)}]
+    set edge [expr {[$inst getOrient] eq "R0" ? "bottom" : "top"}]
+    for {set x [expr {$slice_x0 + [dict get $slice_m7_strap -offset]}]} {$x < $slice_x1} \
+        {set x [expr {$x + [dict get $slice_m7_strap -pitch]}]} {
+      lappend pin_exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {max($x - $strap_clearance, $slice_x0)}] \
+        [expr {min($x + $strap_span + $strap_clearance, $slice_x1)}]]
+    }
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 {*}$pin_exclusions
 
 file mkdir $build_dir
 write_db $build_dir/1_floorplan.odb

@@ -85,15 +85,15 @@ report-modes-%: build/%/4_place.func.rpt
 	@grep -h "^mode" build/$*/4_place.func.rpt build/$*/4_place.shift.rpt
 
 # clock tree and repair after it
-$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/cts.tcl flow/bws_slice.vars.tcl
+$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb flow/cts.tcl flow/clock_match.tcl flow/bws_slice.vars.tcl
 	$(call layout_step,bws_slice,flow/cts.tcl,$(SLICE)/5_cts.log)
 	grep "^cts:" $(SLICE)/5_cts.log | tail -5
 
-$(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/route.tcl flow/bws_slice.vars.tcl
+$(SLICE)/6_route.odb: $(SLICE)/5_cts.odb flow/route.tcl flow/clock_match.tcl flow/bws_slice.vars.tcl
 	$(call layout_step,bws_slice,flow/route.tcl,$(SLICE)/6_route.log)
 	grep "^route:" $(SLICE)/6_route.log | tail -5
 
-$(SLICE)/6_eco.odb: $(SLICE)/6_route.odb flow/eco.tcl flow/bws_slice.vars.tcl
+$(SLICE)/6_eco.odb: $(SLICE)/6_route.odb flow/eco.tcl flow/clock_match.tcl flow/bws_slice.vars.tcl
 	$(call layout_step,bws_slice,flow/eco.tcl,$(SLICE)/6_eco.log)
 	grep "^eco:" $(SLICE)/6_eco.log
 
@@ -118,15 +118,15 @@ route-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
 
 # top: tree, route and final, as for the slice
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/cts.tcl flow/bws_top.vars.tcl
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/cts.tcl flow/clock_match.tcl flow/bws_top.vars.tcl
 	$(call layout_step,bws_top,flow/cts.tcl,$(TOP)/5_cts.log)
 	grep "^cts:" $(TOP)/5_cts.log | tail -5
 
-$(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/route.tcl flow/bws_top.vars.tcl
+$(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/route.tcl flow/clock_match.tcl flow/bws_top.vars.tcl
 	$(call layout_step,bws_top,flow/route.tcl,$(TOP)/6_route.log)
 	grep "^route:" $(TOP)/6_route.log | tail -5
 
-$(TOP)/6_eco.odb: $(TOP)/6_route.odb flow/eco.tcl flow/bws_top.vars.tcl
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb flow/eco.tcl flow/clock_match.tcl flow/bws_top.vars.tcl
 	$(call layout_step,bws_top,flow/eco.tcl,$(TOP)/6_eco.log)
 	grep "^eco:" $(TOP)/6_eco.log
 

@@ -155,6 +155,23 @@ foreach port [get_ports -filter "direction == input" *] {
   insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name input_buf_$name -net_name input_$name
 }
 
+# The west edge's port buffers join the fence with the logic they serve; left out, they were placed in the
+# nearest rows outside it, some 100 um from their ports. The links' port buffers stay free for the margin rows.
+set fence_group [$block findGroup top_logic]
+if {$fence_group ne "NULL"} {
+  foreach port [get_ports *] {
+    if {[string match link_* [get_full_name $port]]} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[string match BUF* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+        $fence_group addInst $inst
+      }
+    }
+  }
+}
+
 # port buffers stay through every later repair
 foreach port [get_ports *] {
   set net [get_nets -quiet -of_objects $port]
