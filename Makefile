@@ -47,7 +47,7 @@ flat-timing:
 # and the run record written from them; name the commit of the signed-off layouts, as in LAYOUT_COMMIT=c37e5ca
 PATHS_VIEWS ?= build/bws_slice/views
 PATHS_WORK ?= build/worst_paths
-PATHS_RECORD ?= runs/r06_worst_paths.rst
+PATHS_RECORD ?= runs/r07_worst_paths.rst
 .PHONY: worst-paths
 worst-paths:
 	@test -n "$(LAYOUT_COMMIT)" || { echo "worst-paths: set LAYOUT_COMMIT to the commit of the signed-off layouts"; exit 1; }

@@ -780,7 +780,7 @@ if {$level eq "record"} {
     if {$commit eq ""} {
       error "LAYOUT_COMMIT is not set"
     }
-    set record [setting RECORD runs/r06_worst_paths.rst]
+    set record [setting RECORD runs/r07_worst_paths.rst]
     write_record $paths_work $record $commit
   } message]} {
     puts "$tag: cannot run: $message"
