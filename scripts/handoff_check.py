@@ -8,10 +8,26 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description="read the hand-off LEF, GDS and Liberty headers back")
 parser.add_argument("--handoff", required=True, help="hand-off folder")
 parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
+parser.add_argument("--from", dest="source", default="build", help="build tree whose signoff/LEVEL/layout/final.def was signed off")
 args = parser.parse_args()
 
 handoff = Path(args.handoff)
-die = {"bws_slice": (106.272, 114.48), "bws_top": (457.488, 289.44)}
+
+
+# the die of each level as sign-off read it
+def signed_off_die(level):
+    path = Path(args.source) / "signoff" / level / "layout" / "final.def"
+    if not path.is_file():
+        raise SystemExit(f"handoff_check: no signed-off DEF {path}")
+    text = path.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not units or not area:
+        raise SystemExit(f"handoff_check: {path} has no UNITS or DIEAREA line of the expected form")
+    return (int(area.group(1)) / int(units.group(1)), int(area.group(2)) / int(units.group(1)))
+
+
+die = {level: signed_off_die(level) for level in ("bws_slice", "bws_top")}
 corners = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
 slice_count = 8
 # the kit's SRAM abstracts have no layout, so these cells stay empty in both GDS files

@@ -95,7 +95,8 @@ fi
 
 # LEF, GDS and the Liberty headers
 if [[ " $checks " == *" layout "* ]]; then
-  run_check layout "$python" scripts/handoff_check.py --handoff "$handoff" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef"
+  run_check layout "$python" scripts/handoff_check.py --handoff "$handoff" --from "$from" \
+    --tech-lef "$platform/lef/asap7_tech_1x_201209.lef"
   expected=$((expected + 1))
 fi
 

@@ -31,13 +31,13 @@ copy() {
 copy pin
 rm "$work/pin/bws_slice/bws_slice.lef"
 sed 's/^  PIN bc_addr\[0\]$/  PIN bc_addr_0/; s/^  END bc_addr\[0\]$/  END bc_addr_0/' "$handoff/bws_slice/bws_slice.lef" > "$work/pin/bws_slice/bws_slice.lef"
-"$python" scripts/handoff_check.py --handoff "$work/pin" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef" > "$work/pin.log" 2>&1
+"$python" scripts/handoff_check.py --handoff "$work/pin" --from "$from" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef" > "$work/pin.log" 2>&1
 expect "renamed LEF pin" $? "bws_slice.lef pins differ from the netlist: missing \['bc_addr\[0\]'\]" "$work/pin.log"
 
 copy corner
 rm "$work/corner/bws_slice/bws_slice_slow.lib"
 sed 's/^library (bws_slice_typical)/library (bws_slice_slow)/' "$handoff/bws_slice/bws_slice_typical.lib" > "$work/corner/bws_slice/bws_slice_slow.lib"
-"$python" scripts/handoff_check.py --handoff "$work/corner" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef" > "$work/corner.log" 2>&1
+"$python" scripts/handoff_check.py --handoff "$work/corner" --from "$from" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef" > "$work/corner.log" 2>&1
 expect "typical view as slow" $? "bws_slice_slow.lib is characterized at 0.70 V" "$work/corner.log"
 
 copy changed
