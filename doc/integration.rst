@@ -2,7 +2,7 @@ Integration notes
 =================
 
 lakeside-bws is integrated as one hard block, ``bws_top``, of
-457.488 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
+455.760 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
 instances (``u_slice_0`` to ``_3`` in the south row, ``u_slice_4`` to ``_7``
 in the north row) and the top's own logic in a fence at the west end of the
 strip between them. These notes give what the SoC must provide around the
@@ -10,11 +10,18 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-Figures come from the layouts of commit c37e5ca (the slice's unchanged
-since 2273a80) and the records in ``runs/``: r04 is the sign-off of the
-slice and r05 the sign-off of the top with the own checks. Each table names its run. The top's sign-off ended
-SIGNOFF OPEN with one DRC rule pending (M4.W.3 at the SRAM supply vias), so
-the top's views are not signed off until that rule is closed.
+Figures come from the clean make signoff of commit 7503f77, which laid out
+both levels, signed off each of them, ran the own checks on the routed
+layouts and collected the hand-off views. Positions are read from the final
+DEFs of that run, and the other figures from its sign-off reports, flat
+timing logs and hand-off. Each table names its source. The slice's
+sign-off ended SIGNOFF PASS with 28 checks passed. The top's ended SIGNOFF
+FAIL with 28 checks passed and one failed: the legality step of its
+placement check stopped on an internal error and gave no verdict, which the
+sign-off configuration now lists as a fault of the tool, while the flow's
+own placement check passes on the same layout. The top is therefore not
+signed off, and its figures below and its hand-off views are those of a
+layout that has not passed sign-off.
 
 Clocks
 ------
@@ -34,16 +41,31 @@ period.
 Clock            Function  Shift  Setup       Hold        Mean register arrival,
                  period    period uncertainty uncertainty SS / TT / FF
 ================ ========= ====== =========== =========== ==========================
-``core_clk``     1.000 ns  10 ns  30 ps       8 ps        393.3 / 284.6 / 222.8 ps
-``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        400.1 / 289.8 / 226.3 ps
+``core_clk``     1.000 ns  10 ns  30 ps       8 ps        373.6 / 267.1 / 209.1 ps
+``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        375.5 / 272.6 / 213.5 ps
 between clocks                    +20 ps      +20 ps
 ================ ========= ====== =========== =========== ==========================
 
-The mean arrivals are the top's sign-off figures (r05), from the clock port
-to the top's own registers. The slices' registers are reached through the
-same tree, which takes each slice's insertion delay from its timing view.
-The ``ctl_clk`` tree is delayed at its root to arrive with ``core_clk``
-(+6.9 ps at SS and +3.5 ps at FF in flat timing, r05).
+The mean arrivals are figures of the top's sign-off report, from the clock
+port to the top's own registers. The slices' registers are reached through
+the same tree, which takes each slice's insertion delay from its timing
+view. The clock pins of the two slices next to the clock ports are delayed
+after routing to arrive with those of the other six. The ``ctl_clk`` tree
+is delayed at its root to arrive with ``core_clk``. Flat timing of both
+levels in the same run reads these arrivals in function and in shift mode
+alike:
+
+=============================================== ========= ========= =======
+Figure                                          SS        FF        Bound
+=============================================== ========= ========= =======
+``ctl_clk`` mean against the top's ``core_clk`` +1.9 ps   +4.5 ps   30 ps
+mean
+slice-port registers, farthest from their mean  26.2 ps   28.4 ps   30 ps
+slice-port registers, spread                    51.1 ps   47.5 ps
+=============================================== ========= ========= =======
+
+The slice-port registers are the 1,283 registers at either end of every
+slice port, in the top and in the slices.
 
 Resets
 ------
@@ -92,44 +114,47 @@ block's registers, not from the clock port. Seen from the clock ports, an
 input therefore has its budget plus the clock's arrival at the block's
 mean register, and an output its budget minus that arrival. The hand-off
 SDC holds these port delays resolved at each corner, from the register
-nearest the mean (``make handoff`` on the layouts of r04 and r05):
+nearest the mean (``make handoff`` in the clean make signoff of commit
+7503f77):
 
 ========== ===================== ===================== =====================
 Clock      SS, early / late      TT, early / late      FF, early / late
 ========== ===================== ===================== =====================
-core_clk   365.9 / 420.6 ps      264.7 / 304.5 ps      208.4 / 237.2 ps
-ctl_clk    375.0 / 425.3 ps      271.8 / 307.8 ps      212.2 / 240.5 ps
+core_clk   346.6 / 400.6 ps      246.7 / 287.6 ps      193.6 / 224.4 ps
+ctl_clk    350.4 / 400.6 ps      255.6 / 289.6 ps      199.8 / 227.3 ps
 ========== ===================== ===================== =====================
 
 For example, at SS the SoC must launch ``slot_time`` so that it reaches
-the port no later than 920.6 ps (0.5 ns plus the late arrival) and no
-earlier than 365.9 ps after the ``core_clk`` edge at the clock port. A ``-max`` delay is counted from the late arrival and a
-``-min`` delay from the early one, as the timer counts a reference pin.
+the port no later than 900.6 ps (0.5 ns plus the late arrival) and no
+earlier than 346.6 ps after the ``core_clk`` edge at the clock port. A
+``-max`` delay is counted from the late arrival and a ``-min`` delay from
+the early one, as the timer counts a reference pin.
 
 Pins
 ~~~~
 
 Every signal pin of the top is a shape 0.024 um wide that reaches
-0.084 um into the die from its edge. Positions are from the final DEF of
-r05, in um from the die's south-west corner.
+0.084 um into the die from its edge. Positions are the pin centres in the
+top's final DEF of the clean make signoff of commit 7503f77, in um from the
+die's south-west corner.
 
 ================================================ ====== ===== ========================
 Ports                                            Edge   Layer Position
 ================================================ ====== ===== ========================
-``core_clk``                                     west   M4    y 147.180
-``ctl_clk``                                      west   M4    y 143.820
-``core_rst_n``, ``ctl_rst_n``                    west   M4    y 141.228, 141.708
-``s_axi_*`` but the protection bits, ``irq``     west   M4    y 128.652 to 153.516
-``slot_strobe``, ``slot_time``                   west   M4    y 125.196 to 144.108
-``test_mode``, ``scan_en``                       west   M4    y 145.644, 144.492
-``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.188 to 118.860
-``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.220 to 170.892
-``scan_out[8]``                                  west   M4    y 140.844
+``core_clk``                                     west   M4    y 146.124
+``ctl_clk``                                      west   M4    y 144.588
+``core_rst_n``, ``ctl_rst_n``                    west   M4    y 141.612, 141.900
+``s_axi_*`` but the protection bits, ``irq``     west   M4    y 128.172 to 157.068
+``slot_strobe``, ``slot_time``                   west   M4    y 125.100 to 152.268
+``test_mode``, ``scan_en``                       west   M4    y 147.372, 144.684
+``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.380 to 119.052
+``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.412 to 171.084
+``scan_out[8]``                                  west   M4    y 141.804
 ``scan_in[8]``                                   west   M4    y 2.028
 ``s_axi_awprot[2:1]``                            west   M4    y 2.124, 2.220
 ``s_axi_awprot[0]``, ``s_axi_arprot``            west   M4    y 286.476 to 287.340
-``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 29.292 to 430.380
-``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 29.292 to 430.380
+``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 27.180 to 430.476
+``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 27.180 to 430.476
 ================================================ ====== ===== ========================
 
 The protection bits, which are not read, and ``scan_in[8]`` stand apart
@@ -140,16 +165,20 @@ its slice:
 =========== ================ =============== =========== ================ =============== =====================
 South slice ``link_valid``   ``link_data``   North slice ``link_valid``   ``link_data``   Pins, x
 =========== ================ =============== =========== ================ =============== =====================
-0           [3:0]            [31:0]          4           [19:16]          [159:128]       29.292 to 87.564
-1           [7:4]            [63:32]         5           [23:20]          [191:160]       143.628 to 201.900
-2           [11:8]           [95:64]         6           [27:24]          [223:192]       257.868 to 316.140
-3           [15:12]          [127:96]        7           [31:28]          [255:224]       372.108 to 430.380
+0           [3:0]            [31:0]          4           [19:16]          [159:128]       27.180 to 89.100
+1           [7:4]            [63:32]         5           [23:20]          [191:160]       141.036 to 202.956
+2           [11:8]           [95:64]         6           [27:24]          [223:192]       254.700 to 316.620
+3           [15:12]          [127:96]        7           [31:28]          [255:224]       368.556 to 430.476
 =========== ================ =============== =========== ================ =============== =====================
+
+Each link output is driven by a BUFx4 port buffer that is placed in the
+top's rows along the north or south die edge, between its slice and its
+pin.
 
 Inside the top each slice has its broadcast, read-return, clock, reset and
 scan pins on M5 along its strip-facing edge (the north edge in the slice's
-own frame, x 2.028 to 104.172) and its link pins on M5 along the far edge
-(x 25.260 to 83.532), from the final DEF of r04.
+own frame, x 2.028 to 83.340) and its link pins on M5 along the far edge
+(x 23.532 to 82.956), from the slice's final DEF of the same run.
 
 Power and the PLL
 -----------------
@@ -159,11 +188,12 @@ The block has one supply, VDD, and its ground, VSS. Each is brought in by
 die (columns 48 or 54 um apart, on the 6 um strap grid), with none over
 the PLL keep-out (two sites left out). Each bump is a 16 um pad
 whose pin covers every M9 strap of its net that passes under it. The top's
-own grid uses M8 and M9 straps of 2 um at a 6 um pitch and M7 down to the
-slices' M6 straps.
+own grid has M9 straps of 2 um at a 6 um pitch, M8 straps of 0.96 um at a
+3 um pitch, and M7 straps at 21.6 um in the strip and at 2.7 um over the
+slices, down onto the slices' M6 straps.
 
 ================ ============== ======================================================
-Net              Bumps          Centres in um (r05)
+Net              Bumps          Centres in um (final DEF)
 ================ ============== ======================================================
 VDD              26             rows y 25, 125, 225 at x 33.05, 129.05, 231.05, 333.05,
                                 429.05, and rows y 75, 175, 275 at x 81.05, 183.05,
@@ -182,18 +212,19 @@ Power at virus load
 
 Power is taken from the window of the power-virus bench in which every lane
 and every link run together, at the typical corner (0.70 V, 25 C). The
-current is the power over 0.70 V.
+current is the power over 0.70 V. The figures are from the two sign-off
+reports of the clean make signoff of commit 7503f77.
 
-===================== ============ ============ ======
-Part                  Power        Current      Run
-===================== ============ ============ ======
-one slice             26.9 mW      38.4 mA      r04
-eight slices          215.3 mW     307.5 mA     r05
-top's own cells       3.0 mW       4.3 mA       r05
-block                 218.3 mW     311.9 mA     r05
-===================== ============ ============ ======
+===================== ============ ============ ==============
+Part                  Power        Current      Report
+===================== ============ ============ ==============
+one slice             26.97 mW     38.53 mA     slice
+eight slices          215.78 mW    308.26 mA    top
+top's own cells       2.37 mW      3.38 mA      top
+block                 218.15 mW    311.64 mA    top
+===================== ============ ============ ==============
 
-Of a slice's 26.9 mW, 14.1 mW are its seven SRAMs (r04).
+Of a slice's 26.97 mW, 14.10 mW are its seven SRAMs.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -202,41 +233,42 @@ The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times the virus load, so 2.4% at the virus load itself. It is
 split as 1.8% for the top (bump to slice pin and to the top's cells) and
 0.6% for the slice (slice pin to cell), and each level's sign-off judges
-its share at the virus load. Sign-off read 0.432% (VDD) and 0.406% (VSS)
-in the slice (r04) and 0.848% and 0.762% in the top (r05).
+its share at the virus load. In the clean make signoff of commit 7503f77
+the slice's sign-off read 0.434% (VDD) and 0.406% (VSS), and the top's
+0.994% and 0.924%.
 
 The top's analysis takes each slice's current at one point in the middle
 of the slice, so the drop in a slice instance is the top's drop at that
 point plus the slice's own worst drop. ``make ir-instances`` adds the two
 for every instance and rail, scales the sum by 1.25 and holds it to 3%. The
-figures below are from its run on the IR results of r04 and r05, at
-0.70 V.
+figures below are from its run on the IR results of both levels' sign-off
+in the same run, at 0.70 V.
 
 =========== ===== ========== ======== ============ ============ ========
 Instance    Rail  Top, mV    Slice,   Sum at virus At 1.25x     Share
                              mV       load, mV     load, mV
 =========== ===== ========== ======== ============ ============ ========
-u_slice_0   VDD   5.93       3.02     8.96         11.20        1.600%
-u_slice_0   VSS   4.27       2.84     7.11         8.89         1.270%
-u_slice_1   VDD   4.55       3.02     7.57         9.46         1.352%
-u_slice_1   VSS   2.82       2.84     5.66         7.07         1.010%
-u_slice_2   VDD   5.59       3.02     8.61         10.77        1.538%
-u_slice_2   VSS   3.28       2.84     6.12         7.65         1.092%
-u_slice_3   VDD   5.88       3.02     8.90         11.13        1.589%
-u_slice_3   VSS   5.33       2.84     8.17         10.22        1.460%
-u_slice_4   VDD   5.60       3.02     8.63         10.78        1.541%
-u_slice_4   VSS   4.29       2.84     7.13         8.92         1.274%
-u_slice_5   VDD   3.85       3.02     6.87         8.59         1.227%
-u_slice_5   VSS   2.62       2.84     5.46         6.82         0.974%
-u_slice_6   VDD   5.07       3.02     8.09         10.11        1.445%
-u_slice_6   VSS   3.33       2.84     6.17         7.72         1.102%
-u_slice_7   VDD   5.83       3.02     8.86         11.07        1.582%
-u_slice_7   VSS   5.11       2.84     7.95         9.93         1.419%
-top cells   VDD   4.58                4.58         5.72         0.817%
-top cells   VSS   4.76                4.76         5.94         0.849%
+u_slice_0   VDD   5.98       3.04     9.02         11.28        1.611%
+u_slice_0   VSS   4.92       2.84     7.77         9.71         1.387%
+u_slice_1   VDD   4.52       3.04     7.56         9.45         1.350%
+u_slice_1   VSS   3.78       2.84     6.63         8.28         1.183%
+u_slice_2   VDD   5.40       3.04     8.44         10.55        1.507%
+u_slice_2   VSS   3.80       2.84     6.64         8.30         1.186%
+u_slice_3   VDD   6.01       3.04     9.05         11.31        1.616%
+u_slice_3   VSS   5.80       2.84     8.65         10.81        1.544%
+u_slice_4   VDD   5.68       3.04     8.72         10.90        1.557%
+u_slice_4   VSS   5.02       2.84     7.86         9.83         1.404%
+u_slice_5   VDD   3.78       3.04     6.82         8.52         1.217%
+u_slice_5   VSS   3.55       2.84     6.39         7.99         1.142%
+u_slice_6   VDD   4.80       3.04     7.84         9.80         1.401%
+u_slice_6   VSS   3.98       2.84     6.82         8.53         1.218%
+u_slice_7   VDD   5.92       3.04     8.96         11.20        1.601%
+u_slice_7   VSS   5.67       2.84     8.52         10.64        1.521%
+top cells   VDD   6.96                6.96         8.69         1.242%
+top cells   VSS   6.47                6.47         8.08         1.155%
 =========== ===== ========== ======== ============ ============ ========
 
-The worst instance is ``u_slice_0`` on VDD at 1.600% of the supply against
+The worst instance is ``u_slice_3`` on VDD at 1.616% of the supply against
 3%. The SoC's grid must deliver VDD and VSS at the bumps within its own
 budget, which these figures leave out.
 
@@ -248,7 +280,8 @@ chains and then through the top's own ``core_clk`` registers of its share.
 Chain 8 holds the ``ctl_clk`` registers. In shift mode ``test_mode`` and
 ``scan_en`` are held at 1 and both clocks run at 10 ns. Each stage of a
 chain inverts, so the listing gives whether a chain's output is inverted.
-Lengths are from the chain listings of the layouts of r05.
+Lengths are from the chain listings of both levels in the clean make
+signoff of commit 7503f77.
 
 ========== ============ ========== ============ ===========
 Chain      Ports        Clock      Flops        Inverted
@@ -334,9 +367,19 @@ the LEF and both GDS files in KLayout and the Liberty, netlists, SPEF and
 SDC in the timer, level by level, at every mode and corner. The netlists
 with supply connections are only linked. The read-back passes when each
 worst setup and hold slack equals sign-off's, and every port's slacks
-those of the constraints as sign-off reads them, within 0.05 ps. On the
-layouts of r04 and r05 all 24 worst slacks matched within 0.001 ps, and
-the slacks of every port within 0.05 ps.
+those of the constraints as sign-off reads them, within 0.05 ps.
+
+In the clean make signoff of commit 7503f77 the hand-off holds the 28
+files above and the manifest, which records the slice's sign-off as PASS
+and the top's as FAIL. All 24 worst slacks matched within 0.001 ps, and
+the slacks of every port within 0.05 ps. The read-back of the layouts
+failed with three misses, because it still holds the LEF and GDS outlines
+to the dies of the layouts of commit c37e5ca (106.272 x 114.480 um and
+457.488 x 289.440 um), so ``make handoff`` ended FAIL. The outlines it
+read are 105.840 x 114.480 um and 455.760 x 289.440 um, the dies of the
+signed-off slice and of the top. Since commit 71bbd00 the read-back takes
+each die from the signed-off DEF, and ``make handoff`` on the same sign-off
+passed all 16 of its checks.
 
 Timing through an SRAM rests on the typical-only SRAM view at SS and FF in
 these views: the slice's netlist with its SPEF and SDC at SS and FF, and

@@ -13,3 +13,7 @@ r05,c37e5ca,bws_top,sign-off,func,36.2,0,12.5,0,6886,132418,,SIGNOFF OPEN; drc M
 r05,c37e5ca,bws_top,sign-off,shift,441.7,0,12.5,0,6886,132418,,
 r05,c37e5ca,both,flat timing,func,36.6,0,11.6,,,,,SS setup, FF hold; ctl_clk +6.9 ps from core_clk at SS
 r05,c37e5ca,both,flat timing,shift,441.7,0,11.6,,,,,
+r06,7503f77,bws_slice,sign-off,func,64.1,0,10.7,0,0,12117,23014,SIGNOFF PASS (clean make signoff); SS setup, FF hold; IR 0.434/0.406 %; utilization 53.0 %
+r06,7503f77,bws_slice,sign-off,shift,7744.2,0,10.7,0,0,12117,23014,
+r06,7503f77,bws_top,sign-off,func,78.2,0,10.0,0,0,131915,11780,SIGNOFF FAIL: placement/legal gave no verdict (tool row pending); IR 0.994/0.924 %; fence 55.8 %
+r06,7503f77,bws_top,sign-off,shift,930.2,0,10.0,0,0,131915,11780,
