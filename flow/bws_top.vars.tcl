@@ -60,8 +60,8 @@ set pll_width 60.0
 set pll_height 40.0
 set pll_center_share [expr {1.0 / 3}]
 set pll_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
-# rows in the 8 um channels between slices are cut whole, since they would get no tap
-set macro_row_halo {4.0 1.08}
+# rows stop 1 um short of each slice, which leaves 6 um rows in the channels, each with an endcap at either end
+set macro_row_halo {1.0 1.08}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -213,6 +213,40 @@ if {$design eq "bws_top"} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1]
 
+# Rows stay in the first channel alone, where one pair of the strip's M7 straps runs the full height and feeds
+# their rails, so that every row position from the south margin to the north one holds a row. Sign-off's placement
+# check stops with an index error on rows split into bands by the slices.
+if {$design eq "bws_top"} {
+  set west_slice [[$block findInst u_slice_0] getBBox]
+  set east_slice [[$block findInst u_slice_1] getBBox]
+  set kept_x0 [$west_slice xMax]
+  set kept_x1 [$east_slice xMin]
+  set channel_rows 0
+  set removed {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] > round($channel * $dbu)} continue
+    if {[$box xMin] >= $kept_x0 && [$box xMax] <= $kept_x1} {
+      incr channel_rows
+      continue
+    }
+    dict lappend removed [$box yMin] [list [$box xMin] [$box xMax]]
+    odb::dbRow_destroy $row
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set inst_box [$inst getBBox]
+    if {![dict exists $removed [$inst_box yMin]]} continue
+    foreach span [dict get $removed [$inst_box yMin]] {
+      if {[$inst_box xMin] >= [lindex $span 0] && [$inst_box xMax] <= [lindex $span 1]} {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  puts "floorplan: $channel_rows rows in the channel between u_slice_0 and u_slice_1"
+}
+
 # pins
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$design eq "bws_slice"} {

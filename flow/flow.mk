@@ -152,8 +152,3 @@ build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_powe
 
 .PHONY: macro-views
 macro-views: $(SRAM_POWER_VIEWS)
-
-# placement legality of a routed level, where sign-off's own check gives no verdict (signoff/pending)
-check-placement-%:
-	status=0; DESIGN=$* DEF=$(or $(DEF),build/$*/final.def) $(PNR) -exit scripts/check_placement.tcl \
-	  > build/$*/check_placement.log 2>&1 || status=$$?; grep -h "^check_placement" build/$*/check_placement.log; exit $$status

@@ -54,7 +54,6 @@ fi
 # own checks on the routed layouts
 run_check floorplan_slice env DESIGN=bws_slice DEF=build/bws_slice/final.def openroad -exit scripts/check_floorplan.tcl
 run_check floorplan_top env DESIGN=bws_top DEF=build/bws_top/final.def openroad -exit scripts/check_floorplan.tcl
-run_check placement_top make check-placement-bws_top
 run_check slvt make check-slvt
 run_check reset_xcheck_slice make xcheck-slice THREADS="$threads"
 run_check reset_xcheck_top make xcheck-top THREADS="$threads"
