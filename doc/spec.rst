@@ -377,10 +377,14 @@ and adds no load to a leaf.
 
 At the top, the ``core_clk`` tree runs from the west port along the strip,
 with a branch to each slice's clock pin. The builder takes each slice's
-insertion delay from its timing view, so the slice registers and the top's
-registers see the same arrival, but it balances the slices' pins against
-each other only coarsely. A slice pin more than 10 ps early against the
-slices' median therefore gets BUFx2 delay buffers until it is within 10 ps.
+insertion delay from its timing view, which gives the slice's latest
+register rather than its mean, and it balances the slices' pins against
+each other only coarsely. Each slice's views therefore come with the mean
+latency of its registers behind the clock pin at SS and FF. After the tree
+is built, while the top's registers run later than the slices' by more
+than half a step, every slice pin gets a BUFx2 (24 ps at SS). After
+routing, a slice pin more than 10 ps early against the slices' median gets
+BUFx2 delay buffers until it is within 10 ps.
 The ``ctl_clk`` tree is built alone and then delayed at its root by a chain
 of BUFx4 until the mean arrival at its registers is within 10 ps of the mean
 at the top's ``core_clk`` registers. The chain is trimmed again on the
@@ -514,7 +518,14 @@ on the west edge. The upper row's links leave north and the lower row's
 south, each above or below its slice. The top's rows reach into the north
 and south margins, 0.54 um from the die edge, so that each link's port
 buffer stands between its slice and its port. A port buffer in the strip
-would draw the link across its slice and back. The west edge's port
+would draw the link across its slice and back. Rows also run through the
+first channel (between ``u_slice_0`` and ``u_slice_1``, 6 um wide, with an
+endcap at either end), so that the rows form one block from the south
+margin to the north one. Sign-off's placement check needs rows without
+gaps in height. A placement blockage between their endcaps keeps every cell
+out of them until fill is placed, so they hold only taps and decaps. They
+are fed by the pair of the strip's M7 straps that runs the full height of
+that channel. The west edge's port
 buffers belong to the fence with the logic they serve. The slices' link
 pins and the top's link ports keep clear of the top's M7 straps over the
 slices.

@@ -101,3 +101,41 @@ proc early_block_clock_pins {clock masters} {
   }
   return $early
 }
+
+# A block's registers arrive its own mean latency after its clock pin: the slow corner's late and the fast
+# corner's early arrival, as written with its views, averaged in the same way as the arrivals here.
+proc block_internal_latency {master clock} {
+  set late ""
+  set early ""
+  foreach corner {slow fast} {
+    set file [file join $::slice_views ${master}_$corner.latency]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] ne $clock} continue
+      if {$corner eq "slow"} {
+        set late [lindex $line 1]
+      } else {
+        set early [lindex $line 2]
+      }
+    }
+    close $channel
+  }
+  if {$late eq "" || $early eq ""} {
+    error "no latency of $clock in the views of $master"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+# mean register arrival inside the hardened blocks on a clock
+proc block_register_latency {clock masters} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master ni $masters} continue
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set total [expr {$total + $arrival + [block_internal_latency $master $clock]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}

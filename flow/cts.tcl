@@ -122,6 +122,26 @@ foreach {follower leader} $clock_matching {
     [llength [delay_chain $follower]] [mean_register_latency $follower] [mean_register_latency $leader] $leader]
 }
 
+# The builder balances the top's registers against each block's latest register (its Liberty clock tree path),
+# not against the block's mean, and in one layout left them 30 ps late at SS against the slices in flat timing.
+# While the top runs late by more than half a step, every block clock pin gets the same delay.
+foreach {clock masters} $balanced_block_clocks {
+  estimate_parasitics -placement
+  set top_latency [mean_register_latency $clock]
+  set block_latency [block_register_latency $clock $masters]
+  set count [expr {max(0, round(($top_latency - $block_latency) / $block_clock_delay_step_ps))}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $masters} continue
+    for {set step 0} {$step < $count} {incr step} {
+      set name block_clock_balance_[string map {. _ / _} [get_full_name $pin]]_$step
+      insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins $pin -buffer_name $name -net_name $name
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s registers %.1f ps against %.1f ps in the blocks, %d delay buffers at each block clock pin, now %.1f ps" \
+    $clock $top_latency $block_latency $count [block_register_latency $clock $masters]]
+}
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -2,7 +2,7 @@
 LAYOUT_THREADS ?= $(THREADS)
 SLICE := build/bws_slice
 TOP := build/bws_top
-SLICE_VIEWS := $(SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/bws_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/bws_slice_$(corner).lib $(SLICE)/views/bws_slice_$(corner).latency)
 
 define layout_step
 	$(4) DESIGN=$(1) THREADS=$(LAYOUT_THREADS) $(PNR) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
@@ -28,7 +28,7 @@ $(SLICE)/views/bws_slice.lef: $(SLICE)/final.odb flow/abstract.tcl
 	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract.log)
 
 # each corner's view is written in a session of its own
-$(SLICE)/views/bws_slice_%.lib: $(SLICE)/final.odb flow/abstract.tcl
+$(SLICE)/views/bws_slice_%.lib $(SLICE)/views/bws_slice_%.latency: $(SLICE)/final.odb flow/abstract.tcl
 	$(call layout_step,bws_slice,flow/abstract.tcl,$(SLICE)/5_abstract_$*.log,CORNER=$*)
 
 # top

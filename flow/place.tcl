@@ -184,6 +184,31 @@ foreach port [get_ports *] {
   }
 }
 
+# The rows in the first channel are there for sign-off's placement check and hold only taps and fill. A blockage
+# between their endcaps keeps the placer and the tree's legalizer out of them.
+if {$design eq "bws_top"} {
+  set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+  set west_slice [[$block findInst u_slice_0] getBBox]
+  set east_slice [[$block findInst u_slice_1] getBBox]
+  set channel_x0 ""
+  set channel_x1 ""
+  set channel_y0 ""
+  set channel_y1 ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [$west_slice xMax] || [$box xMax] > [$east_slice xMin]} continue
+    set channel_x0 [expr {[$box xMin] + $tap_width}]
+    set channel_x1 [expr {[$box xMax] - $tap_width}]
+    if {$channel_y0 eq "" || [$box yMin] < $channel_y0} {
+      set channel_y0 [$box yMin]
+    }
+    if {$channel_y1 eq "" || [$box yMax] > $channel_y1} {
+      set channel_y1 [$box yMax]
+    }
+  }
+  odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

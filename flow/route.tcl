@@ -54,6 +54,18 @@ repair_antennas
 check_antennas
 
 # fillers go in ahead of detailed routing, because decaps added after it can break spacing to wires
+if {$design eq "bws_top"} {
+  # the blockage over the first channel's rows is lifted, so that they take fill like every other row
+  set block [ord::get_db_block]
+  set west_slice [[$block findInst u_slice_0] getBBox]
+  set east_slice [[$block findInst u_slice_1] getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= [$west_slice xMax] && [$box xMax] <= [$east_slice xMin]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
