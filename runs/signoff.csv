@@ -20,16 +20,16 @@ bws_top,bench_refresh_cycles,136
 bws_top,bench_slot_latency_cycles,6
 bws_top,bench_virus_from_ns,8393
 bws_top,bench_virus_to_ns,8521
-bws_top,cell_area_um2,1828.35
+bws_top,cell_area_um2,1865.42
 bws_top,core_area_um2,129087
 bws_top,die_area_um2,131915
 bws_top,excepted_endpoints,24
 bws_top,exceptions,8
-bws_top,hold_slack_ns,0.010004
+bws_top,hold_slack_ns,0.013334
 bws_top,max_delays_ns,1
 bws_top,period_ns,1
-bws_top,power_mw,218.147
-bws_top,setup_slack_ns,0.078163
+bws_top,power_mw,218.229
+bws_top,setup_slack_ns,0.066743
 bws_top,synth_cells,6878
 bws_top,timed_endpoints,11222
-bws_top,wire_length_um,152959
+bws_top,wire_length_um,153318
