@@ -10,18 +10,16 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-Figures come from the clean make signoff of commit 7503f77, which laid out
+Figures come from the clean make signoff of commit 89e7bf2, which laid out
 both levels, signed off each of them, ran the own checks on the routed
 layouts and collected the hand-off views. Positions are read from the final
 DEFs of that run, and the other figures from its sign-off reports, flat
-timing logs and hand-off. Each table names its source. The slice's
-sign-off ended SIGNOFF PASS with 28 checks passed. The top's ended SIGNOFF
-FAIL with 28 checks passed and one failed: the legality step of its
-placement check stopped on an internal error and gave no verdict, which the
-sign-off configuration now lists as a fault of the tool, while the flow's
-own placement check passes on the same layout. The top is therefore not
-signed off, and its figures below and its hand-off views are those of a
-layout that has not passed sign-off.
+timing logs and hand-off. Each table names its source. Both levels are
+signed off. The slice's sign-off ended SIGNOFF PASS with 27 checks passed,
+and the top's SIGNOFF PASS with 28 checks passed, its placement check
+included. Both reports mark the lock comparison as not applicable, because
+no lock file was present in that run, so the run did not compare the
+locked files.
 
 Clocks
 ------
@@ -41,27 +39,34 @@ period.
 Clock            Function  Shift  Setup       Hold        Mean register arrival,
                  period    period uncertainty uncertainty SS / TT / FF
 ================ ========= ====== =========== =========== ==========================
-``core_clk``     1.000 ns  10 ns  30 ps       8 ps        373.6 / 267.1 / 209.1 ps
-``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        375.5 / 272.6 / 213.5 ps
+``core_clk``     1.000 ns  10 ns  30 ps       8 ps        366.3 / 262.6 / 206.0 ps
+``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        379.8 / 275.5 / 215.7 ps
 between clocks                    +20 ps      +20 ps
 ================ ========= ====== =========== =========== ==========================
 
 The mean arrivals are figures of the top's sign-off report, from the clock
 port to the top's own registers. The slices' registers are reached through
 the same tree, which takes each slice's insertion delay from its timing
-view. The clock pins of the two slices next to the clock ports are delayed
-after routing to arrive with those of the other six. The ``ctl_clk`` tree
-is delayed at its root to arrive with ``core_clk``. Flat timing of both
-levels in the same run reads these arrivals in function and in shift mode
-alike:
+view. That view gives the delay to the slice's latest register, not the
+mean, so each slice's views also carry the mean latency of its registers
+behind the clock pin at SS and FF. After the tree is built, every slice
+clock pin gets a BUFx2 (24 ps at SS) while the top's registers run later
+than the slices' by more than half that step. In the layout of the clean
+make signoff of commit 89e7bf2 the top's registers ran earlier (306.9 ps
+against 329.1 ps in the tree stage's estimate), so no buffer was added. The
+clock pins of the two slices next to the clock ports (``u_slice_0`` and
+``u_slice_4``) are delayed after routing by two BUFx2 each to arrive with
+those of the other six. The ``ctl_clk`` tree is delayed at its root to
+arrive with ``core_clk``. Flat timing of both levels in the same run reads
+these arrivals in function and in shift mode alike:
 
 =============================================== ========= ========= =======
 Figure                                          SS        FF        Bound
 =============================================== ========= ========= =======
-``ctl_clk`` mean against the top's ``core_clk`` +1.9 ps   +4.5 ps   30 ps
+``ctl_clk`` mean against the top's ``core_clk`` +13.4 ps  +9.7 ps   30 ps
 mean
-slice-port registers, farthest from their mean  26.2 ps   28.4 ps   30 ps
-slice-port registers, spread                    51.1 ps   47.5 ps
+slice-port registers, farthest from their mean  27.0 ps   29.6 ps   30 ps
+slice-port registers, spread                    53.6 ps   48.0 ps
 =============================================== ========= ========= =======
 
 The slice-port registers are the 1,283 registers at either end of every
@@ -115,18 +120,18 @@ input therefore has its budget plus the clock's arrival at the block's
 mean register, and an output its budget minus that arrival. The hand-off
 SDC holds these port delays resolved at each corner, from the register
 nearest the mean (``make handoff`` in the clean make signoff of commit
-7503f77):
+89e7bf2):
 
 ========== ===================== ===================== =====================
 Clock      SS, early / late      TT, early / late      FF, early / late
 ========== ===================== ===================== =====================
-core_clk   346.6 / 400.6 ps      246.7 / 287.6 ps      193.6 / 224.4 ps
-ctl_clk    350.4 / 400.6 ps      255.6 / 289.6 ps      199.8 / 227.3 ps
+core_clk   338.6 / 394.1 ps      244.1 / 281.0 ps      190.9 / 221.0 ps
+ctl_clk    354.5 / 405.0 ps      258.3 / 292.8 ps      202.1 / 229.2 ps
 ========== ===================== ===================== =====================
 
 For example, at SS the SoC must launch ``slot_time`` so that it reaches
-the port no later than 900.6 ps (0.5 ns plus the late arrival) and no
-earlier than 346.6 ps after the ``core_clk`` edge at the clock port. A
+the port no later than 894.1 ps (0.5 ns plus the late arrival) and no
+earlier than 338.6 ps after the ``core_clk`` edge at the clock port. A
 ``-max`` delay is counted from the late arrival and a ``-min`` delay from
 the early one, as the timer counts a reference pin.
 
@@ -135,7 +140,7 @@ Pins
 
 Every signal pin of the top is a shape 0.024 um wide that reaches
 0.084 um into the die from its edge. Positions are the pin centres in the
-top's final DEF of the clean make signoff of commit 7503f77, in um from the
+top's final DEF of the clean make signoff of commit 89e7bf2, in um from the
 die's south-west corner.
 
 ================================================ ====== ===== ========================
@@ -213,15 +218,15 @@ Power at virus load
 Power is taken from the window of the power-virus bench in which every lane
 and every link run together, at the typical corner (0.70 V, 25 C). The
 current is the power over 0.70 V. The figures are from the two sign-off
-reports of the clean make signoff of commit 7503f77.
+reports of the clean make signoff of commit 89e7bf2.
 
 ===================== ============ ============ ==============
 Part                  Power        Current      Report
 ===================== ============ ============ ==============
 one slice             26.97 mW     38.53 mA     slice
 eight slices          215.78 mW    308.26 mA    top
-top's own cells       2.37 mW      3.38 mA      top
-block                 218.15 mW    311.64 mA    top
+top's own cells       2.45 mW      3.50 mA      top
+block                 218.23 mW    311.76 mA    top
 ===================== ============ ============ ==============
 
 Of a slice's 26.97 mW, 14.10 mW are its seven SRAMs.
@@ -233,9 +238,9 @@ The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times the virus load, so 2.4% at the virus load itself. It is
 split as 1.8% for the top (bump to slice pin and to the top's cells) and
 0.6% for the slice (slice pin to cell), and each level's sign-off judges
-its share at the virus load. In the clean make signoff of commit 7503f77
+its share at the virus load. In the clean make signoff of commit 89e7bf2
 the slice's sign-off read 0.434% (VDD) and 0.406% (VSS), and the top's
-0.994% and 0.924%.
+0.894% and 0.996%.
 
 The top's analysis takes each slice's current at one point in the middle
 of the slice, so the drop in a slice instance is the top's drop at that
@@ -257,15 +262,15 @@ u_slice_2   VSS   3.80       2.84     6.64         8.30         1.186%
 u_slice_3   VDD   6.01       3.04     9.05         11.31        1.616%
 u_slice_3   VSS   5.80       2.84     8.65         10.81        1.544%
 u_slice_4   VDD   5.68       3.04     8.72         10.90        1.557%
-u_slice_4   VSS   5.02       2.84     7.86         9.83         1.404%
+u_slice_4   VSS   5.02       2.84     7.87         9.83         1.405%
 u_slice_5   VDD   3.78       3.04     6.82         8.52         1.217%
 u_slice_5   VSS   3.55       2.84     6.39         7.99         1.142%
 u_slice_6   VDD   4.80       3.04     7.84         9.80         1.401%
-u_slice_6   VSS   3.98       2.84     6.82         8.53         1.218%
+u_slice_6   VSS   3.98       2.84     6.82         8.53         1.219%
 u_slice_7   VDD   5.92       3.04     8.96         11.20        1.601%
 u_slice_7   VSS   5.67       2.84     8.52         10.64        1.521%
-top cells   VDD   6.96                6.96         8.69         1.242%
-top cells   VSS   6.47                6.47         8.08         1.155%
+top cells   VDD   6.26                6.26         7.82         1.117%
+top cells   VSS   6.97                6.97         8.72         1.245%
 =========== ===== ========== ======== ============ ============ ========
 
 The worst instance is ``u_slice_3`` on VDD at 1.616% of the supply against
@@ -281,7 +286,7 @@ Chain 8 holds the ``ctl_clk`` registers. In shift mode ``test_mode`` and
 ``scan_en`` are held at 1 and both clocks run at 10 ns. Each stage of a
 chain inverts, so the listing gives whether a chain's output is inverted.
 Lengths are from the chain listings of both levels in the clean make
-signoff of commit 7503f77.
+signoff of commit 89e7bf2.
 
 ========== ============ ========== ============ ===========
 Chain      Ports        Clock      Flops        Inverted
@@ -369,17 +374,14 @@ with supply connections are only linked. The read-back passes when each
 worst setup and hold slack equals sign-off's, and every port's slacks
 those of the constraints as sign-off reads them, within 0.05 ps.
 
-In the clean make signoff of commit 7503f77 the hand-off holds the 28
-files above and the manifest, which records the slice's sign-off as PASS
-and the top's as FAIL. All 24 worst slacks matched within 0.001 ps, and
-the slacks of every port within 0.05 ps. The read-back of the layouts
-failed with three misses, because it still holds the LEF and GDS outlines
-to the dies of the layouts of commit c37e5ca (106.272 x 114.480 um and
-457.488 x 289.440 um), so ``make handoff`` ended FAIL. The outlines it
-read are 105.840 x 114.480 um and 455.760 x 289.440 um, the dies of the
-signed-off slice and of the top. Since commit 71bbd00 the read-back takes
-each die from the signed-off DEF, and ``make handoff`` on the same sign-off
-passed all 16 of its checks.
+In the clean make signoff of commit 89e7bf2 the hand-off holds the 28
+files above and the manifest, which records both levels' sign-off as PASS.
+``make handoff`` passed all 16 of its checks. All 24 worst slacks matched
+within 0.001 ps, and the slacks of every port within 0.05 ps. The outlines
+that the read-back found in the LEF and GDS files are 105.840 x 114.480 um
+and 455.760 x 289.440 um, the dies of the signed-off slice and top. The
+manifest marks the working tree as changed, because sign-off writes its
+figures to the repository's sign-off record while it runs.
 
 Timing through an SRAM rests on the typical-only SRAM view at SS and FF in
 these views: the slice's netlist with its SPEF and SDC at SS and FF, and
