@@ -121,6 +121,18 @@ every instance at 1.25 times the virus load is at most 1.616% (``u_slice_3``,
 VDD), the hand-off read-back passed 16 of 16, and every failing case
 failed as it should.
 
+Release runs
+------------
+
+Commit b3bee5d holds the record that the clean run wrote. ``signoff run
+--release`` on a clone of it inside the project's work area, reading the
+layouts of the clean run, gave SIGNOFF PASS for ``bws_slice`` (29 checks,
+lock and record included) and for ``bws_top`` (30 checks, lock, levels and
+record included). The excerpts are ``runs/r09_release_bws_slice.txt`` and
+``runs/r09_release_bws_top.txt``. The worst-path record r07 was written
+again from the clean run's sign-off outputs, and every worst slack in it
+equals sign-off's to 0.001 ps.
+
 Open
 ----
 
