@@ -13,10 +13,10 @@ Cause
 
 The top's rows stood in three bands: 9 rows in the south margin, the strip,
 and 9 rows in the north margin, 202 row positions in all, with none over the
-slices. The stock detailed placer that the sign-off runs sizes its row grid
-by the number of row positions and indexes it by the distance from the
-lowest row. A cell in the strip 147.9 um above the lowest row maps to index
-547 of a grid of 205, which is the message above. On the c37e5ca top, whose
+slices. The message fits a row grid in the stock detailed placer that the
+sign-off runs, sized by the number of row positions but indexed by the
+distance from the lowest row: a cell in the strip 147.9 um above the lowest
+row maps to index 547 of a grid of 205. The placer's source was not read. On the c37e5ca top, whose
 rows stood in the strip alone, the index and the count agreed. The same
 message came from the stock placer on the sign-off's own database of the
 7503f77 top, and sign-off 1.6d, run again on that layout at the start of
@@ -41,7 +41,7 @@ The blockage is needed. A trial with the channel rows open to the placer
 differently. The top's registers came 58 ps later at SS than before (mean
 431.8 ps, about 30 ps behind the slices' registers in flat timing), hold
 repair inserted 2,104 buffers (1,157 before), most of them on scan-in pins
-inside the top, and the routed fence rose to 58.5%, which the floorplan check
+inside the top, and the routed fence rose to 58.6%, which the floorplan check
 failed in a clean run of that commit. With the blockage the placement and
 tree come close to those of 7503f77: 1,171 hold buffers against 1,157, and
 the eco stage again delays ``u_slice_0`` and ``u_slice_4`` by two BUFx2
@@ -51,7 +51,8 @@ Two trials led there. Rows in all three channels made the rows one block as
 well (floorplan probe only), but the second and third channels carry no
 strap for their rails and would have added about 5,100 endcaps. Giving every
 slice clock pin one BUFx2 on the late tree of ae90799 balanced the levels
-(top 374.8 ps against the slices' 352.6 ps in the flow's estimate) but left
+(top 368.4 ps against the slices' 352.6 ps before and 374.8 ps after, in the
+flow's estimate) but left
 the hold buffers at 2,119, which showed that they came from the skew inside
 the top. That balancing step stays in the tree stage: each slice's views now
 carry the mean latency of its registers behind the clock pin (SS and FF),
@@ -73,7 +74,7 @@ rows, row positions      352, 202          1,218, 1,068       1,218, 1,068
 taps and endcaps         2,264             3,996              3,996
 placement/legal          no verdict        pass               pass
 hold buffers             1,157             2,104              1,171
-routed fence utilization 55.8%             58.5%              56.1%
+routed fence utilization 55.8%             58.6%              56.1%
 setup, func, SS          +78.2 ps          +27.2 ps           +66.7 ps
 hold, func, FF           +10.0 ps          +14.0 ps           +13.3 ps
 top core_clk mean, SS    373.6 ps          431.8 ps           366.3 ps

@@ -17,7 +17,7 @@ r06,7503f77,bws_slice,sign-off,func,64.1,0,10.7,0,0,12117,23014,SIGNOFF PASS (cl
 r06,7503f77,bws_slice,sign-off,shift,7744.2,0,10.7,0,0,12117,23014,
 r06,7503f77,bws_top,sign-off,func,78.2,0,10.0,0,0,131915,11780,SIGNOFF FAIL: placement/legal gave no verdict (tool row pending); IR 0.994/0.924 %; fence 55.8 %
 r06,7503f77,bws_top,sign-off,shift,930.2,0,10.0,0,0,131915,11780,
-r09,ae90799,bws_top,sign-off (16 groups),func,27.2,0,14.0,0,,131915,12659,trial: channel rows open to the placer; placement/legal pass; fence 58.5 % (own check fails); 2104 hold buffers
+r09,ae90799,bws_top,sign-off (16 groups),func,27.2,0,14.0,0,,131915,12659,trial: channel rows open to the placer; placement/legal pass; fence 58.6 % (own check fails); 2104 hold buffers
 r09,89e7bf2,bws_slice,sign-off,func,64.1,0,10.7,0,0,12117,23014,SIGNOFF PASS (clean make signoff); SS setup, FF hold; IR 0.434/0.406 %; utilization 53.0 %
 r09,89e7bf2,bws_slice,sign-off,shift,7744.2,0,10.7,0,0,12117,23014,
 r09,89e7bf2,bws_top,sign-off,func,66.7,0,13.3,0,0,131915,12003,SIGNOFF PASS (clean make signoff); IR 0.894/0.996 %; fence 56.1 %
