@@ -18,8 +18,8 @@ timing logs and hand-off. Each table names its source. Both levels are
 signed off. The slice's sign-off ended SIGNOFF PASS with 27 checks passed,
 and the top's SIGNOFF PASS with 28 checks passed, its placement check
 included. Both reports mark the lock comparison as not applicable, because
-no lock file was present in that run, so the run did not compare the
-locked files.
+no lock file was present in that run. The release runs of commit b3bee5d
+on the same layouts compared the lock and passed at both levels.
 
 Clocks
 ------
