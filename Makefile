@@ -81,6 +81,20 @@ SLICE_LEF ?= build/bws_slice/views/bws_slice.lef
 ir-instances:
 	python3 scripts/ir_instances.py --top $(SIGNOFF_TOP)/ir --slice $(SIGNOFF_SLICE)/ir --def $(TOP_DEF) --lef $(SLICE_LEF)
 
+# hold buffers of each level classed by the min path they mend, at FF with the func constraints
+HOLD_WORK ?= build/hold_buffers
+HOLD_VIEWS ?= build/bws_slice/views
+.PHONY: hold-buffers
+hold-buffers:
+	mkdir -p $(HOLD_WORK)
+	status=0; for level in bws_slice bws_top; do \
+	  signoff=$(SIGNOFF_SLICE); [ $$level = bws_top ] && signoff=$(SIGNOFF_TOP); \
+	  LEVEL=$$level ODB=$$signoff/layout/final.odb SPEF=$$signoff/parasitics/FF.spef SLICE_VIEWS=$(HOLD_VIEWS) \
+	    OUT=$(HOLD_WORK)/hold_classes_$$level.txt THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/hold_buffers.tcl > $(HOLD_WORK)/hold_classes_$$level.log 2>&1 || status=1; \
+	  grep -h "hold buffers $$level: \(PASS\|FAIL\|cannot run\)" $(HOLD_WORK)/hold_classes_$$level.log || status=1; \
+	done; exit $$status
+
 # every own check must fail on its bad input: each case exits 0 only when its check failed as expected
 CASES := $(wildcard tests/cases/*.sh)
 .PHONY: check-cases
