@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--load", type=float, default=1.25, help="load the limit holds at, as a multiple of the virus load")
     parser.add_argument("--limit", type=float, default=3.0, help="drop limit in %% of the nominal supply at that load")
     parser.add_argument("--nominal", type=float, help="supply in V; default: the highest rail the solver held")
+    parser.add_argument("--slow-supply", type=float, default=0.63, help="the slow corner's supply in V, for the worst drop's second share")
     parser.add_argument("--supply", action="append", default=[], metavar="NET=VOLTS", help="the rail voltage that the solver held")
     args = parser.parse_args()
     instances = args.instance or [f"u_slice_{index}" for index in range(8)]
@@ -193,8 +194,8 @@ def main():
               f"the virus load or not judged")
         return 1
     share, where = max(shares)
-    print(f"ir instances: PASS, worst {share:.3f}% of {nominal:g} V at {where} at {args.load:g} times the virus load "
-          f"(limit {args.limit:g}%)")
+    print(f"ir instances: PASS, worst {share:.3f}% of {nominal:g} V ({share * nominal / args.slow_supply:.3f}% of "
+          f"{args.slow_supply:g} V) at {where} at {args.load:g} times the virus load (limit {args.limit:g}% of {nominal:g} V)")
     return 0
 
 
