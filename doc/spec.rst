@@ -382,9 +382,15 @@ register rather than its mean, and it balances the slices' pins against
 each other only coarsely. Each slice's views therefore come with the mean
 latency of its registers behind the clock pin at SS and FF. After the tree
 is built, while the top's registers run later than the slices' by more
-than half a step, every slice pin gets a BUFx2 (24 ps at SS). After
-routing, a slice pin more than 10 ps early against the slices' median gets
-BUFx2 delay buffers until it is within 10 ps.
+than half a step, every slice pin gets a BUFx2 (24 ps at SS). While they
+run earlier by more than half a step (15 ps), a BUFx4 goes in front of
+every subtree of the top's tree that holds no slice, one buffer for the
+subtrees of each net. The builder left the top's registers about 22 ps
+early on the mean of both corners, so one level is added, and since the
+slices branch off near the root, that level is a single buffer above the
+whole register tree of the top. After routing, a slice pin more than 10 ps
+early against the slices' median gets BUFx2 delay buffers until it is
+within 10 ps.
 The ``ctl_clk`` tree is built alone and then delayed at its root by a chain
 of BUFx4 until the mean arrival at its registers is within 10 ps of the mean
 at the top's ``core_clk`` registers. The chain is trimmed again on the
@@ -497,10 +503,12 @@ needs 108.1 um of core height, so the core is 110.16 um tall, the next
 multiple of 2.16 um, and its width gives the 53%. The core's south edge lies
 2.16 um above the die's, a multiple of both the row pair and the 0.048 um
 step on which the SRAM pins stand, so every macro origin on that step puts
-its pins on the M4 tracks. The synthesized cell area grows by 1.235 times
+its pins on the M4 tracks. The synthesized cell area grows by 1.213 times
 to the routed one (scan flops, taps, port, clock, repair and hold buffers),
-which gives a slice of 105.840 x 114.480 um (core 103.680 x 110.160 um). The
-routed slice fills 52.8% of its core.
+which gives a slice of 104.544 x 114.480 um (core 102.384 x 110.160 um).
+The factor was 1.235 while the chains were stitched only by location, and
+was taken again from the routed slices once they were stitched along the
+clock tree, which needs about half the hold buffers.
 
 The top is a rectangle four slices wide, with three 8 um channels and two
 4.05 um margins, and two slices high, with the 52 um strip and the same
@@ -510,8 +518,9 @@ from the west edge, in the middle of the strip. No cell is placed there and
 no wire below M8 crosses it, and no bump is placed over it. The top's own
 logic is fenced into a region at the west end of the strip, next to its
 ports, sized to 56% utilization of the routed area, for which the
-synthesized cell area grows by 1.336 times. The die is 455.760 x 289.440 um
-and the fence 55.3 x 52.0 um. The die height is a multiple of two rows, which
+synthesized cell area grows by 1.327 times (1.336 before the chains were
+stitched along the tree). The die is 450.576 x 289.440 um and the fence
+54.864 x 52.000 um. The die height is a multiple of two rows, which
 leaves 0.38 um over the slices, strip and margins, and the two slice rows are
 centred in it. AXI, interrupt, slot timing, clocks, resets and scan ports are
 on the west edge. The upper row's links leave north and the lower row's
@@ -541,7 +550,11 @@ Bumps stand at a 50 um pitch over the whole die, VDD and VSS in a
 checkerboard, with none over the keep-out (26 of each, 2 sites left out).
 Each bump is a 16 um pad whose pin covers every M9 strap of its net that
 passes under it. The static drop limit is 3% a rail at 1.25
-times the power-virus load, so 2.4% at the virus load itself. It is shared
+times the power-virus load, so 2.4% at the virus load itself. Every IR
+percentage in this document and in the reports is of the nominal 0.7 V
+supply, at which the sign-off's analysis and the own instance check hold
+the rails. The same drop is a larger share of the slow corner's 0.63 V (by
+10/9), so the instance check gives its worst drop as a share of both. It is shared
 as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
 the slice (slice pin to cell). Each SRAM counts exactly 2 mW. The slice grid
 has M1 rails, M5 straps at a 5.4 um pitch and M6 straps at 5.4 um, and the
@@ -576,7 +589,18 @@ the ``ctl_clk`` registers. No chain crosses a clock domain or ends on a
 synchronizer's first stage. In the RTL the scan outputs of both levels are
 tied low, and scan is inserted after synthesis: the flip-flops are swapped
 for SDFH scan flops after the floorplan and stitched by location after
-global placement, in rows of 5.4 um taken in turn east and west. SDFH has
+global placement, in rows of 5.4 um taken in turn east and west, so that
+placement sees every scan path. Once the clock tree is built the chains are
+stitched again along the tree: the flops of a clock are ordered by a walk of
+its tree from the root, each node's subtrees taken whole and the nearest
+first, and the flops under one leaf nearest neighbour first, so that
+neighbours in a chain share the deepest tree node they can. The order is
+then cut into equal runs, and each chain takes the free run whose nearer
+end lies closest to its start (the slice's ``scan_in`` port, or at the top
+the scan output of its slice). The ``ctl_clk`` chain is ordered along its
+own tree. Hold repair follows, so that neighbours in the placement-time
+order that sat under different clock gates no longer need hold buffers.
+SDFH has
 only an inverting output, so each stage inverts, and the chain listing of
 each level (``scan_chains.txt`` in its build folder) gives every chain's
 length and whether its output is inverted. The slice chains hold 1,364 and

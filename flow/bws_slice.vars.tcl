@@ -51,7 +51,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
 set site asap7sc7p5t
 set core_utilization 0.53
 # scan flops, taps, port, clock, repair and hold buffers grow the synthesized area (routed over synthesized cell area)
-set placement_growth 1.235
+set placement_growth 1.213
 set core_margin_x 1.08
 # the south core edge lies on both the row grid and the macro pin step
 set core_margin_y 2.16
@@ -94,6 +94,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
+set fast_ports {}
 set static_ports {test_mode scan_en}
 set place_density 0.62
 set min_slack_ps {core_clk -50}
@@ -106,7 +107,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew_ps 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew_ps 25
-set setup_margin_ps 20
+# At 20 ps the routed slack was whatever the repair happened to leave, from 40 to 60 ps in trials.
+set setup_margin_ps 50
 set hold_margin_ps 15
 # hardened blocks whose clock pins are balanced against each other
 set balanced_block_clocks {}
@@ -126,4 +128,7 @@ foreach vt {R L SL} {
 
 # eco on the routed database: mends only what misses these margins
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
+# sign-off read hold about 1 ps below the flow's extraction, so the routed layout keeps 12 ps
+set eco_hold_margin_ps 12
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_delay_ps 20

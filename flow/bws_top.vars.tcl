@@ -55,7 +55,7 @@ set channel 8.0
 set strip_height 52.0
 set fence_utilization 0.56
 # scan flops, port, clock, repair and hold buffers grow the synthesized area (measured on the routed top)
-set placement_growth 1.336
+set placement_growth 1.327
 set pll_width 60.0
 set pll_height 40.0
 set pll_center_share [expr {1.0 / 3}]
@@ -102,6 +102,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
+set fast_port_buffer BUFx12f_ASAP7_75t_L
+set fast_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set static_ports {test_mode scan_en}
 set place_density 0.70
 set min_slack_ps {core_clk -50 ctl_clk -100}
@@ -114,7 +116,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew_ps 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew_ps 25
-set setup_margin_ps 20
+# The top's repair is taken back whole when it ends worse than it began, and with 50 ps it did so on the path
+# from scan_in[3] to its slice, which has about 46 ps.
+set setup_margin_ps 45
 set hold_margin_ps 15
 # ctl_clk registers meet core_clk top registers within 30 ps (aim 10)
 # hardened blocks whose clock pins are balanced against each other
@@ -122,6 +126,10 @@ set balanced_block_clocks {core_clk bws_slice}
 # delay of one BUFx2 on a slice clock pin at SS, measured on the routed top (4 buffers added 94.7 ps)
 set block_clock_delay_buffer BUFx2_ASAP7_75t_L
 set block_clock_delay_step_ps 24
+# a level of delay in front of the top's register subtrees where they run early against the slices
+set top_clock_delay_buffer BUFx4_ASAP7_75t_L
+set top_clock_delay_step_ps 15
+set top_clock_delay_max_levels 3
 set clock_matching {ctl_clk core_clk}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match_tolerance_ps 10
@@ -138,5 +146,10 @@ foreach vt {R L SL} {
 }
 
 # eco on the routed database: mends only what misses these margins
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
+# The repair ahead of routing leaves the top about 50 ps, limited by 50 ps of skew between leaves of the
+# attitude unit, so the eco sizes on the routed wires up to this margin.
+set eco_setup_margin_ps 75
+# sign-off read hold about 1 ps below the flow's extraction, so the routed layout keeps 12 ps
+set eco_hold_margin_ps 12
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_delay_ps 20

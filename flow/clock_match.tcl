@@ -139,3 +139,84 @@ proc block_register_latency {clock masters} {
   }
   return [expr {$count ? $total / $count : 0.0}]
 }
+
+# the load pins of a clock net whose subtrees hold no hardened block, found from the clock port down
+proc block_free_clock_pins {net masters} {
+  set pins {}
+  set holds_block 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $masters} {
+      set holds_block 1
+      continue
+    }
+    set output "NULL"
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output $candidate
+        }
+      }
+    }
+    if {$output eq "NULL"} {
+      lappend pins $iterm
+      continue
+    }
+    lassign [block_free_clock_pins [$output getNet] $masters] below below_holds
+    if {$below_holds} {
+      set holds_block 1
+      set pins [concat $pins $below]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  if {!$holds_block} {
+    return [list {} 0]
+  }
+  return [list $pins 1]
+}
+
+# Where the top's own registers run early against the blocks' registers, a delay buffer goes in front of every
+# subtree that holds no block, one buffer for the pins of each net, a level at a time.
+proc delay_top_registers {clock masters} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set levels 0
+  while {$levels < $::top_clock_delay_max_levels} {
+    set lag [expr {[block_register_latency $clock $masters] - [mean_register_latency $clock]}]
+    if {$lag < $::top_clock_delay_step_ps / 2.0} break
+    lassign [block_free_clock_pins $root $masters] pins holds
+    set by_net [dict create]
+    foreach iterm $pins {
+      dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    set index 0
+    dict for {net_name iterms} $by_net {
+      set name ${clock}_top_delay_${levels}_$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::top_clock_delay_buffer] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    incr levels
+    puts [format "cts: %s top registers were %.1f ps early against the blocks, a level of %d delay buffers added" $clock $lag $index]
+  }
+  return $levels
+}

@@ -115,16 +115,11 @@ dict for {inst_name pairs} $macro_pins_by_inst {
 detailed_placement
 
 source [file join [file dirname [info script]] clock_match.tcl]
-foreach {follower leader} $clock_matching {
-  estimate_parasitics -placement
-  delay_clock $follower $leader -placement
-  puts [format "cts: %s delayed by %d buffers, mean register arrival %.1f ps against %.1f ps on %s" $follower \
-    [llength [delay_chain $follower]] [mean_register_latency $follower] [mean_register_latency $leader] $leader]
-}
 
 # The builder balances the top's registers against each block's latest register (its Liberty clock tree path),
-# not against the block's mean, and in one layout left them 30 ps late at SS against the slices in flat timing.
-# While the top runs late by more than half a step, every block clock pin gets the same delay.
+# not against the block's mean. In one layout that left them 30 ps late at SS against the slices in flat timing,
+# and in another 24 ps early at FF. Late top registers get the same delay at every block clock pin, and early
+# ones a delay buffer in front of every subtree without a block.
 foreach {clock masters} $balanced_block_clocks {
   estimate_parasitics -placement
   set top_latency [mean_register_latency $clock]
@@ -138,9 +133,22 @@ foreach {clock masters} $balanced_block_clocks {
     }
   }
   estimate_parasitics -placement
-  puts [format "cts: %s registers %.1f ps against %.1f ps in the blocks, %d delay buffers at each block clock pin, now %.1f ps" \
-    $clock $top_latency $block_latency $count [block_register_latency $clock $masters]]
+  set levels [delay_top_registers $clock $masters]
+  puts [format "cts: %s registers %.1f ps against %.1f ps in the blocks, %d delay buffers at each block clock pin, %d delay levels above the top's registers, now %.1f ps against %.1f ps" \
+    $clock $top_latency $block_latency $count $levels [mean_register_latency $clock] [block_register_latency $clock $masters]]
 }
+
+# ctl_clk follows the top's core_clk registers, so it is matched once they have their delay
+foreach {follower leader} $clock_matching {
+  estimate_parasitics -placement
+  delay_clock $follower $leader -placement
+  puts [format "cts: %s delayed by %d buffers, mean register arrival %.1f ps against %.1f ps on %s" $follower \
+    [llength [delay_chain $follower]] [mean_register_latency $follower] [mean_register_latency $leader] $leader]
+}
+
+# scan chains in the order of the built tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

@@ -65,8 +65,26 @@ foreach {follower leader} $clock_matching {
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# The resizer's hold repair, run here on the global routes, buffered about 350 paths of one slice to mend two
+# endpoints. So each endpoint under the margin on the extracted wires gets one buffer of its own instead.
 if {$hold_before < $eco_hold_margin_ps} {
-  repair_timing -hold -hold_margin $eco_hold_margin_ps
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin_ps] {
+    set pin [$path pin]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      puts [format "eco: hold %.1f ps at the port %s left as it is" [sta::time_sta_ui [$path slack]] $name]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $eco_setup_margin_ps + $eco_hold_buffer_delay_ps} {
+      puts [format "eco: hold %.1f ps at %s left, its setup slack is %.1f ps" [sta::time_sta_ui [$path slack]] $name $setup]
+      continue
+    }
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name hold_eco_$mended -net_name hold_eco_$mended
+    puts [format "eco: hold %.1f ps at %s, one buffer" [sta::time_sta_ui [$path slack]] $name]
+    incr mended
+  }
 }
 if {$setup_before < $eco_setup_margin_ps} {
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ps

@@ -155,6 +155,24 @@ foreach port [get_ports -filter "direction == input" *] {
   insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -buffer_name input_buf_$name -net_name input_$name
 }
 
+# Ports whose wires cross the die to a far slice get a faster port buffer. The core scan inputs run from the
+# west edge to each slice, and their budget counts from the top's registers, which arrive with the slices'.
+foreach pattern $fast_ports {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} {
+    puts "place: no port $pattern"
+    exit 1
+  }
+  foreach port $ports {
+    set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $port_buffer} {
+      puts "place: no port buffer alone on [get_full_name $port]"
+      exit 1
+    }
+    [$block findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster $fast_port_buffer]
+  }
+}
+
 # The west edge's port buffers join the fence with the logic they serve; left out, they were placed in the
 # nearest rows outside it, some 100 um from their ports. The links' port buffers stay free for the margin rows.
 set fence_group [$block findGroup top_logic]
