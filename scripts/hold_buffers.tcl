@@ -359,7 +359,7 @@ if {[catch {
   set rebuffers [llength [lsearch -all -regexp [lmap cell [get_cells -quiet rebuffer*] { get_full_name $cell }] {^rebuffer[0-9]+$}]]
   set load_slews [llength [lsearch -all -regexp [lmap cell [get_cells -quiet load_slew*] { get_full_name $cell }] {^load_slew[0-9]+$}]]
   if {![llength $hold_buffers]} {
-    error "no hold buffers (holdNNN) in $odb"
+    error "no hold buffers (holdNNN, hold_eco_NNN) in $odb"
   }
   puts "$tag: [llength $hold_buffers] hold buffers, $rebuffers rebuffer and $load_slews load_slew instances"
 
@@ -452,7 +452,7 @@ if {[catch {
     return "[figure [median $values]] / [figure [tcl::mathfunc::$side {*}$values]]"
   }
   set lines {}
-  lappend lines "$level: hold buffers (holdNNN) by the worst min path they serve, FF corner, func constraints with scan enable free"
+  lappend lines "$level: hold buffers (holdNNN, hold_eco_NNN) by the worst min path they serve, FF corner, func constraints with scan enable free"
   lappend lines "layout $odb, parasitics $spef"
   lappend lines ""
   set classes {"1 scan, one leaf" "2 scan, one gate" "3 scan, across gates" "3 scan, gate on one side" "4 scan, upper branches"
