@@ -368,12 +368,17 @@ Clock trees
 
 Each level's tree is built with LVT buffers (BUFx4, BUFx8 and BUFx12, a
 BUFx16f at the root), aimed at 40 ps of slew at the register pins at the
-slow corner and 25 ps of skew, with the clock wires estimated on M5. The
+slow corner and 25 ps of skew at the top and 12 ps in the slice, with the
+clock wires estimated on M5. The slice's tighter bound keeps its port
+registers, the links' among them, within 18 ps of each other at SS, where
+25 ps let them spread to 28 ps. The
 SRAM clock pins are taken off the tree while it is built, because the
 builder would give them a tree of their own that runs early against the
-registers. Each SRAM then gets a BUFx12 of its own on the net above its
-nearest register leaf, so that it is clocked with the registers beside it
-and adds no load to a leaf.
+registers. Each SRAM then gets a BUFx12 of its own on the net two levels
+above its nearest register leaf, so that it is clocked about one stage
+ahead of the registers that drive its inputs and adds no load to a leaf.
+The SRAMs' views ask 50 ps of hold at every input, and clocked with their
+leaves they took about 680 hold buffers in each slice.
 
 At the top, the ``core_clk`` tree runs from the west port along the strip,
 with a branch to each slice's clock pin. The builder takes each slice's
@@ -494,7 +499,11 @@ pins facing west). The lanes lie between them, and the link serializers
 along the south edge. Macros are flush with the core edge, with a 4 um band
 kept free of cells along each pin edge for hold buffers. Broadcast,
 read-return, clock, reset and scan pins are on the north edge, with
-``core_clk`` at its centre, and the links on the south edge.
+``core_clk`` at its centre and the scan pins within 12 um of its west end,
+and the links on the south edge. The top's scan ports stand on its west
+edge, and with the scan pins at the slice's east end the path from
+``scan_in[7]`` to the far slice set the top's setup slack (+47 ps at SS in
+one sign-off).
 
 The slice outline follows from the routed cell area at 53% utilization,
 counted as standard cells, taps and macros over the core. The west column
@@ -550,19 +559,19 @@ Bumps stand at a 50 um pitch over the whole die, VDD and VSS in a
 checkerboard, with none over the keep-out (26 of each, 2 sites left out).
 Each bump is a 16 um pad whose pin covers every M9 strap of its net that
 passes under it. The static drop limit is 3% a rail at 1.25
-times the power-virus load, so 2.4% at the virus load itself. Every IR
+times the power-virus load, so 2.4% at the virus load itself. It is shared
+as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
+the slice (slice pin to cell). Every IR
 percentage in this document and in the reports is of the nominal 0.7 V
 supply, at which the sign-off's analysis and the own instance check hold
 the rails. The same drop is a larger share of the slow corner's 0.63 V (by
-10/9), so the instance check gives its worst drop as a share of both. It is shared
-as 1.8% for the top (bump to slice pin and to the top's cells) and 0.6% for
-the slice (slice pin to cell). Each SRAM counts exactly 2 mW. The slice grid
+10/9), so the instance check gives its worst drop as a share of both. Each SRAM counts exactly 2 mW. The slice grid
 has M1 rails, M5 straps at a 5.4 um pitch and M6 straps at 5.4 um, and the
 SRAMs get M5 straps of 0.216 um at 2.16 um. The SRAM supply pins are
 0.096 um tall, which the M4 width rule (M4.W.3) does not allow as a drawn
 height, and the SRAMs have no layout. Each M4-M5 via on them therefore has
 one cut and an M4 enclosure of 0.072 um that lies inside the pin. The top
-grid has M7 straps at 21.6 um in the strip and at 2.7 um over the slices,
+grid has M7 straps at 18 um in the strip and at 2.7 um over the slices,
 down onto the slices' M6 pins, M8 straps of 0.96 um at a 3 um pitch and M9
 straps of 2 um (the layer's widest) at a 6 um pitch. The margin rows reach
 the mesh only through short M7 stubs that end at the slices, and M8 at
@@ -599,7 +608,11 @@ then cut into equal runs, and each chain takes the free run whose nearer
 end lies closest to its start (the slice's ``scan_in`` port, or at the top
 the scan output of its slice). The ``ctl_clk`` chain is ordered along its
 own tree. Hold repair follows, so that neighbours in the placement-time
-order that sat under different clock gates no longer need hold buffers.
+order that sat under different clock gates no longer need hold buffers. Hold
+repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the
+dont-use list keeps out of every other repair, because they give more delay
+for less power than BUFx2. The top's core scan inputs get BUFx12f LVT port
+buffers, since their wires cross the die to the far slices.
 SDFH has
 only an inverting output, so each stage inverts, and the chain listing of
 each level (``scan_chains.txt`` in its build folder) gives every chain's

@@ -46,6 +46,7 @@ foreach corner {slow typical fast} {
   }
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 set site asap7sc7p5t
@@ -61,6 +62,8 @@ set macro_gap 1.08
 set macro_row_halo {2.0 2.0}
 set min_row_band 14.0
 set pin_edge_band 4.0
+# the scan pins' share of the strip edge, from its west end
+set scan_pin_span 12.0
 set strip_edge top
 set link_edge bottom
 # the top's M7 strap pairs over a slice: offset, pitch and width of a pair with its spacing, in um
@@ -106,7 +109,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew_ps 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew_ps 25
+# Each SRAM's clock buffer hangs this many levels above its nearest register leaf. Clocked with their leaves the
+# SRAMs arrived about 20 ps after the registers that drive them, and their 50 ps input hold took about 680 hold
+# buffers a slice.
+set macro_clock_tap_levels 2
+# Every register at a slice port must lie within 30 ps of the block's mean with the top's, and at 25 ps the link
+# registers at the south edge came 28 ps apart at SS in one layout against 18 ps at 12.
+set clock_max_skew_ps 12
 # At 20 ps the routed slack was whatever the repair happened to leave, from 40 to 60 ps in trials.
 set setup_margin_ps 50
 set hold_margin_ps 15
@@ -128,7 +137,8 @@ foreach vt {R L SL} {
 
 # eco on the routed database: mends only what misses these margins
 set eco_setup_margin_ps 5
-# sign-off read hold about 1 ps below the flow's extraction, so the routed layout keeps 12 ps
-set eco_hold_margin_ps 12
+# Sign-off read an input port's hold 6 ps below the flow, since it takes another register as the mean arrival
+# that the port budgets count from, so the routed layout keeps the repair's own margin.
+set eco_hold_margin_ps 15
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_delay_ps 20

@@ -45,6 +45,7 @@ foreach corner {slow typical fast} {
   lappend lib_files($corner) $slice_views/bws_slice_$corner.lib
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* ICG*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 set site asap7sc7p5t
@@ -74,8 +75,9 @@ set pin_layer_horizontal M4
 # power grid
 set rail_width 0.018
 # The stacks from the rails to each M7 strap pair take horizontal tracks in their column, and at a 10.8 um pitch the
-# fence's east-west wiring overflowed there in every trial. The strip's own cells draw about 2 mW, so 21.6 um serves.
-set m7_strap {-width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.0}
+# fence's east-west wiring overflowed there in every trial. At 21.6 um the clock buffers between two straps in the
+# fence dropped 0.96% on VDD, and at 18 um 0.66%, without overflow. A pair stands at 110 um, in the first channel.
+set m7_strap {-width 0.544 -spacing 0.48 -pitch 18.0 -offset 2.0}
 # each slice draws its current at one point in the static analysis, so its M7 straps are four times as dense
 set slice_m7_strap {-width 0.544 -spacing 0.48 -pitch 2.7 -offset 2.0}
 # The margin rows' M7 stubs end at the slices and reach the mesh only through M8, so VDD and VSS straps on M8
@@ -115,6 +117,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew_ps 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_tap_levels 1
 set clock_max_skew_ps 25
 # The top's repair is taken back whole when it ends worse than it began, and with 50 ps it did so on the path
 # from scan_in[3] to its slice, which has about 46 ps.
@@ -149,7 +152,8 @@ foreach vt {R L SL} {
 # The repair ahead of routing leaves the top about 50 ps, limited by 50 ps of skew between leaves of the
 # attitude unit, so the eco sizes on the routed wires up to this margin.
 set eco_setup_margin_ps 75
-# sign-off read hold about 1 ps below the flow's extraction, so the routed layout keeps 12 ps
-set eco_hold_margin_ps 12
+# Sign-off read an input port's hold 6 ps below the flow, since it takes another register as the mean arrival
+# that the port budgets count from, so the routed layout keeps the repair's own margin.
+set eco_hold_margin_ps 15
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_delay_ps 20

@@ -252,7 +252,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$design eq "bws_slice"} {
   set strip_pins {}
   foreach pattern {rst_n bc_valid bc_write bc_addr* bc_wdata* sc_start rb_valid rb_data* st_overrun
-                   test_mode scan_en scan_in* scan_out*} {
+                   test_mode scan_en} {
     foreach port [get_ports $pattern] {
       lappend strip_pins [get_name $port]
     }
@@ -260,6 +260,13 @@ if {$design eq "bws_slice"} {
   place_pin -pin_name core_clk -layer $pin_layer_vertical \
     -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
   set_io_pin_constraint -pin_names $strip_pins -region $strip_edge:*
+  # The scan pins stand at the west end, toward the top's scan ports and its logic, because the scan inputs of the
+  # far slices crossed the die to pins at the east end and set the top's setup slack.
+  set scan_pins {}
+  foreach port [get_ports {scan_in* scan_out*}] {
+    lappend scan_pins [get_name $port]
+  }
+  set_io_pin_constraint -pin_names $scan_pins -region [format "%s:%.3f-%.3f" $strip_edge $core_x0 [expr {$core_x0 + $scan_pin_span}]]
   set link_span [expr {($core_x1 - $core_x0) / 4.0}]
   for {set link 0} {$link < 4} {incr link} {
     set link_pins [list link_valid\[$link\]]

@@ -45,7 +45,9 @@ foreach {follower leader} $clock_matching {
 # repair on global routes, then route the changes
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_congestion_repaired.rpt -verbose
