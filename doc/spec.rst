@@ -527,9 +527,9 @@ from the west edge, in the middle of the strip. No cell is placed there and
 no wire below M8 crosses it, and no bump is placed over it. The top's own
 logic is fenced into a region at the west end of the strip, next to its
 ports, sized to 56% utilization of the routed area, for which the
-synthesized cell area grows by 1.327 times (1.336 before the chains were
-stitched along the tree). The die is 450.576 x 289.440 um and the fence
-54.864 x 52.000 um. The die height is a multiple of two rows, which
+synthesized cell area grows by 1.296 times (1.336 before the chains were
+stitched along the tree and hold repair took the kit's hold buffers). The
+die is 450.576 x 289.440 um and the fence 53.568 x 52.000 um. The die height is a multiple of two rows, which
 leaves 0.38 um over the slices, strip and margins, and the two slice rows are
 centred in it. AXI, interrupt, slot timing, clocks, resets and scan ports are
 on the west edge. The upper row's links leave north and the lower row's

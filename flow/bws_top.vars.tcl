@@ -56,7 +56,7 @@ set channel 8.0
 set strip_height 52.0
 set fence_utilization 0.56
 # scan flops, port, clock, repair and hold buffers grow the synthesized area (measured on the routed top)
-set placement_growth 1.327
+set placement_growth 1.296
 set pll_width 60.0
 set pll_height 40.0
 set pll_center_share [expr {1.0 / 3}]
