@@ -2,7 +2,7 @@ Integration notes
 =================
 
 lakeside-bws is integrated as one hard block, ``bws_top``, of
-455.760 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
+450.576 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
 instances (``u_slice_0`` to ``_3`` in the south row, ``u_slice_4`` to ``_7``
 in the north row) and the top's own logic in a fence at the west end of the
 strip between them. These notes give what the SoC must provide around the
@@ -10,16 +10,14 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-Figures come from the clean make signoff of commit 89e7bf2, which laid out
+Figures come from the clean make signoff of commit a2f6fb2, which laid out
 both levels, signed off each of them, ran the own checks on the routed
 layouts and collected the hand-off views. Positions are read from the final
 DEFs of that run, and the other figures from its sign-off reports, flat
 timing logs and hand-off. Each table names its source. Both levels are
-signed off. The slice's sign-off ended SIGNOFF PASS with 27 checks passed,
-and the top's SIGNOFF PASS with 28 checks passed, its placement check
-included. Both reports mark the lock comparison as not applicable, because
-no lock file was present in that run. The release runs of commit b3bee5d
-on the same layouts compared the lock and passed at both levels.
+signed off. The slice's sign-off ended SIGNOFF PASS with 28 checks passed,
+and the top's SIGNOFF PASS with 29 checks passed. Both counts include the
+lock comparison, which passed at both levels.
 
 Clocks
 ------
@@ -39,8 +37,8 @@ period.
 Clock            Function  Shift  Setup       Hold        Mean register arrival,
                  period    period uncertainty uncertainty SS / TT / FF
 ================ ========= ====== =========== =========== ==========================
-``core_clk``     1.000 ns  10 ns  30 ps       8 ps        366.3 / 262.6 / 206.0 ps
-``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        379.8 / 275.5 / 215.7 ps
+``core_clk``     1.000 ns  10 ns  30 ps       8 ps        469.3 / 337.0 / 262.4 ps
+``ctl_clk``      2.000 ns  10 ns  60 ps       8 ps        477.1 / 347.7 / 272.8 ps
 between clocks                    +20 ps      +20 ps
 ================ ========= ====== =========== =========== ==========================
 
@@ -51,25 +49,30 @@ view. That view gives the delay to the slice's latest register, not the
 mean, so each slice's views also carry the mean latency of its registers
 behind the clock pin at SS and FF. After the tree is built, every slice
 clock pin gets a BUFx2 (24 ps at SS) while the top's registers run later
-than the slices' by more than half that step. In the layout of the clean
-make signoff of commit 89e7bf2 the top's registers ran earlier (306.9 ps
-against 329.1 ps in the tree stage's estimate), so no buffer was added. The
-clock pins of the two slices next to the clock ports (``u_slice_0`` and
-``u_slice_4``) are delayed after routing by two BUFx2 each to arrive with
-those of the other six. The ``ctl_clk`` tree is delayed at its root to
-arrive with ``core_clk``. Flat timing of both levels in the same run reads
-these arrivals in function and in shift mode alike:
+than the slices' by more than half that step. While they run earlier by
+more than half a BUFx4 step (7.5 ps of 15 ps), a level of BUFx4 delay
+buffers goes in front of the subtrees of the top's own registers. In the
+layout of the clean make signoff of commit a2f6fb2 the top's registers ran
+early (350.1 ps against 384.1 ps in the tree stage's estimate), so no slice
+pin was buffered. The first level left them 10.1 ps early, so two levels of
+one BUFx4 each were added above the top's registers, which then arrived at
+392.2 ps against 382.6 ps. After routing, the clock pins of ``u_slice_0``
+and ``u_slice_4``, next to the clock ports, were 46.2 and 48.1 ps early
+against the slices' median and got two BUFx2 each, and that of
+``u_slice_5``, 35.8 ps early, got one. The ``ctl_clk`` tree is delayed at
+its root to arrive with ``core_clk``. Flat timing of both levels in the
+same run reads these arrivals in function and in shift mode alike:
 
 =============================================== ========= ========= =======
 Figure                                          SS        FF        Bound
 =============================================== ========= ========= =======
-``ctl_clk`` mean against the top's ``core_clk`` +13.4 ps  +9.7 ps   30 ps
+``ctl_clk`` mean against the top's ``core_clk`` +7.8 ps   +10.3 ps  30 ps
 mean
-slice-port registers, farthest from their mean  27.0 ps   29.6 ps   30 ps
-slice-port registers, spread                    53.6 ps   48.0 ps
+slice-port registers, farthest from their mean  21.7 ps   16.5 ps   30 ps
+slice-port registers, spread                    42.4 ps   30.8 ps
 =============================================== ========= ========= =======
 
-The slice-port registers are the 1,283 registers at either end of every
+The slice-port registers are the 1,332 registers at either end of every
 slice port, in the top and in the slices.
 
 Resets
@@ -120,18 +123,18 @@ input therefore has its budget plus the clock's arrival at the block's
 mean register, and an output its budget minus that arrival. The hand-off
 SDC holds these port delays resolved at each corner, from the register
 nearest the mean (``make handoff`` in the clean make signoff of commit
-89e7bf2):
+a2f6fb2):
 
 ========== ===================== ===================== =====================
 Clock      SS, early / late      TT, early / late      FF, early / late
 ========== ===================== ===================== =====================
-core_clk   338.6 / 394.1 ps      244.1 / 281.0 ps      190.9 / 221.0 ps
-ctl_clk    354.5 / 405.0 ps      258.3 / 292.8 ps      202.1 / 229.2 ps
+core_clk   437.5 / 501.0 ps      314.4 / 359.5 ps      245.2 / 279.7 ps
+ctl_clk    446.9 / 507.2 ps      326.3 / 369.2 ps      255.9 / 289.6 ps
 ========== ===================== ===================== =====================
 
 For example, at SS the SoC must launch ``slot_time`` so that it reaches
-the port no later than 894.1 ps (0.5 ns plus the late arrival) and no
-earlier than 338.6 ps after the ``core_clk`` edge at the clock port. A
+the port no later than 1,001.0 ps (0.5 ns plus the late arrival) and no
+earlier than 437.5 ps after the ``core_clk`` edge at the clock port. A
 ``-max`` delay is counted from the late arrival and a ``-min`` delay from
 the early one, as the timer counts a reference pin.
 
@@ -140,26 +143,26 @@ Pins
 
 Every signal pin of the top is a shape 0.024 um wide that reaches
 0.084 um into the die from its edge. Positions are the pin centres in the
-top's final DEF of the clean make signoff of commit 89e7bf2, in um from the
+top's final DEF of the clean make signoff of commit a2f6fb2, in um from the
 die's south-west corner.
 
 ================================================ ====== ===== ========================
 Ports                                            Edge   Layer Position
 ================================================ ====== ===== ========================
-``core_clk``                                     west   M4    y 146.124
-``ctl_clk``                                      west   M4    y 144.588
-``core_rst_n``, ``ctl_rst_n``                    west   M4    y 141.612, 141.900
-``s_axi_*`` but the protection bits, ``irq``     west   M4    y 128.172 to 157.068
-``slot_strobe``, ``slot_time``                   west   M4    y 125.100 to 152.268
-``test_mode``, ``scan_en``                       west   M4    y 147.372, 144.684
+``core_clk``                                     west   M4    y 147.372
+``ctl_clk``                                      west   M4    y 142.764
+``core_rst_n``, ``ctl_rst_n``                    west   M4    y 139.980, 140.268
+``s_axi_*`` but the protection bits, ``irq``     west   M4    y 128.556 to 152.556
+``slot_strobe``, ``slot_time``                   west   M4    y 125.388 to 144.204
+``test_mode``, ``scan_en``                       west   M4    y 145.836, 144.684
 ``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.380 to 119.052
 ``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.412 to 171.084
-``scan_out[8]``                                  west   M4    y 141.804
+``scan_out[8]``                                  west   M4    y 140.172
 ``scan_in[8]``                                   west   M4    y 2.028
 ``s_axi_awprot[2:1]``                            west   M4    y 2.124, 2.220
 ``s_axi_awprot[0]``, ``s_axi_arprot``            west   M4    y 286.476 to 287.340
-``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 27.180 to 430.476
-``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 27.180 to 430.476
+``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 27.084 to 424.236
+``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 27.084 to 424.236
 ================================================ ====== ===== ========================
 
 The protection bits, which are not read, and ``scan_in[8]`` stand apart
@@ -170,10 +173,10 @@ its slice:
 =========== ================ =============== =========== ================ =============== =====================
 South slice ``link_valid``   ``link_data``   North slice ``link_valid``   ``link_data``   Pins, x
 =========== ================ =============== =========== ================ =============== =====================
-0           [3:0]            [31:0]          4           [19:16]          [159:128]       27.180 to 89.100
-1           [7:4]            [63:32]         5           [23:20]          [191:160]       141.036 to 202.956
-2           [11:8]           [95:64]         6           [27:24]          [223:192]       254.700 to 316.620
-3           [15:12]          [127:96]        7           [31:28]          [255:224]       368.556 to 430.476
+0           [3:0]            [31:0]          4           [19:16]          [159:128]       27.084 to 86.604
+1           [7:4]            [63:32]         5           [23:20]          [191:160]       139.596 to 199.116
+2           [11:8]           [95:64]         6           [27:24]          [223:192]       252.108 to 311.628
+3           [15:12]          [127:96]        7           [31:28]          [255:224]       364.716 to 424.236
 =========== ================ =============== =========== ================ =============== =====================
 
 Each link output is driven by a BUFx4 port buffer that is placed in the
@@ -182,8 +185,11 @@ pin.
 
 Inside the top each slice has its broadcast, read-return, clock, reset and
 scan pins on M5 along its strip-facing edge (the north edge in the slice's
-own frame, x 2.028 to 83.340) and its link pins on M5 along the far edge
-(x 23.532 to 82.956), from the slice's final DEF of the same run.
+own frame, x 2.028 to 102.348) and its link pins on M5 along the far edge
+(x 23.244 to 82.188), from the slice's final DEF of the same run. On the
+strip-facing edge the scan inputs and outputs stand at its west end
+(x 2.028 to 13.068), and the other pins at x 46.188 to 102.348, with
+``core_clk`` at x 52.284 and ``scan_en`` at the east end.
 
 Power and the PLL
 -----------------
@@ -194,7 +200,7 @@ die (columns 48 or 54 um apart, on the 6 um strap grid), with none over
 the PLL keep-out (two sites left out). Each bump is a 16 um pad
 whose pin covers every M9 strap of its net that passes under it. The top's
 own grid has M9 straps of 2 um at a 6 um pitch, M8 straps of 0.96 um at a
-3 um pitch, and M7 straps at 21.6 um in the strip and at 2.7 um over the
+3 um pitch, and M7 straps at 18 um in the strip and at 2.7 um over the
 slices, down onto the slices' M6 straps.
 
 ================ ============== ======================================================
@@ -218,18 +224,18 @@ Power at virus load
 Power is taken from the window of the power-virus bench in which every lane
 and every link run together, at the typical corner (0.70 V, 25 C). The
 current is the power over 0.70 V. The figures are from the two sign-off
-reports of the clean make signoff of commit 89e7bf2.
+reports of the clean make signoff of commit a2f6fb2.
 
 ===================== ============ ============ ==============
 Part                  Power        Current      Report
 ===================== ============ ============ ==============
-one slice             26.97 mW     38.53 mA     slice
-eight slices          215.78 mW    308.26 mA    top
-top's own cells       2.45 mW      3.50 mA      top
-block                 218.23 mW    311.76 mA    top
+one slice             26.91 mW     38.45 mA     slice
+eight slices          215.30 mW    307.57 mA    top
+top's own cells       2.54 mW      3.63 mA      top
+block                 217.84 mW    311.20 mA    top
 ===================== ============ ============ ==============
 
-Of a slice's 26.97 mW, 14.10 mW are its seven SRAMs.
+Of a slice's 26.91 mW, 14.10 mW are its seven SRAMs.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -238,9 +244,11 @@ The specification limits the static drop to 3% of the supply on each rail
 at 1.25 times the virus load, so 2.4% at the virus load itself. It is
 split as 1.8% for the top (bump to slice pin and to the top's cells) and
 0.6% for the slice (slice pin to cell), and each level's sign-off judges
-its share at the virus load. In the clean make signoff of commit 89e7bf2
-the slice's sign-off read 0.434% (VDD) and 0.406% (VSS), and the top's
-0.894% and 0.996%.
+its share at the virus load. Every percentage here is of the nominal
+0.7 V supply, at which both the sign-off's analysis and the instance check
+below hold the rails. In the clean make signoff of commit a2f6fb2 the
+slice's sign-off read 0.44% (VDD) and 0.39% (VSS), and the top's 0.84% and
+0.88%.
 
 The top's analysis takes each slice's current at one point in the middle
 of the slice, so the drop in a slice instance is the top's drop at that
@@ -253,29 +261,30 @@ in the same run, at 0.70 V.
 Instance    Rail  Top, mV    Slice,   Sum at virus At 1.25x     Share
                              mV       load, mV     load, mV
 =========== ===== ========== ======== ============ ============ ========
-u_slice_0   VDD   5.98       3.04     9.02         11.28        1.611%
-u_slice_0   VSS   4.92       2.84     7.77         9.71         1.387%
-u_slice_1   VDD   4.52       3.04     7.56         9.45         1.350%
-u_slice_1   VSS   3.78       2.84     6.63         8.28         1.183%
-u_slice_2   VDD   5.40       3.04     8.44         10.55        1.507%
-u_slice_2   VSS   3.80       2.84     6.64         8.30         1.186%
-u_slice_3   VDD   6.01       3.04     9.05         11.31        1.616%
-u_slice_3   VSS   5.80       2.84     8.65         10.81        1.544%
-u_slice_4   VDD   5.68       3.04     8.72         10.90        1.557%
-u_slice_4   VSS   5.02       2.84     7.87         9.83         1.405%
-u_slice_5   VDD   3.78       3.04     6.82         8.52         1.217%
-u_slice_5   VSS   3.55       2.84     6.39         7.99         1.142%
-u_slice_6   VDD   4.80       3.04     7.84         9.80         1.401%
-u_slice_6   VSS   3.98       2.84     6.82         8.53         1.219%
-u_slice_7   VDD   5.92       3.04     8.96         11.20        1.601%
-u_slice_7   VSS   5.67       2.84     8.52         10.64        1.521%
-top cells   VDD   6.26                6.26         7.82         1.117%
-top cells   VSS   6.97                6.97         8.72         1.245%
+u_slice_0   VDD   5.69       3.06     8.75         10.94        1.563%
+u_slice_0   VSS   5.53       2.72     8.25         10.31        1.473%
+u_slice_1   VDD   4.51       3.06     7.57         9.47         1.353%
+u_slice_1   VSS   4.48       2.72     7.20         9.00         1.286%
+u_slice_2   VDD   4.42       3.06     7.48         9.36         1.337%
+u_slice_2   VSS   3.96       2.72     6.68         8.35         1.193%
+u_slice_3   VDD   5.57       3.06     8.63         10.79        1.541%
+u_slice_3   VSS   6.17       2.72     8.89         11.12        1.588%
+u_slice_4   VDD   5.40       3.06     8.46         10.57        1.511%
+u_slice_4   VSS   5.60       2.72     8.32         10.40        1.485%
+u_slice_5   VDD   3.75       3.06     6.82         8.52         1.217%
+u_slice_5   VSS   4.20       2.72     6.92         8.65         1.236%
+u_slice_6   VDD   3.76       3.06     6.82         8.52         1.218%
+u_slice_6   VSS   4.13       2.72     6.85         8.56         1.223%
+u_slice_7   VDD   5.31       3.06     8.37         10.47        1.495%
+u_slice_7   VSS   6.14       2.72     8.86         11.08        1.582%
+top cells   VDD   5.91                5.91         7.39         1.056%
+top cells   VSS   5.00                5.00         6.25         0.894%
 =========== ===== ========== ======== ============ ============ ========
 
-The worst instance is ``u_slice_3`` on VDD at 1.616% of the supply against
-3%. The SoC's grid must deliver VDD and VSS at the bumps within its own
-budget, which these figures leave out.
+The worst instance is ``u_slice_3`` on VSS at 1.588% of 0.7 V against 3%.
+The same drop is 1.765% of the slow corner's 0.63 V. The SoC's grid must
+deliver VDD and VSS at the bumps within its own budget, which these figures
+leave out.
 
 Scan
 ----
@@ -285,20 +294,23 @@ chains and then through the top's own ``core_clk`` registers of its share.
 Chain 8 holds the ``ctl_clk`` registers. In shift mode ``test_mode`` and
 ``scan_en`` are held at 1 and both clocks run at 10 ns. Each stage of a
 chain inverts, so the listing gives whether a chain's output is inverted.
-Lengths are from the chain listings of both levels in the clean make
-signoff of commit 89e7bf2.
+At both levels the chains are stitched again along the clock tree once it
+is built, so the order of the flops in a chain follows the tree and is
+read from the routed netlist. Lengths are from the chain listings of both
+levels in the clean make signoff of commit a2f6fb2.
 
 ========== ============ ========== ============ ===========
 Chain      Ports        Clock      Flops        Inverted
 ========== ============ ========== ============ ===========
-0 to 6     ``[0]`` to   core_clk   5,737 each   yes
-           ``[6]``
-7          ``[7]``      core_clk   5,738        no
+0          ``[0]``      core_clk   5,737        yes
+1          ``[1]``      core_clk   5,738        no
+2 to 7     ``[2]`` to   core_clk   5,737 each   yes
+           ``[7]``
 8          ``[8]``      ctl_clk    169          yes
 ========== ============ ========== ============ ===========
 
-One load takes 5,738 shift cycles of the longest chain, 57.4 us at
-100 MHz. A slice alone has four chains of 1,364, 1,365, 1,365 and 1,365
+One load takes 5,738 shift cycles of the longest chain (chain 1), 57.4 us
+at 100 MHz. A slice alone has four chains of 1,364, 1,365, 1,365 and 1,365
 flops (13.7 us a load), of which only chain 0 is not inverted.
 
 SRAM models
@@ -374,12 +386,12 @@ with supply connections are only linked. The read-back passes when each
 worst setup and hold slack equals sign-off's, and every port's slacks
 those of the constraints as sign-off reads them, within 0.05 ps.
 
-In the clean make signoff of commit 89e7bf2 the hand-off holds the 28
+In the clean make signoff of commit a2f6fb2 the hand-off holds the 28
 files above and the manifest, which records both levels' sign-off as PASS.
 ``make handoff`` passed all 16 of its checks. All 24 worst slacks matched
 within 0.001 ps, and the slacks of every port within 0.05 ps. The outlines
-that the read-back found in the LEF and GDS files are 105.840 x 114.480 um
-and 455.760 x 289.440 um, the dies of the signed-off slice and top. The
+that the read-back found in the LEF and GDS files are 104.544 x 114.480 um
+and 450.576 x 289.440 um, the dies of the signed-off slice and top. The
 manifest marks the working tree as changed, because sign-off writes its
 figures to the repository's sign-off record while it runs.
 

@@ -388,7 +388,7 @@ each other only coarsely. Each slice's views therefore come with the mean
 latency of its registers behind the clock pin at SS and FF. After the tree
 is built, while the top's registers run later than the slices' by more
 than half a step, every slice pin gets a BUFx2 (24 ps at SS). While they
-run earlier by more than half a step (15 ps), a BUFx4 goes in front of
+run earlier by more than half a step of 15 ps, a BUFx4 goes in front of
 every subtree of the top's tree that holds no slice, one buffer for the
 subtrees of each net. The builder left the top's registers about 22 ps
 early on the mean of both corners, so one level is added, and since the

@@ -24,3 +24,13 @@ r09,89e7bf2,bws_top,sign-off,func,66.7,0,13.3,0,0,131915,12003,SIGNOFF PASS (cle
 r09,89e7bf2,bws_top,sign-off,shift,930.3,0,13.3,0,0,131915,12003,
 r09,89e7bf2,both,flat timing,func,45.7,0,10.7,,,,,port registers 27.0/29.6 ps from mean (SS/FF); ctl_clk +13.4/+9.7 ps
 r09,89e7bf2,both,flat timing,shift,930.3,0,10.7,,,,,
+r10,61cc058,bws_slice,sign-off,func,71.3,0,13.9,0,0,11968,22104,clean run stopped in the top's DRC: slice SIGNOFF PASS; power 26.986 mW (release 1.0.1 26.972); 953 hold buffers
+r10,61cc058,bws_top,sign-off (stopped before drc),func,47.0,0,14.0,0,,130415,,scan_in[7] to u_slice_7/scan_in[0] at the slice's east end; IR 0.96/0.92 %
+r10,a767438,bws_slice,sign-off (power and slack),func,65.6,0,14.0,,,11968,,trial of the adopted slice: scan pins west; SRAM clocks two levels up; HB hold cells; tree skew 12 ps; power 26.912 mW
+r10,a767438,bws_top,sign-off (power ir grid),func,,,,0,,130415,,trial top on an earlier slice: strip M7 at 18 um; IR VDD 0.66 %/VSS 0.76 % (0.96 % at 21.6 um)
+r10,a2f6fb2,bws_slice,sign-off,func,65.6,0,14.0,0,0,11968,21558,SIGNOFF PASS (clean make signoff); SS setup, FF hold; IR 0.437/0.389 %; utilization 52.5 %; 509 hold buffers
+r10,a2f6fb2,bws_slice,sign-off,shift,7688.8,0,14.0,0,0,11968,21558,
+r10,a2f6fb2,bws_top,sign-off,func,69.9,0,13.6,1,0,130415,11698,SIGNOFF PASS (clean make signoff); IR 0.845/0.882 %; fence 56.5 %; 862 hold buffers; repaired global route 1 track over (M6)
+r10,a2f6fb2,bws_top,sign-off,shift,935.7,0,13.6,1,0,130415,11698,
+r10,a2f6fb2,both,flat timing,func,65.6,0,14.0,,,,,port registers 21.7/16.5 ps from mean (SS/FF); ctl_clk +7.8/+10.3 ps
+r10,a2f6fb2,both,flat timing,shift,935.7,0,14.0,,,,,

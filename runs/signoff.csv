@@ -3,33 +3,33 @@ bws_slice,bench_link_cycles,192
 bws_slice,bench_refresh_cycles,136
 bws_slice,bench_virus_from_ns,2406
 bws_slice,bench_virus_to_ns,2534
-bws_slice,cell_area_um2,3902.13
-bws_slice,core_area_um2,11421.4
-bws_slice,die_area_um2,12116.6
+bws_slice,cell_area_um2,3777.66
+bws_slice,core_area_um2,11278.6
+bws_slice,die_area_um2,11968.2
 bws_slice,excepted_endpoints,0
 bws_slice,exceptions,4
-bws_slice,hold_slack_ns,0.010729
+bws_slice,hold_slack_ns,0.013975
 bws_slice,period_ns,1
-bws_slice,power_mw,26.9725
-bws_slice,setup_slack_ns,0.064128
+bws_slice,power_mw,26.9121
+bws_slice,setup_slack_ns,0.065635
 bws_slice,synth_cells,19593
 bws_slice,timed_endpoints,22896
-bws_slice,wire_length_um,133055
+bws_slice,wire_length_um,132802
 bws_top,bench_link_cycles,192
 bws_top,bench_refresh_cycles,136
 bws_top,bench_slot_latency_cycles,6
 bws_top,bench_virus_from_ns,8393
 bws_top,bench_virus_to_ns,8521
-bws_top,cell_area_um2,1865.42
-bws_top,core_area_um2,129087
-bws_top,die_area_um2,131915
+bws_top,cell_area_um2,1874.13
+bws_top,core_area_um2,127592
+bws_top,die_area_um2,130415
 bws_top,excepted_endpoints,24
 bws_top,exceptions,8
-bws_top,hold_slack_ns,0.013334
+bws_top,hold_slack_ns,0.013585
 bws_top,max_delays_ns,1
 bws_top,period_ns,1
-bws_top,power_mw,218.229
-bws_top,setup_slack_ns,0.066743
+bws_top,power_mw,217.838
+bws_top,setup_slack_ns,0.069926
 bws_top,synth_cells,6878
 bws_top,timed_endpoints,11222
-bws_top,wire_length_um,153318
+bws_top,wire_length_um,147727
