@@ -6,11 +6,11 @@ the Liberty files, SDC and settings of sign-off's own timing session for the
 mode and corner, read from the script that session left in its timing folder.
 The SDC, SRAM and slice timing views read from this tree were checked against
 the hashes in sign-off's report. The record reads the sign-off outputs of the
-layouts of commit 89e7bf2 (``build/signoff/bws_slice`` and
-``build/signoff/bws_top``) and is written by ``make worst-paths``
-(``scripts/worst_paths.tcl``), which writes the report excerpts to its work
-folder and this record from them. Setup is given at SS and hold at FF. Slacks
-are in ps.
+layouts of commit a2f6fb2 (``/var/cache/bws/clean9/signoff/bws_slice`` and
+``/var/cache/bws/clean9/signoff/bws_top``) and is written by ``make
+worst-paths`` (``scripts/worst_paths.tcl``), which writes the report excerpts
+to its work folder and this record from them. Setup is given at SS and hold at
+FF. Slacks are in ps.
 
 The SDC's port delays count from the register nearest the mean clock arrival,
 which the SDC's helper finds without the layout's block masters (the SRAMs in
@@ -24,14 +24,14 @@ Worst slack against sign-off
 ========= ===== ====== =========== =============== ========== ==============
 Level     Mode  Corner Setup, here Setup, sign-off Hold, here Hold, sign-off
 ========= ===== ====== =========== =============== ========== ==============
-bws_slice func  SS     +64.128     +64.128         +33.582    +33.582
-bws_slice func  FF     +319.118    +319.118        +10.729    +10.729
-bws_slice shift SS     +7744.227   +7744.227       +33.582    +33.582
-bws_slice shift FF     +7864.683   +7864.683       +10.729    +10.729
-bws_top   func  SS     +66.743     +66.743         +31.897    +31.897
-bws_top   func  FF     +269.802    +269.802        +13.334    +13.334
-bws_top   shift SS     +930.269    +930.269        +31.897    +31.897
-bws_top   shift FF     +964.964    +964.964        +13.334    +13.334
+bws_slice func  SS     +65.635     +65.635         +34.567    +34.567
+bws_slice func  FF     +289.961    +289.961        +13.975    +13.975
+bws_slice shift SS     +7688.803   +7688.802       +34.567    +34.567
+bws_slice shift FF     +7839.960   +7839.960       +13.975    +13.975
+bws_top   func  SS     +69.926     +69.926         +35.215    +35.215
+bws_top   func  FF     +260.493    +260.493        +13.585    +13.585
+bws_top   shift SS     +935.677    +935.677        +35.215    +35.215
+bws_top   shift FF     +968.472    +968.472        +13.585    +13.585
 ========= ===== ====== =========== =============== ========== ==============
 
 Every worst slack equals sign-off's figure, which is given to 0.001 ps.
@@ -49,69 +49,68 @@ Worst paths of bws_slice
      - Endpoint
    * - function
      - setup, SS
-     - +64.1
-     - ``g_lane[2].u_lane.element_2[3]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane.v_middle[34]$_DFF_P_/D``
+     - +65.6
+     - ``g_lane[1].u_lane.u_middle[0]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.u_term[23]$_DFF_P_/D``
    * - function
      - hold, FF
-     - +10.7
-     - ``g_lane[2].u_lane.weight[0]$_DFF_P_/QN``
-     - ``u_weight_buf.u_weight_ram_0.u_macro/wd_in[24]``
+     - +14.0
+     - ``u_cfg.track_addr[7]$_DFF_P_/QN``
+     - ``u_track_ram.u_macro/addr_in[7]``
    * - shift
      - setup, SS
-     - +7744.2
-     - ``scan_in[1]``
-     - ``u_link_tx_0.link_data[3]$_SDFF_PP0_/SI``
+     - +7688.8
+     - ``rst_n``
+     - ``sc_start_q$_SDFF_PP0_/D``
    * - shift
      - hold, FF
-     - +10.7
-     - ``g_lane[2].u_lane.weight[0]$_DFF_P_/QN``
-     - ``u_weight_buf.u_weight_ram_0.u_macro/wd_in[24]``
+     - +14.0
+     - ``u_cfg.track_addr[7]$_DFF_P_/QN``
+     - ``u_track_ram.u_macro/addr_in[7]``
 
-Function mode, setup at SS. The data path of 866.0 ps over 26 stages limits
-it, 49% of it in full-adder (FA) cells, and the capture clock arrives 26.8 ps
+Function mode, setup at SS. The data path of 867.0 ps over 30 stages limits
+it, 62% of it in full-adder (FA) cells, and the capture clock arrives 28.9 ps
 earlier than the launch clock.
 
 ::
 
-                    34.6    1.0  184.3 ^ g_lane[2].u_lane.element_2[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
-         5    3.6   49.1   68.0  252.3 ^ g_lane[2].u_lane.element_2[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
-        15    8.4   80.2   51.4  303.7 v _29735_/Y (INVx1_ASAP7_75t_L)
-         2    2.8   21.2   47.2  351.0 v _29736_/Y (AND2x2_ASAP7_75t_L)
-                    28.8    1.3 1157.5 ^ g_lane[2].u_lane.v_middle[34]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                          -32.8 1114.4   library setup time
-                                  64.1   slack (MET)
+                    31.8    0.7  212.9 ^ g_lane[1].u_lane.u_middle[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+         3    2.0   33.6   59.1  271.9 ^ g_lane[1].u_lane.u_middle[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+         1    1.9   90.0   39.8  887.2 ^ _24250_/CON (FAx1_ASAP7_75t_L)
+         1    1.2   85.4   40.8  953.7 ^ _24259_/CON (FAx1_ASAP7_75t_L)
+                    28.5    1.2 1184.0 ^ g_lane[1].u_lane.u_term[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                          -31.4 1145.6   library setup time
+                                  65.6   slack (MET)
 
-Function mode, hold at FF. The data path is 75.3 ps over 3 stages against 50.0
-ps of hold time and 8.0 ps of uncertainty, and the capture clock arrives 17.9
-ps later than the launch clock.
+Function mode, hold at FF. The data path is 61.2 ps over 2 stages against 50.0
+ps of hold time and 8.0 ps of uncertainty.
 
 ::
 
-                    19.1    2.3   92.5 ^ g_lane[2].u_lane.weight[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.3   16.3   39.1  131.6 ^ g_lane[2].u_lane.weight[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-         1    1.0    7.1   18.8  150.4 ^ hold1614/Y (BUFx4_ASAP7_75t_R)
-         2   10.2   31.0   10.3  160.8 v _21529_/Y (INVx2_ASAP7_75t_R)
-                    15.4    2.4  110.4 ^ u_weight_buf.u_weight_ram_0.u_macro/clk (fakeram7_128x64)
-                           50.0  157.1   library hold time
-                                  10.7   slack (MET)
+                    17.7    1.7  110.9 ^ u_cfg.track_addr[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.1   15.2   38.1  149.0 ^ u_cfg.track_addr[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+         1    7.2   41.2   20.1  169.1 v _21754_/Y (INVx1_ASAP7_75t_R)
+                    31.5    3.0  172.1 v u_track_ram.u_macro/addr_in[7] (fakeram_256x64)
+                    15.4    2.5  110.9 ^ u_track_ram.u_macro/clk (fakeram_256x64)
+                           50.0  158.1   library hold time
+                                  14.0   slack (MET)
 
 Shift mode, setup at SS. The input delay of 2000.0 ps, the budget outside the
-level, is the largest term, ahead of 146.8 ps over 3 stages inside, and the
-capture clock arrives 34.5 ps earlier than the clock at the input delay's
-reference pin (clock gate u_interp.u_attitude_v_gate.u_icg on the launch
+level, is the largest term, ahead of 219.1 ps over 6 stages inside, and the
+capture clock arrives 30.5 ps earlier than the clock at the input delay's
+reference pin (clock gate u_interp.u_operand_u_gate.u_icg on the launch
 branch).
 
 ::
 
-                    29.7    0.9  191.6 ^ u_interp.attitude_v[0][2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                         2000.0 2191.6 ^ input external delay
-         1   10.1   50.1   24.5 2216.1 ^ scan_in[1] (in)
-         1    4.2   54.5   43.7 2259.9 v rebuffer1214/Y (INVx1_ASAP7_75t_R)
-         1    7.2  116.8   73.6 2333.5 ^ rebuffer1215/Y (INVx1_ASAP7_75t_R)
-                    28.3    0.9 10157.1 ^ u_link_tx_0.link_data[3]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                          -44.5 10082.6   library setup time
-                                7744.2   slack (MET)
+                    37.4    1.9  213.6 ^ u_interp.operand_u_chain[0][28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                         2000.0 2213.6 v input external delay
+         1    0.5   14.8   40.5 2255.6 v input45/Y (BUFx4_ASAP7_75t_R)
+         3    3.6   62.7   56.6 2312.2 v hold1468/Y (HB1xp67_ASAP7_75t_R)
+         1    2.5   22.5   55.3 2367.5 v _35387_/Y (AND2x2_ASAP7_75t_R)
+                    27.5    1.3 10183.1 ^ sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+                          -31.6 10121.5   library setup time
+                                7688.8   slack (MET)
 
 Shift mode, hold at FF. The path is the one of function mode.
 
@@ -128,69 +127,71 @@ Worst paths of bws_top
      - Endpoint
    * - function
      - setup, SS
-     - +66.7
-     - ``scan_in[7]``
-     - ``u_slice_7/scan_in[0]``
+     - +69.9
+     - ``scan_in[3]``
+     - ``u_slice_3/scan_in[0]``
    * - function
      - hold, FF
-     - +13.3
-     - ``u_attitude.g_corr[4].u_q[20]$_SDFF_PP0_/QN``
-     - ``u_attitude.g_corr[1].u_q[20]$_SDFF_PP0_/SI``
+     - +13.6
+     - ``scan_in[0]``
+     - ``u_slice_0/scan_in[0]``
    * - shift
      - setup, SS
-     - +930.3
+     - +935.7
      - ``core_rst_n``
      - ``u_ctl_bridge.u_sync_core_rst.stage$_DFF_P_/D``
    * - shift
      - hold, FF
-     - +13.3
-     - ``u_attitude.g_corr[4].u_q[20]$_SDFF_PP0_/QN``
-     - ``u_attitude.g_corr[1].u_q[20]$_SDFF_PP0_/SI``
+     - +13.6
+     - ``scan_in[0]``
+     - ``u_slice_0/scan_in[0]``
 
 Function mode, setup at SS. The input delay of 500.0 ps, the budget outside
-the level, is the largest term, ahead of 221.2 ps over 8 stages inside, and
-the capture clock arrives 177.0 ps earlier than the clock at the input delay's
-reference pin (clock gate u_attitude.g_dir[5].u_gate_uv.u_icg on the launch
+the level, is the largest term, ahead of 175.2 ps over 7 stages inside, and
+the capture clock arrives 256.2 ps earlier than the clock at the input delay's
+reference pin (clock gate u_attitude.g_dir[5].u_gate_w.u_icg on the launch
 branch).
 
 ::
 
-                    30.9    2.6  394.1 ^ u_attitude.g_dir[5].uv_q[31]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                          500.0  894.1 v input external delay
-         1    6.5   31.4   52.6  977.1 v input83/Y (BUFx4_ASAP7_75t_R)
-         1   13.1   16.6   25.8 1002.9 v rebuffer1115/Y (BUFx12f_ASAP7_75t_SL)
-         1    8.4   14.3   32.0 1034.9 v rebuffer1117/Y (BUFx12f_ASAP7_75t_SL)
-                    18.4    0.7 1217.1 ^ u_slice_7/core_clk (bws_slice)
-                           -5.0 1182.1   library setup time
-                                  66.7   slack (MET)
+                    18.7    1.3  501.0 ^ u_attitude.g_dir[5].w_q[9]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                          500.0 1001.0 v input external delay
+         1   11.2   16.2   31.4 1087.9 v rebuffer1105/Y (BUFx12f_ASAP7_75t_SL)
+         1   13.2   16.3   27.1 1115.0 v rebuffer1711/Y (BUFx12f_ASAP7_75t_SL)
+         1   11.1   16.0   31.1 1146.1 v rebuffer1715/Y (BUFx12f_ASAP7_75t_SL)
+                    24.0    2.0 1244.8 ^ u_slice_3/core_clk (bws_slice)
+                           31.3 1246.1   library setup time
+                                  69.9   slack (MET)
 
-Function mode, hold at FF. The data path is 36.7 ps over 1 stage against 6.6
-ps of hold time and 8.0 ps of uncertainty, and the capture clock arrives 30.7
-ps later than the launch clock (clock gate u_attitude.g_corr[1].u_gate_u.u_icg
-on the capture branch, clock gate u_attitude.g_corr[4].u_gate_u.u_icg on the
-launch branch).
+Function mode, hold at FF. The data path is 14.4 ps over 2 stages after a
+minimum input delay of 0.0 ps against 78.5 ps of hold time and 8.0 ps of
+uncertainty, and the capture clock arrives 85.6 ps earlier than the clock at
+the input delay's reference pin (clock gate
+u_slot_seq.g_knot[3].u_gate_knot.u_icg on the launch branch).
 
 ::
 
-                    13.7    1.9  188.9 ^ u_attitude.g_corr[4].u_q[20]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.3   16.3   36.6  225.5 v u_attitude.g_corr[4].u_q[20]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-                    16.3    0.1  225.6 v u_attitude.g_corr[1].u_q[20]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)
-                    16.0    2.1  219.6 ^ u_attitude.g_corr[1].u_q[20]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                            6.6  212.2   library hold time
-                                  13.3   slack (MET)
+                    12.9    1.8  245.2 ^ u_slot_seq.g_knot[3].knot_q[12]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.0  245.2 v input external delay
+         1    2.7    9.1    2.5  247.7 v scan_in[0] (in)
+         1    7.2    7.2   11.1  258.8 v input76/Y (BUFx12f_ASAP7_75t_L)
+                     7.5    0.8  259.6 v u_slice_0/scan_in[0] (bws_slice)
+                    30.7    1.8  159.6 ^ u_slice_0/core_clk (bws_slice)
+                           78.5  246.0   library hold time
+                                  13.6   slack (MET)
 
 Shift mode, setup at SS. The path is bounded by set_max_delay 1000.0 ps and
-takes 48.8 ps over 2 stages, 89% of it in buffers.
+takes 45.9 ps over 2 stages, 89% of it in buffers.
 
 ::
 
                             0.0    0.0 ^ input external delay
-         1    1.7   16.6    3.9    3.9 ^ core_rst_n (in)
-         3    5.1   30.0   43.6   47.5 ^ input1/Y (BUFx4_ASAP7_75t_R)
-                    30.2    1.3   48.8 ^ u_ctl_bridge.u_sync_core_rst.stage$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)
+         1    1.9   17.4    4.7    4.7 ^ core_rst_n (in)
+         3    3.5   23.3   40.9   45.7 ^ input1/Y (BUFx4_ASAP7_75t_R)
+                    23.3    0.3   45.9 ^ u_ctl_bridge.u_sync_core_rst.stage$_DFF_P_/D (DFFHQNx1_ASAP7_75t_R)
                          1000.0 1000.0   max_delay
-                          -20.9  979.1   library setup time
-                                 930.3   slack (MET)
+                          -18.4  981.6   library setup time
+                                 935.7   slack (MET)
 
 Shift mode, hold at FF. The path is the one of function mode.
 
@@ -214,266 +215,264 @@ instances. Function mode covers every group, and shift the scan group.
    * - broadcast (``bc_*``)
      - function
      - setup, SS
-     - +152.0
-     - ``u_bcast.bc_wdata[27]$_SDFF_PP0_/QN``
-     - ``u_slice_3/bc_wdata_q[27]$_DFF_P_/D``
+     - +171.3
+     - ``u_bcast.bc_addr[8]$_SDFF_PP0_/QN``
+     - ``u_slice_7/bc_addr_q[8]$_DFF_P_/D``
    * - ``sc_start``
      - function
      - setup, SS
-     - +221.7
+     - +216.7
      - ``u_slot_seq.sc_start$_SDFF_PP0_/QN``
-     - ``u_slice_3/sc_start_q$_SDFF_PP0_/D``
+     - ``u_slice_7/sc_start_q$_SDFF_PP0_/D``
    * - slice reset (``rst_n``)
      - function
      - setup, SS
-     - +241.8
-     - ``slice_rst_n[6]$_DFF_P_/QN``
-     - ``u_slice_6/bc_valid_q$_SDFF_PP0_/D``
+     - +195.0
+     - ``slice_rst_n[7]$_DFF_P_/QN``
+     - ``u_slice_7/sc_start_q$_SDFF_PP0_/D``
    * - read return (``rb_*``, ``st_overrun``)
      - function
      - setup, SS
-     - +255.3
-     - ``u_slice_3/u_cfg.rb_data[31]$_SDFF_PP0_/QN``
-     - ``u_rb_collect.data_q[127]$_SDFF_PP0_/D``
+     - +271.1
+     - ``u_slice_2/u_cfg.rb_data[21]$_SDFF_PP0_/QN``
+     - ``u_rb_collect.data_q[85]$_SDFF_PP0_/D``
    * - links (``link_*``)
      - function
      - setup, SS
-     - +324.6
-     - ``u_slice_4/u_link_tx_0.link_data[7]$_SDFF_PP0_/QN``
-     - ``link_data[135]``
+     - +247.9
+     - ``u_slice_4/u_link_tx_3.link_data[4]$_SDFF_PP0_/QN``
+     - ``link_data[156]``
    * - scan (``scan_in*``, ``scan_out*``, ``scan_en``)
      - function
      - setup, SS
-     - +45.7
-     - ``scan_in[7]``
-     - ``u_slice_7/u_link_tx_0.link_valid$_SDFF_PP0_/SI``
+     - +92.8
+     - ``scan_in[3]``
+     - ``u_slice_3/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/SI``
    * - broadcast (``bc_*``)
      - function
      - hold, FF
-     - +36.7
-     - ``u_bcast.bc_wdata[6]$_SDFF_PP0_/QN``
-     - ``u_slice_4/bc_wdata_q[6]$_DFF_P_/D``
+     - +60.7
+     - ``u_bcast.bc_wdata[19]$_SDFF_PP0_/QN``
+     - ``u_slice_0/bc_wdata_q[19]$_DFF_P_/D``
    * - ``sc_start``
      - function
      - hold, FF
-     - +58.6
+     - +85.5
      - ``u_slot_seq.sc_start$_SDFF_PP0_/QN``
      - ``u_slice_0/sc_start_q$_SDFF_PP0_/D``
    * - slice reset (``rst_n``)
      - function
      - hold, FF
-     - +40.4
-     - ``slice_rst_n[4]$_DFF_P_/QN``
-     - ``u_slice_4/rst_pin_n$_DFF_P_/D``
+     - +73.6
+     - ``slice_rst_n[0]$_DFF_P_/QN``
+     - ``u_slice_0/rst_pin_n$_DFF_P_/D``
    * - read return (``rb_*``, ``st_overrun``)
      - function
      - hold, FF
-     - +52.3
-     - ``u_slice_0/u_cfg.rb_data[5]$_SDFF_PP0_/QN``
-     - ``u_rb_collect.data_q[5]$_SDFF_PP0_/D``
+     - +75.0
+     - ``u_slice_4/u_cfg.rb_data[29]$_SDFF_PP0_/QN``
+     - ``u_rb_collect.data_q[157]$_SDFF_PP0_/D``
    * - links (``link_*``)
      - function
      - hold, FF
-     - +59.0
-     - ``u_slice_0/u_link_tx_2.link_valid$_SDFF_PP0_/QN``
-     - ``link_valid[2]``
+     - +73.8
+     - ``u_slice_2/u_link_tx_2.link_data[0]$_SDFF_PP0_/QN``
+     - ``link_data[80]``
    * - scan (``scan_in*``, ``scan_out*``, ``scan_en``)
      - function
      - hold, FF
-     - +42.6
-     - ``scan_in[4]``
-     - ``u_slice_4/u_link_tx_0.link_valid$_SDFF_PP0_/SI``
+     - +19.5
+     - ``scan_in[0]``
+     - ``u_slice_0/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/SI``
    * - scan (``scan_in*``, ``scan_out*``, ``scan_en``)
      - shift
      - setup, SS
-     - +7545.7
-     - ``scan_in[7]``
-     - ``u_slice_7/u_link_tx_0.link_valid$_SDFF_PP0_/SI``
+     - +7592.8
+     - ``scan_in[3]``
+     - ``u_slice_3/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/SI``
    * - scan (``scan_in*``, ``scan_out*``, ``scan_en``)
      - shift
      - hold, FF
-     - +42.6
-     - ``scan_in[4]``
-     - ``u_slice_4/u_link_tx_0.link_valid$_SDFF_PP0_/SI``
+     - +19.5
+     - ``scan_in[0]``
+     - ``u_slice_0/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/SI``
 
-Broadcast (``bc_*``), function mode, setup at SS. The data path of 756.3 ps
-over 16 stages limits it, 83% of it in buffers, and the capture clock arrives
-40.9 ps earlier than the launch clock (clock gate u_bcast.u_gate_launch.u_icg
+Broadcast (``bc_*``), function mode, setup at SS. The data path of 706.3 ps
+over 15 stages limits it, 67% of it in buffers, and the capture clock arrives
+80.6 ps earlier than the launch clock (clock gate u_bcast.u_gate_launch.u_icg
 on the launch branch).
 
 ::
 
-                    27.8    0.7  399.8 ^ u_bcast.bc_wdata[27]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.7   43.4   95.3  495.0 v u_bcast.bc_wdata[27]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-         2   11.9   68.1   62.1 1032.9 ^ rebuffer1979/Y (BUFx3_ASAP7_75t_R)
-         1    1.0   16.8   63.8 1096.7 ^ u_slice_3/input31/Y (BUFx4_ASAP7_75t_R)
-                    27.4    0.8 1358.9 ^ u_slice_3/bc_wdata_q[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                          -30.8 1308.1   library setup time
-                                 152.0   slack (MET)
+                    28.2    0.5  498.1 ^ u_bcast.bc_addr[8]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         2    2.2   50.1   98.0  596.1 ^ u_bcast.bc_addr[8]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         2   12.8   23.4   59.2  747.2 v load_slew3644/Y (BUFx12f_ASAP7_75t_R)
+         1    0.4   23.7   77.0 1168.8 v u_slice_7/hold1465/Y (HB3xp67_ASAP7_75t_R)
+                    21.0    0.6 1417.5 ^ u_slice_7/bc_addr_q[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                          -22.5 1375.8   library setup time
+                                 171.3   slack (MET)
 
-``sc_start``, function mode, setup at SS. The data path of 690.9 ps over 16
-stages limits it, 79% of it in buffers, and the capture clock arrives 38.3 ps
+``sc_start``, function mode, setup at SS. The data path of 643.5 ps over 16
+stages limits it, 69% of it in buffers, and the capture clock arrives 88.9 ps
 earlier than the launch clock.
 
 ::
 
-                    27.2    0.4  396.5 ^ u_slot_seq.sc_start$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-         2    1.3   30.5   66.3  462.7 v u_slot_seq.sc_start$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-         1    5.3   45.5   51.2  591.4 ^ load_slew3968/Y (BUFx2_ASAP7_75t_R)
-         1    6.8   41.7   51.0  642.4 ^ load_slew3969/Y (BUFx3_ASAP7_75t_R)
-                    28.8    2.1 1358.2 ^ u_slice_3/sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
-                          -29.1 1309.1   library setup time
-                                 221.7   slack (MET)
+                    29.6    0.2  499.5 ^ u_slot_seq.sc_start$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+         2    2.7   26.8   80.0  579.4 ^ u_slot_seq.sc_start$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_R)
+         1    4.7   17.2   49.0  993.4 v load_slew3977/Y (BUFx6f_ASAP7_75t_R)
+         1    0.6   15.1   47.4 1040.8 v u_slice_7/input46/Y (BUFx4_ASAP7_75t_R)
+                    27.5    1.3 1410.6 ^ u_slice_7/sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+                          -31.6 1359.8   library setup time
+                                 216.7   slack (MET)
 
-Slice reset (``rst_n``), function mode, setup at SS. The data path of 666.7 ps
-over 12 stages limits it, 75% of it in buffers, and the capture clock arrives
-42.3 ps earlier than the launch clock.
+Slice reset (``rst_n``), function mode, setup at SS. The data path of 664.4 ps
+over 15 stages limits it, 55% of it in buffers, and the capture clock arrives
+89.7 ps earlier than the launch clock.
 
 ::
 
-                    20.4    0.5  401.1 ^ slice_rst_n[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.2   37.3   87.6  488.7 v slice_rst_n[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-         1    9.4   56.0   66.4  784.5 ^ load_slew4052/Y (BUFx3_ASAP7_75t_R)
-         1    8.0   67.4   71.6  856.1 ^ rebuffer1963/Y (BUFx2_ASAP7_75t_R)
-                    29.0    2.3 1358.8 ^ u_slice_6/bc_valid_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                          -29.3 1309.5   library setup time
-                                 241.8   slack (MET)
+                    22.4    0.3  500.3 ^ slice_rst_n[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    2.4   53.2   97.9  598.2 ^ slice_rst_n[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+         3    3.6   62.7   56.6 1044.2 v u_slice_7/hold1468/Y (HB1xp67_ASAP7_75t_R)
+         1    2.5   22.5   55.3 1099.5 v u_slice_7/_35387_/Y (AND2x2_ASAP7_75t_R)
+                    27.5    1.3 1410.6 ^ u_slice_7/sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+                          -31.6 1359.8   library setup time
+                                 195.0   slack (MET)
 
 Read return (``rb_*``, ``st_overrun``), function mode, setup at SS. The data
-path of 625.1 ps over 12 stages limits it, 75% of it in buffers, and the
-capture clock arrives 64.9 ps earlier than the launch clock.
+path of 642.6 ps over 11 stages limits it, 75% of it in buffers, and the
+capture clock arrives 36.1 ps earlier than the launch clock.
 
 ::
 
-                    32.6    1.0  414.8 ^ u_slice_3/u_cfg.rb_data[31]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.2   37.4   92.1  506.8 v u_slice_3/u_cfg.rb_data[31]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-         1    5.3   47.3   64.3  692.3 ^ load_slew3304/Y (BUFx2_ASAP7_75t_R)
-         1    7.6   47.0   54.9  992.3 ^ rebuffer843/Y (BUFx3_ASAP7_75t_R)
-                    18.9    0.6 1349.9 ^ u_rb_collect.data_q[127]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                          -34.8 1295.1   library setup time
-                                 255.3   slack (MET)
+                    34.8    1.5  474.2 ^ u_slice_2/u_cfg.rb_data[21]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.5   40.6   95.6  569.9 v u_slice_2/u_cfg.rb_data[21]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         1    7.8   65.6   68.1  953.5 ^ rebuffer700/Y (BUFx2_ASAP7_75t_R)
+         1    7.4   62.4   69.8 1023.2 ^ load_slew2990/Y (BUFx2_ASAP7_75t_R)
+                    27.2    0.8 1438.1 ^ u_rb_collect.data_q[85]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                          -30.9 1387.9   library setup time
+                                 271.1   slack (MET)
 
 Links (``link_*``), function mode, setup at SS. The output delay of 400.0 ps,
-the budget outside the level, is the largest term, after 237.2 ps over 4
-stages inside, and the clock at the output delay's reference pin arrives 8.2
-ps earlier than the launch clock.
+the budget outside the level, is the largest term, after 322.6 ps over 7
+stages inside.
 
 ::
 
-                    30.3    2.4  425.1 ^ u_slice_4/u_link_tx_0.link_data[7]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    3.1   62.9  106.4  531.5 ^ u_slice_4/u_link_tx_0.link_data[7]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-         1    4.8   26.8   50.6  603.3 v u_slice_4/output76/Y (BUFx4_ASAP7_75t_R)
-         1    6.3   29.9   58.0  661.3 v output157/Y (BUFx4_ASAP7_75t_R)
-                    35.5    1.0 1416.9 ^ u_slice_0/g_lane[2].u_lane.u_term[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                         -400.0  986.9   output external delay
-                                 324.6   slack (MET)
+                    26.4    2.3  476.0 ^ u_slice_4/u_link_tx_3.link_data[4]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         2    4.1   77.5  112.3  588.4 ^ u_slice_4/u_link_tx_3.link_data[4]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         1    0.9   15.7   44.2  655.5 v u_slice_4/output67/Y (BUFx4_ASAP7_75t_R)
+         1    6.2   29.0   51.7  798.0 v output180/Y (BUFx4_ASAP7_75t_R)
+                    30.7    0.6 1476.5 ^ u_slice_1/g_lane[0].u_lane.u_high[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -400.0 1046.5   output external delay
+                                 247.9   slack (MET)
 
 Scan (``scan_in*``, ``scan_out*``, ``scan_en``), function mode, setup at SS.
 The input delay of 500.0 ps, the budget outside the level, is the largest
-term, ahead of 338.5 ps over 10 stages inside, and the capture clock arrives
-57.1 ps earlier than the clock at the input delay's reference pin.
+term, ahead of 293.1 ps over 9 stages inside, and the capture clock arrives
+65.6 ps earlier than the clock at the input delay's reference pin (clock gate
+u_slice_3/u_cfg.g_set[0].u_knot_gate.u_icg on the capture branch).
 
 ::
 
-                    35.5    1.0  416.9 ^ u_slice_0/g_lane[2].u_lane.u_term[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                          500.0  916.9 v input external delay
-         1    6.5   31.4   52.6  999.9 v input83/Y (BUFx4_ASAP7_75t_R)
-         1    5.0   80.8   57.8 1189.5 ^ u_slice_7/rebuffer1212/Y (INVx1_ASAP7_75t_R)
-         1    5.3   72.6   62.3 1251.8 v u_slice_7/rebuffer1213/Y (INVx1_ASAP7_75t_R)
-                    29.6    0.6 1359.8 ^ u_slice_7/u_link_tx_0.link_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                          -28.7 1301.1   library setup time
-                                  45.7   slack (MET)
+                    30.7    0.6  476.5 ^ u_slice_1/g_lane[0].u_lane.u_high[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                          500.0  976.5 v input external delay
+         1   11.2   16.2   31.4 1063.4 v rebuffer1105/Y (BUFx12f_ASAP7_75t_SL)
+         1    0.5   24.5   84.9 1233.0 v u_slice_3/hold1456/Y (HB3xp67_ASAP7_75t_R)
+         1    0.7   17.2   36.5 1269.5 v u_slice_3/hold1704/Y (HB1xp67_ASAP7_75t_R)
+                    17.8    1.4 1410.9 ^ u_slice_3/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                          -18.5 1362.3   library setup time
+                                  92.8   slack (MET)
 
-Broadcast (``bc_*``), function mode, hold at FF. The data path is 98.3 ps over
-5 stages against 7.6 ps of hold time and 8.0 ps of uncertainty, and the
-capture clock arrives 55.6 ps later than the launch clock (clock gate
+Broadcast (``bc_*``), function mode, hold at FF. The data path is 98.4 ps over
+4 stages against 4.5 ps of hold time and 8.0 ps of uncertainty, and the
+capture clock arrives 36.3 ps later than the launch clock (clock gate
 u_bcast.u_gate_launch.u_icg on the launch branch).
 
 ::
 
-                    13.8    0.4  197.2 ^ u_bcast.bc_wdata[6]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_R)
-         2    1.2   14.0   39.6  236.8 ^ u_bcast.bc_wdata[6]$_SDFF_PP0_/QN (SDFHx2_ASAP7_75t_R)
-         1    0.7    6.6   17.7  262.5 v u_slice_4/input40/Y (BUFx4_ASAP7_75t_R)
-         1    0.5    6.4   16.5  279.0 v u_slice_4/hold1768/Y (BUFx4_ASAP7_75t_R)
-                    20.0    2.0  252.8 ^ u_slice_4/bc_wdata_q[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                            7.6  258.9   library hold time
-                                  36.7   slack (MET)
+                    14.9    0.8  243.8 ^ u_bcast.bc_wdata[19]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_L)
+         2    3.6   12.3   29.7  273.5 ^ u_bcast.bc_wdata[19]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+         1    0.7    6.7   20.6  300.6 v u_slice_0/input22/Y (BUFx4_ASAP7_75t_R)
+         1    0.6   13.9   41.6  342.2 v u_slice_0/hold1450/Y (HB4xp67_ASAP7_75t_R)
+                    19.5    1.0  280.1 ^ u_slice_0/bc_wdata_q[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            4.5  281.5   library hold time
+                                  60.7   slack (MET)
 
-``sc_start``, function mode, hold at FF. The data path is 98.6 ps over 5
-stages against 1.8 ps of hold time and 8.0 ps of uncertainty, and the capture
-clock arrives 39.8 ps later than the launch clock.
-
-::
-
-                    13.5    0.4  197.5 ^ u_slot_seq.sc_start$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
-         2    1.2   14.0   30.7  228.3 ^ u_slot_seq.sc_start$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
-         1    0.7    6.9   24.0  264.8 v u_slice_0/input46/Y (BUFx4_ASAP7_75t_R)
-         1    3.4   12.6   16.2  281.0 v u_slice_0/_35387_/Y (AND2x2_ASAP7_75t_R)
-                    20.0    2.9  237.3 ^ u_slice_0/sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
-                            1.8  237.5   library hold time
-                                  58.6   slack (MET)
-
-Slice reset (``rst_n``), function mode, hold at FF. The data path is 94.0 ps
-over 5 stages against 3.7 ps of hold time and 8.0 ps of uncertainty, and the
-capture clock arrives 51.5 ps later than the launch clock.
+``sc_start``, function mode, hold at FF. The data path is 115.8 ps over 7
+stages against 0.9 ps of hold time and 8.0 ps of uncertainty, and the capture
+clock arrives 32.6 ps later than the launch clock.
 
 ::
 
-                    10.3    0.3  198.2 ^ slice_rst_n[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.3   16.2   36.8  235.1 ^ slice_rst_n[4]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-         2    1.4    7.4   18.4  261.5 v u_slice_4/input45/Y (BUFx4_ASAP7_75t_R)
-         2    3.2   11.8   15.8  277.3 v u_slice_4/hold1904/Y (BUFx2_ASAP7_75t_R)
-                    20.4    3.3  249.7 ^ u_slice_4/rst_pin_n$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
-                            3.7  251.8   library hold time
-                                  40.4   slack (MET)
+                    14.1    0.1  246.9 ^ u_slot_seq.sc_start$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+         2    2.4   11.8   34.5  281.4 ^ u_slot_seq.sc_start$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_R)
+         1    0.5    6.4   21.1  321.2 v u_slice_0/input46/Y (BUFx4_ASAP7_75t_R)
+         1    2.5   10.2   15.0  336.2 v u_slice_0/_35387_/Y (AND2x2_ASAP7_75t_R)
+                    18.7    1.9  279.5 ^ u_slice_0/sc_start_q$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+                            0.9  277.2   library hold time
+                                  85.5   slack (MET)
+
+Slice reset (``rst_n``), function mode, hold at FF. The data path is 109.3 ps
+over 5 stages against 6.6 ps of hold time and 8.0 ps of uncertainty, and the
+capture clock arrives 32.2 ps later than the launch clock.
+
+::
+
+                    14.1    0.3  247.3 ^ slice_rst_n[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.5   17.8   38.8  286.1 ^ slice_rst_n[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+         3    3.5   30.0   23.0  337.5 v u_slice_0/hold1468/Y (HB1xp67_ASAP7_75t_R)
+         1    0.6    5.8   19.0  356.5 v u_slice_0/hold1663/Y (BUFx2_ASAP7_75t_R)
+                    18.7    1.9  279.5 ^ u_slice_0/rst_pin_n$_DFF_P_/CLK (SDFHx3_ASAP7_75t_SL)
+                            6.6  282.9   library hold time
+                                  73.6   slack (MET)
 
 Read return (``rb_*``, ``st_overrun``), function mode, hold at FF. The data
-path is 76.6 ps over 4 stages against 3.3 ps of hold time and 8.0 ps of
-uncertainty, and the capture clock arrives 22.7 ps later than the launch
+path is 114.6 ps over 6 stages against 4.6 ps of hold time and 8.0 ps of
+uncertainty, and the capture clock arrives 38.2 ps later than the launch
 clock.
 
 ::
 
-                    17.0    1.5  207.4 ^ u_slice_0/u_cfg.rb_data[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.2   15.9   38.3  245.7 ^ u_slice_0/u_cfg.rb_data[5]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-         1    2.5    9.1   17.9  269.4 v u_slice_0/output110/Y (BUFx4_ASAP7_75t_R)
-         1    0.9    5.6   14.6  283.9 v _11358_/Y (AND2x2_ASAP7_75t_R)
-                    12.7    0.9  230.1 ^ u_rb_collect.data_q[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                            3.3  231.8   library hold time
-                                  52.3   slack (MET)
+                    16.0    0.7  243.4 ^ u_slice_4/u_cfg.rb_data[29]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         2    3.0   27.2   44.4  287.9 ^ u_slice_4/u_cfg.rb_data[29]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         1    4.9   13.6   19.7  315.0 v u_slice_4/output104/Y (BUFx4_ASAP7_75t_R)
+         1    0.5    5.0   17.9  332.9 v _11510_/Y (AND2x2_ASAP7_75t_R)
+                    15.9    0.8  281.6 ^ u_rb_collect.data_q[157]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                            4.6  283.0   library hold time
+                                  75.0   slack (MET)
 
 Links (``link_*``), function mode, hold at FF. The data path is 80.5 ps over 4
-stages before a minimum output delay of 0.0 ps against 8.0 ps of uncertainty,
-and the clock at the output delay's reference pin arrives 13.5 ps later than
-the launch clock (clock gate u_slice_5/u_sweep.u_current_gate.u_icg on the
-capture branch).
+stages before a minimum output delay of 0.0 ps against 8.0 ps of uncertainty.
 
 ::
 
-                    16.5    1.6  205.8 ^ u_slice_0/u_link_tx_2.link_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-         2    1.1   15.1   36.5  242.2 v u_slice_0/u_link_tx_2.link_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-         1    0.8    6.7   16.1  265.2 ^ u_slice_0/output81/Y (BUFx4_ASAP7_75t_R)
-         1    6.2   15.3   20.2  285.5 ^ output396/Y (BUFx4_ASAP7_75t_R)
-                    15.2    1.2  219.3 ^ u_slice_5/u_sweep.pos_current[3][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                            0.0  227.3   output external delay
-                                  59.0   slack (MET)
+                    14.1    1.5  249.8 ^ u_slice_2/u_link_tx_2.link_data[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.2   15.9   36.4  286.2 v u_slice_2/u_link_tx_2.link_data[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+         1    1.1    7.1   16.3  309.2 ^ u_slice_2/output54/Y (BUFx4_ASAP7_75t_R)
+         1    6.1   14.9   20.5  329.7 ^ output352/Y (BUFx4_ASAP7_75t_R)
+                    14.1    1.2  248.5 ^ u_slice_2/u_sweep.pos_current[2][18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.0  256.5   output external delay
+                                  73.8   slack (MET)
 
 Scan (``scan_in*``, ``scan_out*``, ``scan_en``), function mode, hold at FF.
-The data path is 85.2 ps over 5 stages after a minimum input delay of 0.0 ps
-against 4.3 ps of hold time and 8.0 ps of uncertainty, and the capture clock
-arrives 30.3 ps later than the clock at the input delay's reference pin (clock
-gate u_slice_5/u_sweep.u_current_gate.u_icg on the launch branch).
+The data path is 63.4 ps over 4 stages after a minimum input delay of 0.0 ps
+against 7.2 ps of hold time and 8.0 ps of uncertainty, and the capture clock
+arrives 28.8 ps later than the clock at the input delay's reference pin (clock
+gate u_slice_0/u_cfg.g_set[0].u_knot_gate.u_icg on the capture branch, clock
+gate u_slice_2/u_sweep.u_current_gate.u_icg on the launch branch).
 
 ::
 
-                    15.2    1.2  219.3 ^ u_slice_5/u_sweep.pos_current[3][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                            0.0  219.3 v input external delay
-         1    8.4   18.9   20.6  252.7 v input80/Y (BUFx4_ASAP7_75t_R)
-         1    5.0   35.6   24.5  277.2 ^ u_slice_4/rebuffer1212/Y (INVx1_ASAP7_75t_R)
-         1    5.3   36.0   24.0  301.2 v u_slice_4/rebuffer1213/Y (INVx1_ASAP7_75t_R)
-                    20.2    0.9  249.6 ^ u_slice_4/u_link_tx_0.link_valid$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-                            4.3  261.9   library hold time
-                                  42.6   slack (MET)
+                    14.1    1.2  248.5 ^ u_slice_2/u_sweep.pos_current[2][18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.0  248.5 v input external delay
+         1    7.0    6.3   10.4  261.4 v input76/Y (BUFx12f_ASAP7_75t_L)
+         1    0.4   10.3   36.2  297.5 v u_slice_0/hold1456/Y (HB3xp67_ASAP7_75t_R)
+         1    0.6    8.1   14.3  311.9 v u_slice_0/hold1704/Y (HB1xp67_ASAP7_75t_R)
+                    13.2    2.1  277.3 ^ u_slice_0/u_cfg.g_set[0].knot_value[20]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                            7.2  292.5   library hold time
+                                  19.5   slack (MET)
 
 Scan (``scan_in*``, ``scan_out*``, ``scan_en``), shift mode, setup at SS. The
 path is the one of function mode.
@@ -496,15 +495,15 @@ means. The arcs of gate ``u_attitude.g_corr[0].u_gate_u.u_icg`` with
 
     CLK -> GCLK combinational
       Disabled by constant
-      ^ -> ^ 35.35:38.81
-      v -> v 32.93:35.83
+      ^ -> ^ 33.69:36.77
+      v -> v 31.77:34.37
     CLK -> GCLK combinational
       Disabled by constant
       Condition: !ENA*!SE
-      v -> v 33.35:36.27
+      v -> v 32.18:34.81
     CLK -> GCLK combinational
       Condition: ENA+(!ENA*SE)
-      v -> v 32.93:35.83
+      v -> v 31.77:34.37
 
 The flat check therefore moves the SDC's case analysis on ``test_mode`` to
 every load of its net tree except the clock gates' test enables, before the
@@ -517,14 +516,14 @@ before shift and holds it. Counted at SS in the flat design:
 ======================= ======== ==================== ===================
 Flat design, SS         Function Shift, free at gates Shift, held at port
 ======================= ======== ==================== ===================
-setup endpoints         96,203   96,689               44,563
+setup endpoints         96,203   96,689               46,530
 unconstrained endpoints 2        2                    28,883
 unclocked register pins 0        0                    0
 ======================= ======== ==================== ===================
 
 Shift has 486 setup endpoints more than function mode, as many as the test
 enables, which function mode holds at 0. With ``test_mode`` held at the port
-52,126 endpoints lose their check, and ``check_setup -unclocked`` reports
+50,159 endpoints lose their check, and ``check_setup -unclocked`` reports
 none. The falling edge still reaches their clock pins. The 2 unconstrained
 endpoints in function mode and with the gates free are the same
 (``u_ctl_bridge.u_sync_core_rst.stage$_DFF_P_/D``,
@@ -535,9 +534,9 @@ them only where set_max_delay bounds them. Register
 
 ::
 
-      33.8 10303.0 ^ u_attitude.g_corr[0].u_gate_u.u_icg/GCLK (ICGx2_ASAP7_75t_R)
-       2.0 10335.3 ^ u_attitude.g_corr[0].u_q[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-           9414.4   slack (MET)
+      32.8 10404.9 ^ u_attitude.g_corr[0].u_gate_u.u_icg/GCLK (ICGx2_ASAP7_75t_R)
+       2.0 10436.0 ^ u_attitude.g_corr[0].u_q[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+           9408.8   slack (MET)
 
 With ``test_mode`` held at the port the same report finds:
 

@@ -167,6 +167,28 @@ at 1.588% of 0.7 V (1.765% of 0.63 V), against 3% of 0.7 V. The whole block
 has 163,622 cells at synthesis, as before, and 184,162 after routing
 (196,115 before), because the hold buffers are no longer needed.
 
+The same classes on the layouts of a2f6fb2 (``make hold-buffers`` on the
+clean run's sign-off outputs):
+
+============================= ======= ================ ======= ================
+Class                         Slice   skew, med / max  Top     skew, med / max
+============================= ======= ================ ======= ================
+scan Q to SI, one leaf        126     0.4 / 0.9        19      0.2 / 0.7
+scan, across leaves, one gate 0       .                0       .
+scan, across clock gates      9       8.9 / 15.6       15      12.4 / 19.8
+scan, upper branches          9       3.4 / 4.1        1       9.4 / 9.4
+register to register          131     16.9 / 23.1      246     19.3 / 44.8
+SRAM inputs                   175     -2.4 / 2.5       0       .
+ports and slice pins          59      22.9 / 24.9      581     .
+total                         509                      862
+============================= ======= ================ ======= ================
+
+At the top the ports and slice pins hold 354 buffers on ports, 224 on slice
+pins and 3 from a slice's scan output to the first flop of the top's share.
+Their skews are not shown, because the slice's clock latency sits inside its
+timing view's arcs. 57 of the slice's and 102 of the top's port buffers
+mend a path that would miss hold without them.
+
 After the change, the four scan classes hold 144 buffers in the slice, 126
 of them between flops under one leaf, where the SI hold time and the 15 ps
 margin still ask a buffer on a few links, and 35 at the top. The top's
