@@ -20,6 +20,7 @@ help:
 	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
 	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
 	@echo "  handoff-check       read the views in build/handoff back against sign-off"
+	@echo "  hold-buffers        class every hold buffer of both levels by the min path it mends (build/hold_buffers)"
 	@echo "Variables: THREADS (default $(THREADS))"
 
 # both levels from the netlists to GDS, the sign-off of each level and the own checks
