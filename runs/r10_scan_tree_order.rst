@@ -216,3 +216,32 @@ detailed routing in one call at both levels; DRC, LVS and routing are clean.
 The hand-off read-back passed 16 of 16 and every failing case failed as it
 should. The excerpt is ``runs/r10_make_signoff.txt``, and the worst-path
 record r07 was written again from this run's sign-off outputs.
+
+Release runs
+------------
+
+Commit 83bd882 holds the record that the clean run wrote, and is release
+1.1. ``signoff run --release`` on a clone of it inside the work area,
+reading the layouts of the clean run, gave SIGNOFF PASS for ``bws_slice``
+(29 checks, lock and record included) and for ``bws_top`` (30 checks, lock,
+levels and record included). The excerpts are
+``runs/r10_release_bws_slice.txt`` and ``runs/r10_release_bws_top.txt``.
+The hand-off of the clean run, from the same layouts, passed its read-back
+(16 of 16). CI (``make ci``) on a clean clone of 83bd882 with an empty home
+folder passed 9 of 9.
+
+Open
+----
+
+* After the route stage's repair the top's second global route left one
+  track over on one M6 edge (clock leaf net ``clknet_leaf_2_core_clk`` at
+  x 169 um, y 171 um, above the PLL keep-out). The first global route had
+  none, and detailed routing ended in one call with no violation. The
+  target of routing from zero overflow is missed by that edge.
+* The top's own cells draw 0.09 mW more than in release 1.0.1, and its hold
+  buffers on paths from the slices' outputs rose from 1 to 224, both with the
+  delay in front of the top's registers.
+* Timing at the dropped supply was not run, and timing through the SRAMs
+  rests on their typical-only views.
+* The comments of the locked limits still name the outline of release
+  1.0.1; the die areas are under both locked goals.
