@@ -20,6 +20,8 @@ help:
 	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
 	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
 	@echo "  handoff-check       read the views in build/handoff back against sign-off"
+	@echo "  eco1-handoff        the same views of eco 1 from its slice, top GDS and sign-off runs in build/eco1/handoff, read back"
+	@echo "  eco1-handoff-check  read the views in build/eco1/handoff back against eco 1's sign-off"
 	@echo "  hold-buffers        class every hold buffer of both levels by the min path it mends (build/hold_buffers)"
 	@echo "Variables: THREADS (default $(THREADS))"
 
@@ -36,13 +38,14 @@ MODE ?= func
 CORNER ?= slow
 corner_code = $(if $(filter slow,$(CORNER)),SS,FF)
 .PHONY: flat-timing check-slvt ir-hotspots
+FLAT_WORK ?= build/flat_timing
 flat-timing:
-	mkdir -p build/flat_timing
-	MODE=$(MODE) CORNER=$(CORNER) WORK=build/flat_timing \
+	mkdir -p $(FLAT_WORK)
+	MODE=$(MODE) CORNER=$(CORNER) WORK=$(FLAT_WORK) \
 	  TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v \
 	  TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(corner_code).spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$(corner_code).spef \
-	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/$(CORNER)_$(MODE).log 2>&1; \
-	  status=$$?; grep -h "miss\|PASS\|FAIL\|worst\|spread\|gap" build/flat_timing/$(CORNER)_$(MODE).log; exit $$status
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$(CORNER)_$(MODE).log 2>&1; \
+	  status=$$?; grep -h "miss\|PASS\|FAIL\|worst\|spread\|gap" $(FLAT_WORK)/$(CORNER)_$(MODE).log; exit $$status
 
 # worst paths of each level and mode against sign-off's worst slacks, the flat worst paths through the slice ports,
 # and the run record written from them; name the commit of the signed-off layouts, as in LAYOUT_COMMIT=c37e5ca
@@ -68,8 +71,9 @@ worst-paths:
 	  sta -no_init -no_splash -exit scripts/worst_paths.tcl || status=1; \
 	exit $$status
 
+SLVT_DEFS ?= build/bws_slice/final.def build/bws_top/final.def
 check-slvt:
-	python3 scripts/check_slvt.py build/bws_slice/final.def build/bws_top/final.def
+	python3 scripts/check_slvt.py $(SLVT_DEFS)
 
 ir-hotspots:
 	python3 scripts/ir_hotspots.py --level bws_slice $(SIGNOFF_SLICE)/ir
@@ -113,6 +117,34 @@ handoff:
 
 handoff-check:
 	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff_check.sh
+
+# eco 1 from the eco slice and the top GDS merged with it, every file judged by the eco sign-off runs
+ECO1_HANDOFF ?= build/eco1/handoff
+ECO1_BASE := eco 1 (eco/eco1_disabled_weight.patch) on release 1.1, commit 83bd882
+ECO1_RUNS := HANDOFF_SLICE_RUN=bws_slice_eco1 HANDOFF_TOP_RUN=bws_top_eco1
+.PHONY: eco1-handoff eco1-handoff-check
+eco1-handoff:
+	HANDOFF=$(ECO1_HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SLICE_DIR=$(HANDOFF_FROM)/eco1/bws_slice \
+	  HANDOFF_TOP_GDS=$(HANDOFF_FROM)/eco1/bws_top/final.gds $(ECO1_RUNS) HANDOFF_BASE="$(ECO1_BASE)" \
+	  THREADS=$(THREADS) bash scripts/handoff.sh
+
+eco1-handoff-check:
+	HANDOFF=$(ECO1_HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) $(ECO1_RUNS) THREADS=$(THREADS) bash scripts/handoff_check.sh
+
+# eco 1: release 1.1's sources stay as they are, so the patch is applied to a copy
+ECO1 := build/eco1
+ECO1_PATCH := eco/eco1_disabled_weight.patch
+ECO1_INPUTS := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macro_models/*.sv designs/bws_slice.json designs/bws_top.json constraints/*.sdc)
+$(ECO1)/src/patched: $(ECO1_PATCH) $(ECO1_INPUTS)
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src/designs
+	cp -r rtl model tb constraints $(ECO1)/src/
+	cp designs/bws_slice.json designs/bws_top.json $(ECO1)/src/designs/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1)/src < $(ECO1_PATCH)
+	touch $@
+
+.PHONY: eco1-src
+eco1-src: $(ECO1)/src/patched
 
 # landing checks: function checks of both levels, the slice flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the top's early sign-off

@@ -1,0 +1,254 @@
+--- a/rtl/bws_phase_lane.sv
++++ b/rtl/bws_phase_lane.sv
+@@ -149,13 +149,19 @@
+   logic [6:0]  phase_sum;
+   logic [6:0]  phase_6;
+   logic [5:0]  enable_gain_7;
++  logic        element_enable;
+ 
+-  assign phase_sum     = 7'((sum[31:21] + phase[11*link_5 +: 11]) >> 4);
+-  assign enable_gain_7 = enable_gain[6*link_6 +: 6];
++  assign phase_sum      = 7'((sum[31:21] + phase[11*link_5 +: 11]) >> 4);
++  assign enable_gain_7  = enable_gain[6*link_6 +: 6];
++  assign element_enable = enable_gain_7[5] & sweep_enable;
+ 
++  // a disabled element is sent as the all-zero weight
+   always_ff @(posedge clk) begin
+     phase_6 <= phase_sum;
+-    weight  <= {enable_gain_7[5] & sweep_enable, enable_gain_7[4:0], phase_6[6:1] + {5'd0, phase_6[0]}};
++    if (element_enable)
++      weight <= {1'b1, enable_gain_7[4:0], phase_6[6:1] + {5'd0, phase_6[0]}};
++    else
++      weight <= '0;
+   end
+ 
+   // the first half of a word waits for the second
+--- a/model/bws_model_pkg.sv
++++ b/model/bws_model_pkg.sv
+@@ -88,7 +88,7 @@
+     phase    = 6'((p + 32'h0200_0000) >> 26);
+     gain_sum = {1'b0, cal[9:5]} + {1'b0, cal[4:0]};
+     gain     = (gain_sum > 6'd31) ? 5'd31 : gain_sum[4:0];
+-    return {pos_enable & sweep_enable, gain, phase};
++    return (pos_enable && sweep_enable) ? {1'b1, gain, phase} : 12'h000;
+   endfunction
+ 
+   // frame byte packing of one link's 128 weights
+--- a/tb/bws_slice_tb.sv
++++ b/tb/bws_slice_tb.sv
+@@ -80,6 +80,17 @@
+   int       frames = 0;
+   int       frames_cut = 0;
+ 
++  // weights of disabled elements, and whether the codes that a disabled element used to send
++  // differ from zero on a compared bit
++  bit       bank_disabled [2][4][LINK_WEIGHTS];
++  bit       bank_coded [2][4][LINK_WEIGHTS];
++  bit       frame_swept = 1'b0;
++  bit       frame_disabled [4][LINK_WEIGHTS];
++  bit       frame_coded [4][LINK_WEIGHTS];
++  int       weights_compared = 0;
++  int       weights_disabled = 0;
++  int       weights_coded = 0;
++
+   // read return
+   bit        read_pending = 1'b0;
+   bit        read_done = 1'b0;
+@@ -126,10 +137,50 @@
+         else if (expect_valid && ((data ^ exp_bytes[k][index]) & exp_care[k][index]) != 8'd0)
+           fail($sformatf("link %0d byte %0d: %02h, expected %02h (mask %02h)", k, index, data,
+                          exp_bytes[k][index], exp_care[k][index]));
++        if (expect_valid && link_valid[k])
++          count_weight(k, index);
+       end
+     end
+   endfunction
+ 
++  // a weight is counted with the byte that completes it
++  function automatic void count_weight(int link, int index);
++    int w;
++    if (!frame_swept || index % 3 == 0)
++      return;
++    w = 2 * (index / 3) + index % 3 - 1;
++    weights_compared++;
++    if (frame_disabled[link][w]) begin
++      weights_disabled++;
++      if (frame_coded[link][w])
++        weights_coded++;
++    end
++  endfunction
++
++  // the swept bank's disabled elements, with their gain and phase codes under the bank's mask
++  function automatic void note_sweep();
++    int bank;
++    bank = model.swept_bank;
++    for (int link = 0; link < 4; link++) begin
++      for (int w = 0; w < LINK_WEIGHTS; w++) begin
++        int        e;
++        bit [2:0]  s;
++        bit [11:0] codes;
++        e     = 16 * link + (w >> 3);
++        s     = map_set(model.swept_set_map, w & 7);
++        codes = quantize(model.acc[e][s], model.cal[e], 1'b1, 1'b1) & model.bank_care[bank][link][w];
++        bank_disabled[bank][link][w] = !(model.pos[e][20] && model.swept_sweep_enable);
++        bank_coded[bank][link][w]    = codes[10:0] != 11'd0;
++      end
++    end
++  endfunction
++
++  // an element rewritten during the sweep may send either word's weight, so it is not counted
++  function automatic void forget_element(int e);
++    for (int w = 8 * (e % 16); w < 8 * (e % 16) + 8; w++)
++      bank_disabled[model.swept_bank][e / 16][w] = 1'b0;
++  endfunction
++
+   function automatic void check_read_return();
+     if ($isunknown(rb_valid) || (mode == CHECK_FULL && $isunknown(st_overrun))) begin
+       fail("rb_valid or st_overrun unknown");
+@@ -195,16 +246,23 @@
+     end
+     slot_swept   = model.take_start();
+     sweep_until  = slot_swept ? s + sweep_len : s;
++    if (slot_swept)
++      note_sweep();
+     last_start   = s;
+     stream_start = s + 2;
+     stream_cut   = FAR;
+     frames++;
++    frame_swept = model.bank_valid[model.front];
+     for (int k = 0; k < 4; k++) begin
+       model.frame(k, bytes, care);
+       for (int i = 0; i < FRAME_BYTES; i++) begin
+         exp_bytes[k][i] = bytes[i];
+         exp_care[k][i]  = care[i];
+       end
++      for (int w = 0; w < LINK_WEIGHTS; w++) begin
++        frame_disabled[k][w] = bank_disabled[model.front][k][w];
++        frame_coded[k][w]    = bank_coded[model.front][k][w];
++      end
+     end
+   endfunction
+ 
+@@ -971,8 +1029,10 @@
+         old_cal = model.cal[op.count];
+         data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
+         wr(10'(((op.kind == OP_EITHER_POS) ? ADDR_POS : ADDR_CAL) + op.count), data);
+-        if (slot_swept)
++        if (slot_swept) begin
+           model.either_element(op.count, old_pos, old_cal);
++          forget_element(op.count);
++        end
+       end
+       OP_STATUS: begin
+         bit [31:0] expected, got;
+@@ -1272,6 +1332,10 @@
+       if (run_length[k] > run_max) run_max = run_length[k];
+     if (frames == 0)
+       fail("no frame was checked");
++    $display("link weights compared: %0d, of disabled elements %0d, with a non-zero gain or phase code %0d",
++             weights_compared, weights_disabled, weights_coded);
++    if (weights_coded == 0)
++      fail("no compared weight of a disabled element had a non-zero gain or phase code");
+     if (run_max != FRAME_BYTES)
+       fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
+     if (status_reads != 0 && refresh_max != sweep_len)
+--- a/tb/bws_top_tb.sv
++++ b/tb/bws_top_tb.sv
+@@ -140,6 +140,17 @@
+   bit       xcheck_on = 1'b0;
+   longint   bytes_compared = 0;
+   longint   bytes_nonzero = 0;
++
++  // weights of disabled elements, and whether the codes that a disabled element used to send
++  // differ from zero on a compared bit
++  bit       bank_disabled [8][2][4][LINK_WEIGHTS];
++  bit       bank_coded [8][2][4][LINK_WEIGHTS];
++  bit       frame_swept [32];
++  bit       frame_disabled [32][LINK_WEIGHTS];
++  bit       frame_coded [32][LINK_WEIGHTS];
++  longint   weights_compared = 0;
++  longint   weights_disabled = 0;
++  longint   weights_coded = 0;
+   int       writes_done = 0;
+   int       reads_done = 0;
+ 
+@@ -172,6 +183,8 @@
+           bytes_compared++;
+         if (expect_valid && expect_byte != 8'd0)
+           bytes_nonzero++;
++        if (expect_valid && link_valid[l] === 1'b1)
++          count_weight(l, int'(cycle - frame_first));
+         if (link_valid[l] === expect_valid && ((link_data[8*l +: 8] ^ expect_byte) & care) !== 8'd0)
+           fail($sformatf("link %0d byte %0d is %h, expected %h (mask %h)", l, cycle - frame_first,
+                          link_data[8*l +: 8], expect_byte, care));
+@@ -188,6 +201,51 @@
+     end
+   end
+ 
++  // a weight is counted with the byte that completes it
++  function automatic void count_weight(int link, int index);
++    int w;
++    if (!frame_swept[link] || index % 3 == 0)
++      return;
++    w = 2 * (index / 3) + index % 3 - 1;
++    weights_compared++;
++    if (frame_disabled[link][w]) begin
++      weights_disabled++;
++      if (frame_coded[link][w])
++        weights_coded++;
++    end
++  endfunction
++
++  // Each slice's bank swept at this start, with its disabled elements and their gain and phase
++  // codes under the bank's mask, then the banks that the new frames stream. A take that swept
++  // nothing has cleared the back bank.
++  function automatic void note_launch();
++    foreach (chip.slices[s]) begin
++      bws_slice_model slice;
++      int             back;
++      slice = chip.slices[s];
++      back  = slice.front ^ 1;
++      if (slice.bank_valid[back]) begin
++        for (int k = 0; k < 4; k++) begin
++          for (int w = 0; w < LINK_WEIGHTS; w++) begin
++            int        e;
++            bit [2:0]  set;
++            bit [11:0] codes;
++            e     = 16 * k + (w >> 3);
++            set   = map_set(slice.swept_set_map, w & 7);
++            codes = quantize(slice.acc[e][set], slice.cal[e], 1'b1, 1'b1) & slice.bank_care[back][k][w];
++            bank_disabled[s][back][k][w] = !(slice.pos[e][20] && slice.swept_sweep_enable);
++            bank_coded[s][back][k][w]    = codes[10:0] != 11'd0;
++          end
++        end
++      end
++      for (int k = 0; k < 4; k++) begin
++        frame_swept[4*s + k]    = slice.bank_valid[slice.front];
++        frame_disabled[4*s + k] = bank_disabled[s][slice.front][k];
++        frame_coded[4*s + k]    = bank_coded[s][slice.front][k];
++      end
++    end
++  endfunction
++
+   // unknown outputs after reset
+   always @(negedge core_clk) begin
+     if (xcheck_on) begin
+@@ -515,6 +573,7 @@
+       $display("cycle %0d: strobe slot %0d for edge %0d %s", cycle, strobe_slot, cycle + 1,
+                strobe_accepted ? "accepted" : "ignored");
+     if (strobe_accepted) begin
++      note_launch();
+       frame_first = cycle + 1 + latency_offset;
+       frame_last  = frame_first + FRAME_BYTES - 1;
+       if (first_strobe_edge < 0)
+@@ -1579,6 +1638,10 @@
+         longest_run = run_length[l];
+     if (longest_run > 0)
+       $display("FIGURE link_cycles %0d", longest_run);
++    $display("link weights compared: %0d, of disabled elements %0d, with a non-zero gain or phase code %0d",
++             weights_compared, weights_disabled, weights_coded);
++    if (weights_compared != 0 && weights_coded == 0)
++      fail("no compared weight of a disabled element had a non-zero gain or phase code");
+     $display("run %s: %0d cycles, %0d writes, %0d reads, %0d frame bytes compared (%0d expected nonzero), %0d errors",
+              test, cycle, writes_done, reads_done, bytes_compared, bytes_nonzero, errors);
+     if (errors == 0)
