@@ -152,3 +152,43 @@ build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_powe
 
 .PHONY: macro-views
 macro-views: $(SRAM_POWER_VIEWS)
+
+# eco 1 on release 1.1's routed slice: the all-zero weight of a disabled element
+ECO1_SLICE := build/eco1/bws_slice
+ECO1_TOP := build/eco1/bws_top
+ECO1_PARASITICS := build/signoff/bws_slice/parasitics
+ECO1_VIEWS := $(ECO1_SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(ECO1_SLICE)/views/bws_slice_$(corner).lib)
+
+$(ECO1_SLICE)/final.odb $(ECO1_SLICE)/final.def $(ECO1_SLICE)/final.v $(ECO1_SLICE)/final.spef: $(SLICE)/final.odb $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef flow/eco1.tcl
+	mkdir -p $(ECO1_SLICE)
+	$(call layout_step,bws_slice,flow/eco1.tcl,$(ECO1_SLICE)/eco1.log,BUILD_DIR=$(ECO1_SLICE) ECO_BASE=$(SLICE) ECO_PARASITICS=$(ECO1_PARASITICS))
+	grep "^eco1:" $(ECO1_SLICE)/eco1.log
+
+$(ECO1_SLICE)/final.gds: $(ECO1_SLICE)/final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --def $< --out $@ > $(ECO1_SLICE)/8_gds.log 2>&1 || { tail -20 $(ECO1_SLICE)/8_gds.log; exit 1; }
+	tail -1 $(ECO1_SLICE)/8_gds.log
+
+$(ECO1_SLICE)/views/bws_slice.lef: $(ECO1_SLICE)/final.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(ECO1_SLICE)/5_abstract.log,BUILD_DIR=$(ECO1_SLICE))
+
+$(ECO1_SLICE)/views/bws_slice_%.lib $(ECO1_SLICE)/views/bws_slice_%.latency: $(ECO1_SLICE)/final.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(ECO1_SLICE)/5_abstract_$*.log,BUILD_DIR=$(ECO1_SLICE) CORNER=$*)
+
+# the top's layout stays as released; only its GDS takes the new slice
+$(ECO1_TOP)/final.gds: $(TOP)/final.def $(ECO1_SLICE)/final.gds $(ECO1_SLICE)/views/bws_slice.lef flow/gds_merge.py
+	mkdir -p $(ECO1_TOP)
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(ECO1_SLICE)/views/bws_slice.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(ECO1_SLICE)/final.gds) --def $< --out $@ > $(ECO1_TOP)/8_gds.log 2>&1 || { tail -20 $(ECO1_TOP)/8_gds.log; exit 1; }
+	tail -1 $(ECO1_TOP)/8_gds.log
+
+# the eco slice with its added gates marked, drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+$(ECO1_SLICE)/final_small.png: $(ECO1_SLICE)/final.gds flow/eco1_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco1_picture.py --gds $< --def $(ECO1_SLICE)/final.def --out $@
+
+.PHONY: eco1-slice eco1-views eco1-top eco1-picture
+eco1-slice: $(ECO1_SLICE)/final.gds
+eco1-views: $(ECO1_VIEWS)
+eco1-top: $(ECO1_TOP)/final.gds
+eco1-picture: $(ECO1_SLICE)/final_small.png
