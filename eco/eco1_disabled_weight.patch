@@ -36,12 +36,11 @@
    // frame byte packing of one link's 128 weights
 --- a/tb/bws_slice_tb.sv
 +++ b/tb/bws_slice_tb.sv
-@@ -80,6 +80,17 @@
+@@ -80,6 +80,16 @@
    int       frames = 0;
    int       frames_cut = 0;
  
-+  // weights of disabled elements, and whether the codes that a disabled element used to send
-+  // differ from zero on a compared bit
++  // weights of disabled elements, and of those whose gain or phase code is compared non-zero
 +  bit       bank_disabled [2][4][LINK_WEIGHTS];
 +  bit       bank_coded [2][4][LINK_WEIGHTS];
 +  bit       frame_swept = 1'b0;
@@ -54,7 +53,7 @@
    // read return
    bit        read_pending = 1'b0;
    bit        read_done = 1'b0;
-@@ -126,10 +137,50 @@
+@@ -126,10 +136,50 @@
          else if (expect_valid && ((data ^ exp_bytes[k][index]) & exp_care[k][index]) != 8'd0)
            fail($sformatf("link %0d byte %0d: %02h, expected %02h (mask %02h)", k, index, data,
                           exp_bytes[k][index], exp_care[k][index]));
@@ -78,7 +77,7 @@
 +    end
 +  endfunction
 +
-+  // the swept bank's disabled elements, with their gain and phase codes under the bank's mask
++  // disabled elements of the swept bank, and their codes under the bank's mask
 +  function automatic void note_sweep();
 +    int bank;
 +    bank = model.swept_bank;
@@ -105,7 +104,7 @@
    function automatic void check_read_return();
      if ($isunknown(rb_valid) || (mode == CHECK_FULL && $isunknown(st_overrun))) begin
        fail("rb_valid or st_overrun unknown");
-@@ -195,16 +246,23 @@
+@@ -195,16 +245,23 @@
      end
      slot_swept   = model.take_start();
      sweep_until  = slot_swept ? s + sweep_len : s;
@@ -129,7 +128,7 @@
      end
    endfunction
  
-@@ -971,8 +1029,10 @@
+@@ -971,8 +1028,10 @@
          old_cal = model.cal[op.count];
          data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
          wr(10'(((op.kind == OP_EITHER_POS) ? ADDR_POS : ADDR_CAL) + op.count), data);
@@ -141,7 +140,7 @@
        end
        OP_STATUS: begin
          bit [31:0] expected, got;
-@@ -1272,6 +1332,10 @@
+@@ -1272,6 +1331,10 @@
        if (run_length[k] > run_max) run_max = run_length[k];
      if (frames == 0)
        fail("no frame was checked");
@@ -154,13 +153,11 @@
      if (status_reads != 0 && refresh_max != sweep_len)
 --- a/tb/bws_top_tb.sv
 +++ b/tb/bws_top_tb.sv
-@@ -140,6 +140,17 @@
-   bit       xcheck_on = 1'b0;
-   longint   bytes_compared = 0;
-   longint   bytes_nonzero = 0;
-+
-+  // weights of disabled elements, and whether the codes that a disabled element used to send
-+  // differ from zero on a compared bit
+@@ -143,6 +143,16 @@
+   int       writes_done = 0;
+   int       reads_done = 0;
+ 
++  // weights of disabled elements, and of those whose gain or phase code is compared non-zero
 +  bit       bank_disabled [8][2][4][LINK_WEIGHTS];
 +  bit       bank_coded [8][2][4][LINK_WEIGHTS];
 +  bit       frame_swept [32];
@@ -169,10 +166,11 @@
 +  longint   weights_compared = 0;
 +  longint   weights_disabled = 0;
 +  longint   weights_coded = 0;
-   int       writes_done = 0;
-   int       reads_done = 0;
- 
-@@ -172,6 +183,8 @@
++
+   always @(negedge core_clk) begin
+     if (slot_latency < 0 && first_strobe_edge >= 0) begin
+       if (link_valid[0] === 1'b1) begin
+@@ -172,6 +182,8 @@
            bytes_compared++;
          if (expect_valid && expect_byte != 8'd0)
            bytes_nonzero++;
@@ -181,7 +179,7 @@
          if (link_valid[l] === expect_valid && ((link_data[8*l +: 8] ^ expect_byte) & care) !== 8'd0)
            fail($sformatf("link %0d byte %0d is %h, expected %h (mask %h)", l, cycle - frame_first,
                           link_data[8*l +: 8], expect_byte, care));
-@@ -188,6 +201,51 @@
+@@ -188,6 +200,50 @@
      end
    end
  
@@ -199,9 +197,8 @@
 +    end
 +  endfunction
 +
-+  // Each slice's bank swept at this start, with its disabled elements and their gain and phase
-+  // codes under the bank's mask, then the banks that the new frames stream. A take that swept
-+  // nothing has cleared the back bank.
++  // disabled elements of the banks swept at this start, then the banks that the new frames stream;
++  // a take that swept nothing has cleared the back bank
 +  function automatic void note_launch();
 +    foreach (chip.slices[s]) begin
 +      bws_slice_model slice;
@@ -233,7 +230,7 @@
    // unknown outputs after reset
    always @(negedge core_clk) begin
      if (xcheck_on) begin
-@@ -515,6 +573,7 @@
+@@ -515,6 +571,7 @@
        $display("cycle %0d: strobe slot %0d for edge %0d %s", cycle, strobe_slot, cycle + 1,
                 strobe_accepted ? "accepted" : "ignored");
      if (strobe_accepted) begin
@@ -241,7 +238,7 @@
        frame_first = cycle + 1 + latency_offset;
        frame_last  = frame_first + FRAME_BYTES - 1;
        if (first_strobe_edge < 0)
-@@ -1579,6 +1638,10 @@
+@@ -1579,6 +1636,10 @@
          longest_run = run_length[l];
      if (longest_run > 0)
        $display("FIGURE link_cycles %0d", longest_run);
