@@ -104,12 +104,20 @@ foreach net [lsort -unique $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
+# the router writes the congestion report only where it leaves overflow
+file delete -force $build_dir/eco1_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/eco1_congestion.rpt -verbose
+if {[file exists $build_dir/eco1_congestion.rpt] && [file size $build_dir/eco1_congestion.rpt] > 0} {
+  puts "eco1: the incremental global route left overflow, see $build_dir/eco1_congestion.rpt"
+  exit 1
+}
+puts "eco1: incremental global route without overflow"
 detailed_route -output_drc $build_dir/eco1_drc.rpt -droute_end_iter 64 -verbose 1
 if {[detailed_route_num_drvs] > 0} {
   puts "eco1: [detailed_route_num_drvs] router violations left after one call"
   exit 1
 }
+puts "eco1: one detailed-route call, no violation"
 check_antennas
 
 # the database and DEF are written ahead of extraction, which drops the router's patches
