@@ -96,7 +96,10 @@ after which each reset takes effect at the ports are given in the
 lakeside-bws specification, section Resets. The SRAMs are not cleared by a
 reset, so after a core reset every link sends zero weights, and every
 element enable stays 0 until software sets ``CTRL.RUN`` in the slices and
-a sweep that reseeds all eight sets has filled the bank.
+a sweep that reseeds all eight sets has filled the bank. From release 1.2 a
+disabled element is sent as the all-zero weight, in that state and at every
+position whose enable is 0. Release 1.1 sends such an element's gain and
+phase codes with the enable bit 0.
 
 Ports
 -----

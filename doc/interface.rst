@@ -68,7 +68,11 @@ Port                Dir   Width  Description
 Every slice input except ``core_clk``, ``test_mode`` and ``scan_en`` is
 registered at the pin, and every slice output comes from a register.
 ``link_data`` of a link is 0 in every cycle in which its ``link_valid`` is
-low, at both levels.
+low, at both levels. A frame carries the 128 weights of its link in the
+order and packing of the specification, section Frame order. From release
+1.2 a disabled element's weight is 0 in all 12 bits, and an enabled one's
+is ``{1, gain, phase}``. Release 1.1 sends ``{0, gain, phase}`` for a
+disabled element.
 
 Broadcast bus
 ~~~~~~~~~~~~~

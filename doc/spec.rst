@@ -103,9 +103,13 @@ Weight quantization
     phase  = ((p + 2^25) >> 26) mod 64
     gain   = min(31, taper + cal_gain)
     enable = pos_enable & sweep_enable
-    weight = {enable, gain[4:0], phase[5:0]}                   12 bits
+    weight = enable ? {1, gain[4:0], phase[5:0]} : 0            12 bits
 
-``sweep_enable`` is defined under Start-up below.
+A disabled element is sent as the all-zero weight. ``sweep_enable`` is
+defined under Start-up below. This rule holds from release 1.2, which made
+it as a change on release 1.1's routed layouts (section Eco 1). Release 1.1
+sends ``{enable, gain[4:0], phase[5:0]}``, so its disabled elements carry
+their gain and phase codes with the enable bit 0.
 
 Frame order
 ~~~~~~~~~~~
@@ -247,8 +251,9 @@ the whole bank. A link sends the weight 0 (all 12 bits) for every word of a
 front bank that is not valid. ``sweep_enable`` is 1 when ``CTRL.RUN`` is 1
 and either every set is reseeded in that sweep or an earlier sweep since the
 reset had ``sweep_enable`` 1. Writing ``CTRL.RUN`` to 0 clears that memory,
-so after a reset or a stop every element sends enable 0 until software sets
-``RUN`` and a sweep that reseeds all eight sets has filled the bank.
+so after a reset or a stop every element sends the all-zero weight until
+software sets ``RUN`` and a sweep that reseeds all eight sets has filled
+the bank (release 1.1 sends enable 0 with the codes).
 
 An ``sc_start`` that arrives while the previous frame is still streaming, a
 sweep is still running or the holding registers are still loading (until
@@ -627,3 +632,27 @@ The RTL is frozen at commit c64f95f, the last commit that changed
 ``rtl/``. The first full pass of both levels to GDS called for no RTL
 change. From now on an RTL change needs a reason from a report, a review or
 a failing test.
+
+Eco 1
+-----
+
+Release 1.2 sends a disabled element as the all-zero weight (section Weight
+quantization). The change came after release 1.1 was signed off, so it is
+made the way a signed-off block takes one. The sources of release 1.1 stay
+as they are, and ``make`` still rebuilds its layouts. The RTL, model and
+bench change is the patch ``eco/eco1_disabled_weight.patch``, which make
+applies to a copy under ``build/eco1/src``. In RTL it gates the eleven
+lower bits of each lane's ``weight`` register with the element's enable, so
+the ``LANES = 2`` hold register follows from it. The patched benches fail
+on release 1.1's RTL at the first disabled element's bytes, which is the
+failing test behind the change.
+
+The layout change is ``flow/eco1.tcl`` on release 1.1's routed slice. It
+finds the weight registers and each lane's enable net by query, adds one
+AND2x2 in front of each of the 44 gated D pins next to its register, with
+every other cell locked, and routes only the nets whose pins changed. The
+top's layout is not touched; its GDS is merged again with the new slice.
+The sign-off configurations ``bws_slice_eco1`` and ``bws_top_eco1`` hold the
+same limits, a ``[frozen]`` table each and the change's own goals: at most
+100 cells added, none removed or moved and at most 10 resized in the slice,
+and no cell added and no net rerouted in the top.
