@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by reading, and each finding
 below was worked through a concrete case. The table keeps the failing case,
 its severity, the fix and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, and S1 to S5 from a second
-review of the same plan.
+review of the same plan. E1 to E13 come from the review of the plan for eco
+1 (section Eco 1 of the specification), which was given only the
+specification, the interface document and that plan.
 
 First review
 ------------
@@ -167,3 +169,126 @@ Second review
        has filled the bank.
      - slice bench ``+test=startup``, top bench ``+test=workload`` and
        ``+test=resets``
+
+Eco 1 review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The weight flip-flops have only an inverting output. If a gain or
+       phase bit were stored inverted, an AND gate on its D pin would send
+       0x7C0 or 0x03F for a disabled element instead of 0x000.
+     - high
+     - None needed in this netlist: synthesis keeps every register's
+       polarity, so each weight flip-flop stores its bit true and the AND
+       gate is right for all 44 bits. The stage also stops unless it finds
+       exactly 48 weight registers in 4 lanes.
+     - sign-off equiv and rtl of ``bws_slice_eco1`` against the patched
+       RTL, and the benches on the eco netlist (gatesim)
+   * - E2
+     - The top's GDS takes the new slice, whose base layers change, while
+       the top's ``[frozen]`` table keeps ``base_layers``, ``netlist`` and
+       no cell added.
+     - high
+     - The frozen check compares the top's own layout with its start, in
+       which each slice is a macro. The slice's change is judged by the
+       slice's own frozen table, and the top's levels check reads the
+       slice eco run's PASS on the same GDS.
+     - sign-off frozen and levels of ``bws_top_eco1``
+   * - E3
+     - The new gates take sites that fillers held, and fill is placed
+       again, so fillers could count as removed, added or moved cells.
+     - high if counted
+     - Sign-off's frozen check does not count physical-only cells. Only
+       the fillers around the new gates change, and every other cell keeps
+       its name and place.
+     - sign-off frozen of ``bws_slice_eco1``: 44 cells added, none removed,
+       moved or resized
+   * - E4
+     - Locking the start cells and returning them to PLACED would change
+       the status of FIRM or FIXED cells (SRAMs, taps).
+     - medium
+     - Only cells that were PLACED are locked, and only they return to
+       PLACED. FIRM and FIXED cells are not touched.
+     - sign-off frozen placement of ``bws_slice_eco1``
+   * - E5
+     - An upsized enable driver after routing needs free sites and lowers
+       hold on the lane's registers, and the plan has no hold repair.
+     - medium
+     - No cell is resized. The 44 gated D pins keep at least 450 ps of
+       setup at SS and 38 ps of hold at FF, and the enable is taken from
+       the net on ``weight[11]``'s D pin.
+     - the stage's listing of every gated D pin with its slacks, and
+       sign-off slack of ``bws_slice_eco1`` in both modes
+   * - E6
+     - The router is not fenced, so nets outside the change, clock nets
+       among them, could be rerouted.
+     - medium
+     - Only the touched nets lose their wires. The detailed router kept
+       every other wire and routed the 92 touched nets alone.
+     - sign-off frozen of ``bws_slice_eco1`` (92 nets rerouted, clock
+       tree kept)
+   * - E7
+     - A bench that counts disabled elements as one class lets a patch
+       that gates only on the position enable pass, because random
+       positions keep the count above zero.
+     - medium
+     - The benches count the two causes apart, the start-up run streams
+       banks swept with ``sweep_enable`` low, and patches that drop either
+       term of the enable were run against them.
+     - slice ``+test=startup``, and the one-sided patches, each of which
+       failed both benches
+   * - E8
+     - The benches' new count is never seen to fail.
+     - medium
+     - A copy of each bench with every position enabled was run once, and
+       the virus window's own count of disabled weights was seen to fail
+       on a virus that still cleared some enables.
+     - the workload run of that copy failed at both levels on the count
+       (record r11)
+   * - E9
+     - No bench run at ``LANES = 2`` would catch a hold register gated with
+       the other half's enable.
+     - medium
+     - The hold register copies the already gated weight, so the patch
+       adds nothing of its own there. The patched slice bench was run at
+       ``LANES = 2`` outside sign-off, which signs off ``LANES = 4`` alone.
+     - slice ``+test=workload``, ``+test=startup`` and ``+test=virus`` at
+       ``LANES = 2`` in the simulator (record r11)
+   * - E10
+     - A byte mask at a handover could hide a disabled element's bits, and
+       partly masked weights could be counted as compared.
+     - medium
+     - The model's masks are bitwise, from the weights of the old and the
+       new set. A weight is counted only on the byte that completes it.
+     - top ``+test=handover`` with the patched benches
+   * - E11
+     - Under the new rule a disabled element sends a constant zero, so a
+       virus window with disabled elements is lighter than release 1.1's
+       and the power and IR comparison would be made on a lighter load.
+     - medium
+     - The patched benches enable every position in the virus run and
+       print the number of disabled weights in it, which must be 0.
+     - ``+test=virus`` at both levels, and the power and IR checks of both
+       eco configurations
+   * - E12
+     - The specification's weight rule contradicts the patched design.
+     - medium
+     - Section Weight quantization gives the new rule and says that
+       release 1.1 sends the codes.
+     - the specification, interface document and integration notes
+   * - E13
+     - Start-up still said that every element sends enable 0, and RTL
+       freeze gave no reason for an RTL change.
+     - low
+     - Both sections name release 1.2's all-zero weight, and section Eco 1
+       gives the reason, the patched benches failing on release 1.1.
+     - the specification

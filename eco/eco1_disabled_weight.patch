@@ -34,26 +34,62 @@
    endfunction
  
    // frame byte packing of one link's 128 weights
+@@ -158,7 +158,8 @@
+     bit [39:0] sum_v [8];
+     bit        enable_memory;
+ 
+-    // accumulators; phase bits of an unknown one are not compared
++    // accumulators; phase bits of an unknown one are not compared unless the element is
++    // disabled, because a disabled element sends zero whatever its accumulator holds
+     bit [31:0] acc [64][8];
+     bit        acc_known [64][8];
+ 
+@@ -356,7 +357,7 @@
+       e = 16 * link + (w >> 3);
+       s = map_set(swept_set_map, w & 7);
+       bank[swept_bank][link][w]      = quantize(acc[e][s], cal[e], pos[e][20], swept_sweep_enable);
+-      bank_care[swept_bank][link][w] = acc_known[e][s] ? 12'hFFF : 12'hFC0;
++      bank_care[swept_bank][link][w] = (acc_known[e][s] || !(pos[e][20] && swept_sweep_enable)) ? 12'hFFF : 12'hFC0;
+     endfunction
+ 
+     // POS or CAL word of element e rewritten during the last sweep: the sweep may have used
+@@ -375,6 +376,8 @@
+           weight_old = quantize(acc_old, old_cal, old_pos[20], swept_sweep_enable);
+           weight_new = quantize(acc_new, cal[e], pos[e][20], swept_sweep_enable);
+           bank_care[swept_bank][link][w] &= ~(weight_old ^ weight_new);
++          if (!acc_known[e][s] && (old_pos[20] || pos[e][20]) && swept_sweep_enable)
++            bank_care[swept_bank][link][w] &= 12'hFC0;
+         end
+       end
+       if (old_pos[19:0] != pos[e][19:0])
 --- a/tb/bws_slice_tb.sv
 +++ b/tb/bws_slice_tb.sv
-@@ -80,6 +80,16 @@
+@@ -80,6 +80,24 @@
    int       frames = 0;
    int       frames_cut = 0;
  
-+  // weights of disabled elements, and of those whose gain or phase code is compared non-zero
-+  bit       bank_disabled [2][4][LINK_WEIGHTS];
++  // weights of disabled elements by cause, and of those whose gain or phase code is compared non-zero
++  localparam bit [1:0] ON = 2'd0, OFF_POSITION = 2'd1, OFF_SWEEP = 2'd2;
++  bit [1:0] bank_disabled [2][4][LINK_WEIGHTS];
 +  bit       bank_coded [2][4][LINK_WEIGHTS];
 +  bit       frame_swept = 1'b0;
-+  bit       frame_disabled [4][LINK_WEIGHTS];
++  bit [1:0] frame_disabled [4][LINK_WEIGHTS];
 +  bit       frame_coded [4][LINK_WEIGHTS];
 +  int       weights_compared = 0;
 +  int       weights_disabled = 0;
++  int       weights_off_position = 0;
++  int       weights_off_sweep = 0;
 +  int       weights_coded = 0;
++
++  // weights streamed in the virus window
++  int       window_from = -1;
++  int       window_compared = 0;
++  int       window_disabled = 0;
 +
    // read return
    bit        read_pending = 1'b0;
    bit        read_done = 1'b0;
-@@ -126,10 +136,50 @@
+@@ -126,10 +144,61 @@
          else if (expect_valid && ((data ^ exp_bytes[k][index]) & exp_care[k][index]) != 8'd0)
            fail($sformatf("link %0d byte %0d: %02h, expected %02h (mask %02h)", k, index, data,
                           exp_bytes[k][index], exp_care[k][index]));
@@ -70,14 +106,24 @@
 +      return;
 +    w = 2 * (index / 3) + index % 3 - 1;
 +    weights_compared++;
-+    if (frame_disabled[link][w]) begin
++    if (frame_disabled[link][w] != ON) begin
 +      weights_disabled++;
++      if (frame_disabled[link][w] == OFF_POSITION)
++        weights_off_position++;
++      else
++        weights_off_sweep++;
 +      if (frame_coded[link][w])
 +        weights_coded++;
 +    end
++    if (window_from >= 0 && cycle >= window_from && cycle < window_from + 128) begin
++      window_compared++;
++      if (frame_disabled[link][w] != ON)
++        window_disabled++;
++    end
 +  endfunction
 +
-+  // disabled elements of the swept bank, and their codes under the bank's mask
++  // disabled elements of the swept bank, and their codes under the bank's mask; phase bits
++  // of an unknown accumulator are masked, because the model does not know them
 +  function automatic void note_sweep();
 +    int bank;
 +    bank = model.swept_bank;
@@ -88,8 +134,9 @@
 +        bit [11:0] codes;
 +        e     = 16 * link + (w >> 3);
 +        s     = map_set(model.swept_set_map, w & 7);
-+        codes = quantize(model.acc[e][s], model.cal[e], 1'b1, 1'b1) & model.bank_care[bank][link][w];
-+        bank_disabled[bank][link][w] = !(model.pos[e][20] && model.swept_sweep_enable);
++        codes = quantize(model.acc[e][s], model.cal[e], 1'b1, 1'b1) & model.bank_care[bank][link][w] &
++                (model.acc_known[e][s] ? 12'hFFF : 12'hFC0);
++        bank_disabled[bank][link][w] = !model.pos[e][20] ? OFF_POSITION : !model.swept_sweep_enable ? OFF_SWEEP : ON;
 +        bank_coded[bank][link][w]    = codes[10:0] != 11'd0;
 +      end
 +    end
@@ -98,13 +145,13 @@
 +  // an element rewritten during the sweep may send either word's weight, so it is not counted
 +  function automatic void forget_element(int e);
 +    for (int w = 8 * (e % 16); w < 8 * (e % 16) + 8; w++)
-+      bank_disabled[model.swept_bank][e / 16][w] = 1'b0;
++      bank_disabled[model.swept_bank][e / 16][w] = ON;
 +  endfunction
 +
    function automatic void check_read_return();
      if ($isunknown(rb_valid) || (mode == CHECK_FULL && $isunknown(st_overrun))) begin
        fail("rb_valid or st_overrun unknown");
-@@ -195,16 +245,23 @@
+@@ -195,16 +264,23 @@
      end
      slot_swept   = model.take_start();
      sweep_until  = slot_swept ? s + sweep_len : s;
@@ -128,9 +175,39 @@
      end
    endfunction
  
-@@ -971,8 +1028,10 @@
+@@ -320,6 +396,7 @@
+     op_t items [$];
+     int  phase_elements [$];
+     int  phase_count;
++    bit  all_enabled = 1'b0;
+ 
+     function new(int lane_count);
+       lanes = lane_count;
+@@ -365,8 +442,9 @@
+       return {16'($urandom), 16'($urandom), rate_u, rate_v};
+     endfunction
+ 
++    // the draw is made even when every element is enabled, so the random sequence is unchanged
+     function bit [31:0] random_pos();
+-      return {$urandom_range(7) != 0, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
++      return {($urandom_range(7) != 0) | all_enabled, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
+     endfunction
+ 
+     function slot_t plain_slot();
+@@ -615,6 +693,7 @@
+ 
+     function void build_virus();
+       slot_t cfg;
++      all_enabled = 1'b1;
+       init_memories(1'b1);
+       put_write(ADDR_CTRL, 32'd1);
+       cfg = full_reseed();
+@@ -969,10 +1048,12 @@
+         bit [31:0] data;
+         old_pos = model.pos[op.count];
          old_cal = model.cal[op.count];
-         data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
+-        data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
++        data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20] | gen.all_enabled, old_pos[19:0]} : $urandom;
          wr(10'(((op.kind == OP_EITHER_POS) ? ADDR_POS : ADDR_CAL) + op.count), data);
 -        if (slot_swept)
 +        if (slot_swept) begin
@@ -140,37 +217,85 @@
        end
        OP_STATUS: begin
          bit [31:0] expected, got;
-@@ -1272,6 +1331,10 @@
+@@ -1014,6 +1095,7 @@
+     if (cfg.virus && virus_from_ns < 0.0 && frames >= 4) begin
+       virus_from_ns = $realtime;
+       virus_to_ns   = virus_from_ns + 128.0 * period_ns;
++      window_from   = cycle;
+     end
+ 
+     // before the take: tracks, RUN, shadow registers
+@@ -1128,9 +1210,15 @@
+     end
+     flush();
+     while (cfg.virus && cycle < s + cfg.length - 8) begin
+-      int e;
+-      e = gen.pick(0, 63);
+-      gen.put_write(10'((($urandom_range(1) == 1) ? ADDR_POS : ADDR_CAL) + e), ($urandom_range(1) == 1) ? gen.random_pos() : $urandom);
++      int        e;
++      bit        pos_word;
++      bit [31:0] data;
++      e        = gen.pick(0, 63);
++      pos_word = $urandom_range(1) == 1;
++      data     = ($urandom_range(1) == 1) ? gen.random_pos() : $urandom;
++      if (pos_word && gen.all_enabled)
++        data[20] = 1'b1;
++      gen.put_write(10'((pos_word ? ADDR_POS : ADDR_CAL) + e), data);
+       flush();
+     end
+     if (last_request > s + cfg.length - 5)
+@@ -1272,6 +1360,13 @@
        if (run_length[k] > run_max) run_max = run_length[k];
      if (frames == 0)
        fail("no frame was checked");
 +    $display("link weights compared: %0d, of disabled elements %0d, with a non-zero gain or phase code %0d",
 +             weights_compared, weights_disabled, weights_coded);
-+    if (weights_coded == 0)
++    $display("disabled weights by cause: position enable low %0d, sweep enable low %0d", weights_off_position,
++             weights_off_sweep);
++    // the virus enables every element, so it has no disabled weight to count
++    if (test != "virus" && weights_coded == 0)
 +      fail("no compared weight of a disabled element had a non-zero gain or phase code");
      if (run_max != FRAME_BYTES)
        fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
      if (status_reads != 0 && refresh_max != sweep_len)
+@@ -1294,6 +1389,9 @@
+     if (test == "virus") begin
+       if (virus_from_ns < 0.0)
+         fail("no virus window was marked");
++      $display("virus window: link weights compared %0d, of disabled elements %0d", window_compared, window_disabled);
++      if (window_compared == 0 || window_disabled != 0)
++        fail("the virus window must stream only weights of enabled elements");
+       $display("FIGURE virus_from_ns %0d", $rtoi(virus_from_ns));
+       $display("FIGURE virus_to_ns %0d", $rtoi(virus_to_ns));
+     end
 --- a/tb/bws_top_tb.sv
 +++ b/tb/bws_top_tb.sv
-@@ -143,6 +143,16 @@
+@@ -143,6 +143,24 @@
    int       writes_done = 0;
    int       reads_done = 0;
  
-+  // weights of disabled elements, and of those whose gain or phase code is compared non-zero
-+  bit       bank_disabled [8][2][4][LINK_WEIGHTS];
++  // weights of disabled elements by cause, and of those whose gain or phase code is compared non-zero
++  localparam bit [1:0] ON = 2'd0, OFF_POSITION = 2'd1, OFF_SWEEP = 2'd2;
++  bit [1:0] bank_disabled [8][2][4][LINK_WEIGHTS];
 +  bit       bank_coded [8][2][4][LINK_WEIGHTS];
 +  bit       frame_swept [32];
-+  bit       frame_disabled [32][LINK_WEIGHTS];
++  bit [1:0] frame_disabled [32][LINK_WEIGHTS];
 +  bit       frame_coded [32][LINK_WEIGHTS];
 +  longint   weights_compared = 0;
 +  longint   weights_disabled = 0;
++  longint   weights_off_position = 0;
++  longint   weights_off_sweep = 0;
 +  longint   weights_coded = 0;
++
++  // weights streamed in the virus window
++  longint   window_from = -1;
++  longint   window_compared = 0;
++  longint   window_disabled = 0;
 +
    always @(negedge core_clk) begin
      if (slot_latency < 0 && first_strobe_edge >= 0) begin
        if (link_valid[0] === 1'b1) begin
-@@ -172,6 +182,8 @@
+@@ -172,6 +190,8 @@
            bytes_compared++;
          if (expect_valid && expect_byte != 8'd0)
            bytes_nonzero++;
@@ -179,7 +304,7 @@
          if (link_valid[l] === expect_valid && ((link_data[8*l +: 8] ^ expect_byte) & care) !== 8'd0)
            fail($sformatf("link %0d byte %0d is %h, expected %h (mask %h)", l, cycle - frame_first,
                           link_data[8*l +: 8], expect_byte, care));
-@@ -188,6 +200,50 @@
+@@ -188,6 +208,62 @@
      end
    end
  
@@ -190,15 +315,25 @@
 +      return;
 +    w = 2 * (index / 3) + index % 3 - 1;
 +    weights_compared++;
-+    if (frame_disabled[link][w]) begin
++    if (frame_disabled[link][w] != ON) begin
 +      weights_disabled++;
++      if (frame_disabled[link][w] == OFF_POSITION)
++        weights_off_position++;
++      else
++        weights_off_sweep++;
 +      if (frame_coded[link][w])
 +        weights_coded++;
++    end
++    if (window_from >= 0 && cycle >= window_from && cycle < window_from + 128) begin
++      window_compared++;
++      if (frame_disabled[link][w] != ON)
++        window_disabled++;
 +    end
 +  endfunction
 +
 +  // disabled elements of the banks swept at this start, then the banks that the new frames stream;
-+  // a take that swept nothing has cleared the back bank
++  // a take that swept nothing has cleared the back bank, and phase bits of an unknown
++  // accumulator are masked, because the model does not know them
 +  function automatic void note_launch();
 +    foreach (chip.slices[s]) begin
 +      bws_slice_model slice;
@@ -213,8 +348,10 @@
 +            bit [11:0] codes;
 +            e     = 16 * k + (w >> 3);
 +            set   = map_set(slice.swept_set_map, w & 7);
-+            codes = quantize(slice.acc[e][set], slice.cal[e], 1'b1, 1'b1) & slice.bank_care[back][k][w];
-+            bank_disabled[s][back][k][w] = !(slice.pos[e][20] && slice.swept_sweep_enable);
++            codes = quantize(slice.acc[e][set], slice.cal[e], 1'b1, 1'b1) & slice.bank_care[back][k][w] &
++                    (slice.acc_known[e][set] ? 12'hFFF : 12'hFC0);
++            bank_disabled[s][back][k][w] = !slice.pos[e][20] ? OFF_POSITION :
++                                           !slice.swept_sweep_enable ? OFF_SWEEP : ON;
 +            bank_coded[s][back][k][w]    = codes[10:0] != 11'd0;
 +          end
 +        end
@@ -230,7 +367,7 @@
    // unknown outputs after reset
    always @(negedge core_clk) begin
      if (xcheck_on) begin
-@@ -515,6 +571,7 @@
+@@ -515,6 +591,7 @@
        $display("cycle %0d: strobe slot %0d for edge %0d %s", cycle, strobe_slot, cycle + 1,
                 strobe_accepted ? "accepted" : "ignored");
      if (strobe_accepted) begin
@@ -238,14 +375,58 @@
        frame_first = cycle + 1 + latency_offset;
        frame_last  = frame_first + FRAME_BYTES - 1;
        if (first_strobe_edge < 0)
-@@ -1579,6 +1636,10 @@
+@@ -592,7 +669,7 @@
+   bit [4:0]  spacing [8] = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd16, 5'd4, 5'd1, 5'd2};
+ 
+   // a repeated bring-up keeps the memories and the track timing of the first
+-  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0);
++  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0, bit all_enabled = 1'b0);
+     bit        needed [256];
+     bit [31:0] data;
+     bit [63:0] knot;
+@@ -645,7 +722,7 @@
+ 
+       // positions and calibration
+       for (int e = 0; e < 64; e++) begin
+-        wr(all_addr(ADDR_POS + 10'(e)), {11'd0, ($urandom_range(7) != 0), 20'($urandom)});
++        wr(all_addr(ADDR_POS + 10'(e)), {11'd0, ($urandom_range(7) != 0) | all_enabled, 20'($urandom)});
+         wr(all_addr(ADDR_CAL + 10'(e)), {11'd0, 21'($urandom)});
+       end
+       for (int s = 0; s < 8; s++) begin
+@@ -737,7 +814,7 @@
+   task automatic test_virus();
+     longint start;
+     int slots = 10;
+-    bring_up(slots, 1'b1);
++    bring_up(slots, 1'b1, 1'b0, 1'b1);
+     start = cycle + 20;
+     virus_done = 1'b0;
+     fork
+@@ -745,6 +822,7 @@
+         for (int n = 0; n < slots; n++) begin
+           strobe_expect(start + SLOT_CYCLES * n, first_slot + 32'(n), 1'b1);
+           if (n == 6) begin
++            window_from = start + SLOT_CYCLES * n + 4;
+             $display("FIGURE virus_from_ns %0d", longint'((start + SLOT_CYCLES * n + 4) * period_ns));
+             $display("FIGURE virus_to_ns %0d", longint'((start + SLOT_CYCLES * n + 4 + 128) * period_ns));
+           end
+@@ -1579,6 +1657,19 @@
          longest_run = run_length[l];
      if (longest_run > 0)
        $display("FIGURE link_cycles %0d", longest_run);
 +    $display("link weights compared: %0d, of disabled elements %0d, with a non-zero gain or phase code %0d",
 +             weights_compared, weights_disabled, weights_coded);
-+    if (weights_compared != 0 && weights_coded == 0)
++    $display("disabled weights by cause: position enable low %0d, sweep enable low %0d", weights_off_position,
++             weights_off_sweep);
++    // the virus enables every element, so it has no disabled weight to count
++    if (test != "virus" && weights_compared != 0 && weights_coded == 0)
 +      fail("no compared weight of a disabled element had a non-zero gain or phase code");
++    if (test == "virus") begin
++      $display("virus window: link weights compared %0d, of disabled elements %0d", window_compared,
++               window_disabled);
++      if (window_compared == 0 || window_disabled != 0)
++        fail("the virus window must stream only weights of enabled elements");
++    end
      $display("run %s: %0d cycles, %0d writes, %0d reads, %0d frame bytes compared (%0d expected nonzero), %0d errors",
               test, cycle, writes_done, reads_done, bytes_compared, bytes_nonzero, errors);
      if (errors == 0)

@@ -38,6 +38,7 @@ fi
 # the slice's sign-off must stand before the top's, whose levels check reads it, and before eco 1, which reads
 # its parasitics; flat timing reads both levels' extracted netlists and parasitics from their sign-off runs
 run_check signoff_slice signoff run signoff/bws_slice.toml -j "$jobs" $signoff_args
+run_check eco1_layout make eco1-src synth-eco1 eco1-slice eco1-views eco1-top eco1-picture THREADS="$threads"
 {
   run_check signoff_top signoff run signoff/bws_top.toml -j "$jobs" $signoff_args
   run_check ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice/ir
@@ -51,11 +52,14 @@ run_check signoff_slice signoff run signoff/bws_slice.toml -j "$jobs" $signoff_a
   done
 } &
 
-# eco 1 on release 1.1's routed slice, and the sign-off of both levels with it
-{
-  run_check eco1_layout make eco1-src synth-eco1 eco1-slice eco1-views eco1-top eco1-picture THREADS="$threads"
-  if passed eco1_layout; then
+# eco 1 on release 1.1's routed slice; the eco top's frozen check starts from the export of the top that release
+# 1.1's sign-off writes, so the eco top waits for that run
+if passed eco1_layout; then
+  {
     run_check signoff_slice_eco1 signoff run signoff/bws_slice_eco1.toml -j "$jobs" $signoff_args
+    while [ ! -f "$status_dir/signoff_top.status" ]; do
+      sleep 30
+    done
     run_check signoff_top_eco1 signoff run signoff/bws_top_eco1.toml -j "$jobs" $signoff_args
     run_check eco1_ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice_eco1/ir
     run_check eco1_ir_hotspots_top python3 scripts/ir_hotspots.py --level bws_top build/signoff/bws_top_eco1/ir
@@ -68,8 +72,8 @@ run_check signoff_slice signoff run signoff/bws_slice.toml -j "$jobs" $signoff_a
       done
       wait
     done
-  fi
-} &
+  } &
+fi
 
 # own checks on the routed layouts
 run_check floorplan_slice env DESIGN=bws_slice DEF=build/bws_slice/final.def openroad -exit scripts/check_floorplan.tcl

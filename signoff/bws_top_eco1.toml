@@ -104,9 +104,10 @@ output_ns = [0.0, 2.0]
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 
-# nothing of the top's own layout changes
+# Nothing of the top's own layout changes, so its DEF is release 1.1's file, and sign-off refuses a start that is
+# the final layout itself. The start is the export of that layout that release 1.1's sign-off of the top wrote.
 [frozen]
-start = "build/bws_top/final.def"
+start = "build/signoff/bws_top/layout/final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
