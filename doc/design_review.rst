@@ -275,10 +275,14 @@ Eco 1 review
        virus window with disabled elements is lighter than release 1.1's
        and the power and IR comparison would be made on a lighter load.
      - medium
-     - The patched benches enable every position in the virus run and
-       print the number of disabled weights in it, which must be 0.
+     - Both loads were measured on the eco slice. With every position
+       enabled the virus window drew 26.73 mW, and with release 1.1's
+       stimulus 26.87 mW, because the stimulus's own enable writes toggle
+       more than the zero weights save. The virus keeps release 1.1's
+       stimulus, the heavier load, and prints the disabled weights in its
+       window.
      - ``+test=virus`` at both levels, and the power and IR checks of both
-       eco configurations
+       eco configurations (record r11)
    * - E12
      - The specification's weight rule contradicts the patched design.
      - medium

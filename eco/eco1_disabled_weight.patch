@@ -175,39 +175,9 @@
      end
    endfunction
  
-@@ -320,6 +396,7 @@
-     op_t items [$];
-     int  phase_elements [$];
-     int  phase_count;
-+    bit  all_enabled = 1'b0;
- 
-     function new(int lane_count);
-       lanes = lane_count;
-@@ -365,8 +442,9 @@
-       return {16'($urandom), 16'($urandom), rate_u, rate_v};
-     endfunction
- 
-+    // the draw is made even when every element is enabled, so the random sequence is unchanged
-     function bit [31:0] random_pos();
--      return {$urandom_range(7) != 0, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
-+      return {($urandom_range(7) != 0) | all_enabled, 20'($urandom)} | (32'($urandom) & 32'hFFE0_0000);
-     endfunction
- 
-     function slot_t plain_slot();
-@@ -615,6 +693,7 @@
- 
-     function void build_virus();
-       slot_t cfg;
-+      all_enabled = 1'b1;
-       init_memories(1'b1);
-       put_write(ADDR_CTRL, 32'd1);
-       cfg = full_reseed();
-@@ -969,10 +1048,12 @@
-         bit [31:0] data;
-         old_pos = model.pos[op.count];
+@@ -971,8 +1047,10 @@
          old_cal = model.cal[op.count];
--        data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
-+        data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20] | gen.all_enabled, old_pos[19:0]} : $urandom;
+         data = (op.kind == OP_EITHER_POS) ? {11'($urandom), ~old_pos[20], old_pos[19:0]} : $urandom;
          wr(10'(((op.kind == OP_EITHER_POS) ? ADDR_POS : ADDR_CAL) + op.count), data);
 -        if (slot_swept)
 +        if (slot_swept) begin
@@ -217,7 +187,7 @@
        end
        OP_STATUS: begin
          bit [31:0] expected, got;
-@@ -1014,6 +1095,7 @@
+@@ -1014,6 +1092,7 @@
      if (cfg.virus && virus_from_ns < 0.0 && frames >= 4) begin
        virus_from_ns = $realtime;
        virus_to_ns   = virus_from_ns + 128.0 * period_ns;
@@ -225,26 +195,7 @@
      end
  
      // before the take: tracks, RUN, shadow registers
-@@ -1128,9 +1210,15 @@
-     end
-     flush();
-     while (cfg.virus && cycle < s + cfg.length - 8) begin
--      int e;
--      e = gen.pick(0, 63);
--      gen.put_write(10'((($urandom_range(1) == 1) ? ADDR_POS : ADDR_CAL) + e), ($urandom_range(1) == 1) ? gen.random_pos() : $urandom);
-+      int        e;
-+      bit        pos_word;
-+      bit [31:0] data;
-+      e        = gen.pick(0, 63);
-+      pos_word = $urandom_range(1) == 1;
-+      data     = ($urandom_range(1) == 1) ? gen.random_pos() : $urandom;
-+      if (pos_word && gen.all_enabled)
-+        data[20] = 1'b1;
-+      gen.put_write(10'((pos_word ? ADDR_POS : ADDR_CAL) + e), data);
-       flush();
-     end
-     if (last_request > s + cfg.length - 5)
-@@ -1272,6 +1360,13 @@
+@@ -1272,6 +1351,12 @@
        if (run_length[k] > run_max) run_max = run_length[k];
      if (frames == 0)
        fail("no frame was checked");
@@ -252,19 +203,18 @@
 +             weights_compared, weights_disabled, weights_coded);
 +    $display("disabled weights by cause: position enable low %0d, sweep enable low %0d", weights_off_position,
 +             weights_off_sweep);
-+    // the virus enables every element, so it has no disabled weight to count
-+    if (test != "virus" && weights_coded == 0)
++    if (weights_coded == 0)
 +      fail("no compared weight of a disabled element had a non-zero gain or phase code");
      if (run_max != FRAME_BYTES)
        fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
      if (status_reads != 0 && refresh_max != sweep_len)
-@@ -1294,6 +1389,9 @@
+@@ -1294,6 +1379,9 @@
      if (test == "virus") begin
        if (virus_from_ns < 0.0)
          fail("no virus window was marked");
 +      $display("virus window: link weights compared %0d, of disabled elements %0d", window_compared, window_disabled);
-+      if (window_compared == 0 || window_disabled != 0)
-+        fail("the virus window must stream only weights of enabled elements");
++      if (window_compared == 0)
++        fail("the virus window streamed no weight");
        $display("FIGURE virus_from_ns %0d", $rtoi(virus_from_ns));
        $display("FIGURE virus_to_ns %0d", $rtoi(virus_to_ns));
      end
@@ -375,33 +325,6 @@
        frame_first = cycle + 1 + latency_offset;
        frame_last  = frame_first + FRAME_BYTES - 1;
        if (first_strobe_edge < 0)
-@@ -592,7 +669,7 @@
-   bit [4:0]  spacing [8] = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd16, 5'd4, 5'd1, 5'd2};
- 
-   // a repeated bring-up keeps the memories and the track timing of the first
--  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0);
-+  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0, bit all_enabled = 1'b0);
-     bit        needed [256];
-     bit [31:0] data;
-     bit [63:0] knot;
-@@ -645,7 +722,7 @@
- 
-       // positions and calibration
-       for (int e = 0; e < 64; e++) begin
--        wr(all_addr(ADDR_POS + 10'(e)), {11'd0, ($urandom_range(7) != 0), 20'($urandom)});
-+        wr(all_addr(ADDR_POS + 10'(e)), {11'd0, ($urandom_range(7) != 0) | all_enabled, 20'($urandom)});
-         wr(all_addr(ADDR_CAL + 10'(e)), {11'd0, 21'($urandom)});
-       end
-       for (int s = 0; s < 8; s++) begin
-@@ -737,7 +814,7 @@
-   task automatic test_virus();
-     longint start;
-     int slots = 10;
--    bring_up(slots, 1'b1);
-+    bring_up(slots, 1'b1, 1'b0, 1'b1);
-     start = cycle + 20;
-     virus_done = 1'b0;
-     fork
 @@ -745,6 +822,7 @@
          for (int n = 0; n < slots; n++) begin
            strobe_expect(start + SLOT_CYCLES * n, first_slot + 32'(n), 1'b1);
@@ -410,7 +333,7 @@
              $display("FIGURE virus_from_ns %0d", longint'((start + SLOT_CYCLES * n + 4) * period_ns));
              $display("FIGURE virus_to_ns %0d", longint'((start + SLOT_CYCLES * n + 4 + 128) * period_ns));
            end
-@@ -1579,6 +1657,19 @@
+@@ -1579,6 +1657,18 @@
          longest_run = run_length[l];
      if (longest_run > 0)
        $display("FIGURE link_cycles %0d", longest_run);
@@ -418,14 +341,13 @@
 +             weights_compared, weights_disabled, weights_coded);
 +    $display("disabled weights by cause: position enable low %0d, sweep enable low %0d", weights_off_position,
 +             weights_off_sweep);
-+    // the virus enables every element, so it has no disabled weight to count
-+    if (test != "virus" && weights_compared != 0 && weights_coded == 0)
++    if (weights_compared != 0 && weights_coded == 0)
 +      fail("no compared weight of a disabled element had a non-zero gain or phase code");
 +    if (test == "virus") begin
 +      $display("virus window: link weights compared %0d, of disabled elements %0d", window_compared,
 +               window_disabled);
-+      if (window_compared == 0 || window_disabled != 0)
-+        fail("the virus window must stream only weights of enabled elements");
++      if (window_compared == 0)
++        fail("the virus window streamed no weight");
 +    end
      $display("run %s: %0d cycles, %0d writes, %0d reads, %0d frame bytes compared (%0d expected nonzero), %0d errors",
               test, cycle, writes_done, reads_done, bytes_compared, bytes_nonzero, errors);
