@@ -6,11 +6,11 @@ the Liberty files, SDC and settings of sign-off's own timing session for the
 mode and corner, read from the script that session left in its timing folder.
 The SDC, SRAM and slice timing views read from this tree were checked against
 the hashes in sign-off's report. The record reads the sign-off outputs of the
-layouts of commit a2f6fb2 (``/var/cache/bws/clean9/signoff/bws_slice`` and
-``/var/cache/bws/clean9/signoff/bws_top``) and is written by ``make
-worst-paths`` (``scripts/worst_paths.tcl``), which writes the report excerpts
-to its work folder and this record from them. Setup is given at SS and hold at
-FF. Slacks are in ps.
+layouts of commit a2f6fb2 (``signoff/bws_slice`` and ``signoff/bws_top`` in
+that run's build folder) and is written by ``make worst-paths``
+(``scripts/worst_paths.tcl``), which writes the report excerpts to its work
+folder and this record from them. Setup is given at SS and hold at FF. Slacks
+are in ps.
 
 The SDC's port delays count from the register nearest the mean clock arrival,
 which the SDC's helper finds without the layout's block masters (the SRAMs in

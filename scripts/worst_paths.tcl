@@ -592,12 +592,16 @@ proc write_record {work record commit} {
   set out {}
   lappend out {*}[heading "Worst paths of both levels and across the slice ports" =]
 
-  set folders [lsort -unique [lmap key [dict keys $sessions {bws_*}] { lindex [facts_of [dict get $sessions $key] session] 0 4 }]]
+  # run folders are named relative to the build folder of the run, which may lie anywhere
+  set folders [lsort -unique [lmap key [dict keys $sessions {bws_*}] {
+    file join {*}[lrange [file split [lindex [facts_of [dict get $sessions $key] session] 0 4]] end-1 end]
+  }]]
   lappend out {*}[paragraph "Each level was timed again in OpenSTA from its sign-off netlist and SPEF, with the\
     Liberty files, SDC and settings of sign-off's own timing session for the mode and corner, read from the script\
     that session left in its timing folder. The SDC, SRAM and slice timing views read from this tree were checked\
     against the hashes in sign-off's report. The record reads the sign-off outputs of the layouts of commit $commit\
-    ([join [lmap folder $folders { string cat ``$folder`` }] { and }]) and is written by ``make worst-paths``\
+    ([join [lmap folder $folders { string cat ``$folder`` }] { and }] in that run's build folder) and is written by\
+    ``make worst-paths``\
     (``scripts/worst_paths.tcl``), which writes the report excerpts to its work folder and this record from them.\
     Setup is given at SS and hold at FF. Slacks are in ps."]
   lappend out {*}[paragraph "The SDC's port delays count from the register nearest the mean clock arrival, which the\
