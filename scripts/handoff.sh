@@ -26,15 +26,30 @@ case $(basename "$handoff") in
   *) fail "HANDOFF=$handoff does not name a hand-off folder" ;;
 esac
 
+# sign-off runs and layouts, release 1.1's unless an eco names its own
+declare -A run=([bws_slice]=${HANDOFF_SLICE_RUN:-bws_slice} [bws_top]=${HANDOFF_TOP_RUN:-bws_top})
+slice_dir=${HANDOFF_SLICE_DIR:-$from/bws_slice}
+top_gds=${HANDOFF_TOP_GDS:-$from/bws_top/final.gds}
+base=${HANDOFF_BASE:-}
+[[ $base != *$'\n'* ]] || fail "HANDOFF_BASE is printed as one line of the manifest and must hold no line break"
+
+# Sign-off names a file by its path in the repository, so a file of the build tree is named from build/ on,
+# whichever tree HANDOFF_FROM points at.
+for file in "$slice_dir" "$top_gds"; do
+  [[ $file == "$from"/* ]] || fail "$file is not in HANDOFF_FROM=$from, so sign-off's name for it is unknown"
+done
+slice_name=build/${slice_dir#"$from"/}
+top_gds_name=build/${top_gds#"$from"/}
+
 for level in $levels; do
-  [ -f "$from/signoff/$level/report.json" ] || fail "no sign-off report $from/signoff/$level/report.json"
+  [ -f "$from/signoff/${run[$level]}/report.json" ] || fail "no sign-off report $from/signoff/${run[$level]}/report.json"
 done
 report_field() {
-  "$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' "$from/signoff/$1/report.json" "$2"
+  "$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))[sys.argv[2]])' "$from/signoff/${run[$1]}/report.json" "$2"
 }
 judged_hash() {
   "$python" -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-    "$from/signoff/$1/report.json" "$2"
+    "$from/signoff/${run[$1]}/report.json" "$2"
 }
 
 # A file that sign-off read is handed off only as read: its hash must be the one in that level's report.
@@ -43,9 +58,9 @@ check_judged() {
   local expected actual
   [ -f "$file" ] || fail "no $file"
   expected=$(judged_hash "$level" "$name")
-  [ -n "$expected" ] || fail "sign-off of $level did not read $name"
+  [ -n "$expected" ] || fail "sign-off of ${run[$level]} did not read $name"
   actual=$(sha256sum "$file" | cut -d' ' -f1)
-  [ "$actual" = "$expected" ] || fail "$file is not the $name that sign-off of $level read (sha256 $actual, read $expected)"
+  [ "$actual" = "$expected" ] || fail "$file is not the $name that sign-off of ${run[$level]} read (sha256 $actual, read $expected)"
 }
 take() {
   [ -f "$1" ] || fail "no $1"
@@ -59,13 +74,13 @@ for level in $levels; do
     check_judged "$level" "constraints/${level}_$mode.sdc" "constraints/${level}_$mode.sdc"
   done
 done
-check_judged bws_slice "$from/bws_slice/final.gds" build/bws_slice/final.gds
-check_judged bws_top "$from/bws_slice/final.gds" build/bws_slice/final.gds
-check_judged bws_top "$from/bws_top/final.gds" build/bws_top/final.gds
-check_judged bws_top "$from/bws_slice/views/bws_slice.lef" build/bws_slice/views/bws_slice.lef
+check_judged bws_slice "$slice_dir/final.gds" "$slice_name/final.gds"
+check_judged bws_top "$slice_dir/final.gds" "$slice_name/final.gds"
+check_judged bws_top "$top_gds" "$top_gds_name"
+check_judged bws_top "$slice_dir/views/bws_slice.lef" "$slice_name/views/bws_slice.lef"
 for corner in $corners; do
   name=bws_slice_${view_corner[$corner]}.lib
-  check_judged bws_top "$from/bws_slice/views/$name" "build/bws_slice/views/$name"
+  check_judged bws_top "$slice_dir/views/$name" "$slice_name/views/$name"
 done
 
 rm -rf "$handoff" "$logs"
@@ -73,27 +88,30 @@ mkdir -p "$handoff/bws_slice" "$handoff/bws_top" "$logs"
 : > "$logs/sources"
 
 # layouts, the slice's abstract and its timing views
-take "$from/bws_slice/final.gds" bws_slice/bws_slice.gds
-take "$from/bws_top/final.gds" bws_top/bws_top.gds
-take "$from/bws_slice/views/bws_slice.lef" bws_slice/bws_slice.lef
+take "$slice_dir/final.gds" bws_slice/bws_slice.gds
+take "$top_gds" bws_top/bws_top.gds
+take "$slice_dir/views/bws_slice.lef" bws_slice/bws_slice.lef
 for corner in $corners; do
   name=bws_slice_${view_corner[$corner]}.lib
-  take "$from/bws_slice/views/$name" "bws_slice/$name"
+  take "$slice_dir/views/$name" "bws_slice/$name"
 done
 
 # netlists and parasitics written by each level's sign-off run
 for level in $levels; do
-  run=$from/signoff/$level
-  take "$run/layout/final.v" "$level/$level.v"
-  take "$run/layout/final.pg.v" "$level/$level.pg.v"
+  folder=$from/signoff/${run[$level]}
+  take "$folder/layout/final.v" "$level/$level.v"
+  take "$folder/layout/final.pg.v" "$level/$level.pg.v"
   for corner in $corners; do
-    take "$run/parasitics/$corner.spef" "$level/${level}_$corner.spef"
+    take "$folder/parasitics/$corner.spef" "$level/${level}_$corner.spef"
   done
 done
 
 # stand-alone SDC of each level, mode and corner, up to $threads sessions at once
+# The tree's state is read once, so a commit that lands during the run cannot split the manifest's lines.
 commit=$(git rev-parse HEAD)
-dirty=$(git status --porcelain | wc -l)
+changes=$(git status --porcelain)
+dirty=0
+[ -z "$changes" ] || dirty=$(wc -l <<< "$changes")
 for corner in $corners; do
   HANDOFF=$handoff bash scripts/handoff_check.sh --libraries bws_slice "$corner" > /dev/null || fail "no libraries at $corner"
 done
@@ -103,7 +121,7 @@ run_standalone() {
   local log=$logs/standalone_${level}_${mode}_$corner.log
   if DESIGN=$level MODE=$mode CORNER=$corner COMMIT=$commit \
       LIBS="$(HANDOFF=$handoff bash scripts/handoff_check.sh --libraries "$level" "$corner")" \
-      ODB=$from/signoff/$level/layout/final.odb SPEF=$handoff/$level/${level}_$corner.spef OUT=$handoff/$out \
+      ODB=$from/signoff/${run[$level]}/layout/final.odb SPEF=$handoff/$level/${level}_$corner.spef OUT=$handoff/$out \
       PORT_SLACKS=$logs/port_slacks_${level}_${mode}_$corner.txt \
       openroad -no_init -no_splash -threads 1 -exit scripts/standalone_sdc.tcl > "$log" 2>&1; then
     grep "^standalone_sdc.*resolved" "$log"
@@ -136,14 +154,15 @@ done
 # manifest
 {
   echo "lakeside-bws hand-off views"
+  [ -z "$base" ] || echo "$base"
   if [ "$dirty" -gt 0 ]; then
     echo "commit $commit, tree dirty, $dirty paths changed or untracked:"
-    git status --porcelain | sed 's/^/    /'
+    sed 's/^/    /' <<< "$changes"
   else
     echo "commit $commit"
   fi
   for level in $levels; do
-    echo "sign-off $level: $(report_field "$level" verdict), $from/signoff/$level/report.json"
+    echo "sign-off $level: $(report_field "$level" verdict), $from/signoff/${run[$level]}/report.json"
   done
   echo
   sort "$logs/sources" | while read -r file source; do
@@ -156,4 +175,5 @@ for level in $levels; do
   [ "$verdict" = PASS ] || echo "handoff: sign-off of $level is $verdict, so its views are not signed off"
 done
 
-HANDOFF=$handoff HANDOFF_FROM=$from THREADS=$threads bash scripts/handoff_check.sh
+HANDOFF=$handoff HANDOFF_FROM=$from HANDOFF_SLICE_RUN=${run[bws_slice]} HANDOFF_TOP_RUN=${run[bws_top]} THREADS=$threads \
+  bash scripts/handoff_check.sh

@@ -8,15 +8,17 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description="read the hand-off LEF, GDS and Liberty headers back")
 parser.add_argument("--handoff", required=True, help="hand-off folder")
 parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
-parser.add_argument("--from", dest="source", default="build", help="build tree whose signoff/LEVEL/layout/final.def was signed off")
+parser.add_argument("--from", dest="source", default="build", help="build tree whose signoff/RUN/layout/final.def was signed off")
+parser.add_argument("--slice-run", default="bws_slice", help="sign-off run of bws_slice under signoff/")
+parser.add_argument("--top-run", default="bws_top", help="sign-off run of bws_top under signoff/")
 args = parser.parse_args()
 
 handoff = Path(args.handoff)
 
 
 # the die of each level as sign-off read it
-def signed_off_die(level):
-    path = Path(args.source) / "signoff" / level / "layout" / "final.def"
+def signed_off_die(run):
+    path = Path(args.source) / "signoff" / run / "layout" / "final.def"
     if not path.is_file():
         raise SystemExit(f"handoff_check: no signed-off DEF {path}")
     text = path.read_text()
@@ -27,7 +29,7 @@ def signed_off_die(level):
     return (int(area.group(1)) / int(units.group(1)), int(area.group(2)) / int(units.group(1)))
 
 
-die = {level: signed_off_die(level) for level in ("bws_slice", "bws_top")}
+die = {"bws_slice": signed_off_die(args.slice_run), "bws_top": signed_off_die(args.top_run)}
 corners = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
 slice_count = 8
 # the kit's SRAM abstracts have no layout, so these cells stay empty in both GDS files

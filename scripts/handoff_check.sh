@@ -14,6 +14,7 @@ platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 tolerance=${TOLERANCE_PS:-0.05}
 checks=${CHECKS:-manifest layout timing}
 levels="bws_slice bws_top"
+declare -A run=([bws_slice]=${HANDOFF_SLICE_RUN:-bws_slice} [bws_top]=${HANDOFF_TOP_RUN:-bws_top})
 modes="func shift"
 corners="SS TT FF"
 declare -A view_corner=([SS]=slow [TT]=typical [FF]=fast)
@@ -96,7 +97,7 @@ fi
 # LEF, GDS and the Liberty headers
 if [[ " $checks " == *" layout "* ]]; then
   run_check layout "$python" scripts/handoff_check.py --handoff "$handoff" --from "$from" \
-    --tech-lef "$platform/lef/asap7_tech_1x_201209.lef"
+    --slice-run "${run[bws_slice]}" --top-run "${run[bws_top]}" --tech-lef "$platform/lef/asap7_tech_1x_201209.lef"
   expected=$((expected + 1))
 fi
 
@@ -113,7 +114,7 @@ fi
 # timing of each level, mode and corner from the hand-off views alone
 figure() {
   "$python" -c 'import json, sys; print(1000 * json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
-    "$from/signoff/$1/report.json" "$2"
+    "$from/signoff/${run[$1]}/report.json" "$2"
 }
 timing() {
   local level=$1 mode=$2 corner=$3
