@@ -19,6 +19,18 @@ signed off. The slice's sign-off ended SIGNOFF PASS with 28 checks passed,
 and the top's SIGNOFF PASS with 29 checks passed. Both counts include the
 lock comparison, which passed at both levels.
 
+Release 1.2 is release 1.1 with eco 1, which sends a disabled element as
+the all-zero weight. It keeps the top's layout and the slice's pins,
+outline and clock tree, so every position, pin, port budget and clock
+figure below holds for it. Its sign-off, in the clean make signoff of
+commit 4b50b29, differs only as the eco record r11 lists: each slice holds
+44 more cells and draws 26.868 mW in the virus window, the block 217.413 mW,
+every worst slack is within 0.3 ps of release 1.1's, and every IR figure
+within 0.002 point. Its hand-off, ``make eco1-handoff``, holds the same
+files as below in ``build/eco1/handoff``, from the eco slice's layout and
+views and the top GDS merged with it. Its manifest names eco 1 and release
+1.1's commit 83bd882, and its read-back passed 16 of 16.
+
 Clocks
 ------
 

@@ -34,3 +34,12 @@ r10,a2f6fb2,bws_top,sign-off,func,69.9,0,13.6,1,0,130415,11698,SIGNOFF PASS (cle
 r10,a2f6fb2,bws_top,sign-off,shift,935.7,0,13.6,1,0,130415,11698,
 r10,a2f6fb2,both,flat timing,func,65.6,0,14.0,,,,,port registers 21.7/16.5 ps from mean (SS/FF); ctl_clk +7.8/+10.3 ps
 r10,a2f6fb2,both,flat timing,shift,935.7,0,14.0,,,,,
+r11,19fbe3a,bws_slice_eco1,eco stage (trial),func,65.6,0,14.0,0,0,11968,21602,trial on release 1.1's slice: 44 AND2 added; frozen 44/0/0/0; 92 nets rerouted; one detailed-route call
+r11,4b50b29,bws_slice,sign-off,func,65.6,0,14.0,0,0,11968,21558,release 1.1 rebuilt by the clean make signoff; SIGNOFF PASS; layout equal to a2f6fb2's
+r11,4b50b29,bws_top,sign-off,func,69.9,0,13.6,1,0,130415,11698,release 1.1 rebuilt; SIGNOFF PASS; layout equal to a2f6fb2's
+r11,4b50b29,bws_slice_eco1,sign-off,func,65.6,0,14.0,0,0,11968,21602,eco 1 SIGNOFF PASS (clean make signoff); 44 cells added; 92 nets rerouted; power 26.868 mW; IR 0.437/0.389 %
+r11,4b50b29,bws_slice_eco1,sign-off,shift,7688.9,0,14.0,0,0,11968,21602,
+r11,4b50b29,bws_top_eco1,sign-off,func,69.9,0,13.6,,0,130415,11698,eco 1 SIGNOFF PASS; release 1.1's top layout with the eco slice; power 217.413 mW; IR 0.844/0.880 %
+r11,4b50b29,bws_top_eco1,sign-off,shift,935.7,0,13.6,,0,130415,11698,
+r11,4b50b29,both,flat timing eco 1,func,65.6,0,14.0,,,,,port registers 21.7/16.5 ps from mean (SS/FF); ctl_clk +7.8/+10.3 ps
+r11,4b50b29,both,flat timing eco 1,shift,935.7,0,14.0,,,,,

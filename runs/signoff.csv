@@ -15,6 +15,22 @@ bws_slice,setup_slack_ns,0.065635
 bws_slice,synth_cells,19593
 bws_slice,timed_endpoints,22896
 bws_slice,wire_length_um,132802
+bws_slice_eco1,bench_link_cycles,192
+bws_slice_eco1,bench_refresh_cycles,136
+bws_slice_eco1,bench_virus_from_ns,2406
+bws_slice_eco1,bench_virus_to_ns,2534
+bws_slice_eco1,cell_area_um2,3781.51
+bws_slice_eco1,core_area_um2,11278.6
+bws_slice_eco1,die_area_um2,11968.2
+bws_slice_eco1,excepted_endpoints,0
+bws_slice_eco1,exceptions,4
+bws_slice_eco1,hold_slack_ns,0.013975
+bws_slice_eco1,period_ns,1
+bws_slice_eco1,power_mw,26.8678
+bws_slice_eco1,setup_slack_ns,0.065635
+bws_slice_eco1,synth_cells,19673
+bws_slice_eco1,timed_endpoints,22896
+bws_slice_eco1,wire_length_um,132924
 bws_top,bench_link_cycles,192
 bws_top,bench_refresh_cycles,136
 bws_top,bench_slot_latency_cycles,6
@@ -33,3 +49,21 @@ bws_top,setup_slack_ns,0.069926
 bws_top,synth_cells,6878
 bws_top,timed_endpoints,11222
 bws_top,wire_length_um,147727
+bws_top_eco1,bench_link_cycles,192
+bws_top_eco1,bench_refresh_cycles,136
+bws_top_eco1,bench_slot_latency_cycles,6
+bws_top_eco1,bench_virus_from_ns,8393
+bws_top_eco1,bench_virus_to_ns,8521
+bws_top_eco1,cell_area_um2,1874.13
+bws_top_eco1,core_area_um2,127592
+bws_top_eco1,die_area_um2,130415
+bws_top_eco1,excepted_endpoints,24
+bws_top_eco1,exceptions,8
+bws_top_eco1,hold_slack_ns,0.013585
+bws_top_eco1,max_delays_ns,1
+bws_top_eco1,period_ns,1
+bws_top_eco1,power_mw,217.413
+bws_top_eco1,setup_slack_ns,0.069929
+bws_top_eco1,synth_cells,6878
+bws_top_eco1,timed_endpoints,11222
+bws_top_eco1,wire_length_um,147727
