@@ -291,6 +291,19 @@ keep-out check. ``make eco1-handoff`` wrote 28 files to
 ``build/eco1/handoff``, whose manifest names eco 1 and release 1.1's commit
 83bd882, and its read-back passed 16 of 16.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ad90d31, which holds this record. ``signoff run
+--release`` on a clone of it in the work area, reading the layouts and
+sign-off runs of the clean run, gave SIGNOFF PASS for ``bws_slice_eco1``
+(30 checks, lock and record included) and for ``bws_top_eco1`` (31 checks,
+lock, levels, frozen and record included). The excerpts are
+``runs/r11_release_bws_slice_eco1.txt`` and
+``runs/r11_release_bws_top_eco1.txt``. ``make ci`` on a clean clone of
+ad90d31 with an empty home folder passed 12 of 12 checks in 696 s, while
+the top's release run shared the machine.
+
 The picture
 -----------
 
