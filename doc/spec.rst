@@ -101,12 +101,17 @@ Weight quantization
 
     p      = acc' + (cal_phase << 21)                          mod 2^32
     phase  = ((p + 2^25) >> 26) mod 64
-    gain   = min(31, taper + cal_gain)
+    gain   = min(28, taper + cal_gain)
     enable = pos_enable & sweep_enable
     weight = enable ? {1, gain[4:0], phase[5:0]} : 0            12 bits
 
 A disabled element is sent as the all-zero weight. ``sweep_enable`` is
-defined under Start-up below.
+defined under Start-up below. Gain codes 29 to 31 are the beamformer ICs'
+own test settings and are never sent, so a sum of 28 or more is sent as 28.
+This ceiling is release 2.1's. Release 2.0 limits the gain to 31 and sends
+codes up to 31. The ceiling is applied where the sweep control copies a
+link's gain into ``enable_gain_group``, so both lanes' weights of a word see
+it at ``LANES = 2`` too.
 
 Frame order
 ~~~~~~~~~~~
@@ -653,6 +658,45 @@ no repair resizes or removes it. With their outputs open they drive
 nothing, so equivalence, scan and timing do not see them, and layout
 versus schematic compares them as ordinary cells.
 
+Eco 2: the gain ceiling on spare gates
+---------------------------------------
+
+Release 2.1 makes the gain ceiling on release 2.0's routed slice with
+metal and vias only. ``min(28, g)`` differs from ``g`` only in bits 1 and 0,
+which are cleared when bits 4, 3 and 2 are all set. Each link's logic takes
+the D nets of ``enable_gain_group[k][4:0]``, which carry ``gain_current``'s
+true value behind an inverter, and drives the D pins of bits 1 and 0:
+
+===================== ============ =====================================
+Gate                  Function     Inputs
+===================== ============ =====================================
+AND2x2                ``high``     gain 4, gain 3
+NAND2x1               ``below``    ``high``, gain 2
+AO22x1                gain 1 out   gain 1 and ``below`` on both pairs
+OAI21x1               gain 0 out   gain 0 on A1 and A2, ``below`` on B
+INVx1                 gain 0 out   the OAI21's output
+===================== ============ =====================================
+
+Every input of a used gate is on a functional net, so none stays on the
+tie net, and no existing cell is left without a load. A group holds one gate
+of each kind, so each link takes a group of its own. The groups are chosen
+by hand as the nearest free group to the link's registers: link 0 takes
+group 5, link 1 group 9, link 2 group 0 and link 3 group 11, at most about
+21 um from the registers. Each used group keeps BUFx2, NOR2x1, OR2x2, XOR2x1
+and AOI21x1 on its tie net, and the other 15 groups are untouched.
+
+The stage rewires the spares on the routed database and takes the wiring
+off every touched net (the five gain nets, the five new nets and the
+group's tie net, 11 a link, 44 in all). It then routes those nets in a
+scratch copy read from DEF, in which every other net is made special with
+its wires as special wiring, so that the router treats it as fixed and
+leaves it as drawn. The changed nets are routed on M1 to M4, with one
+detailed-route call, and their wiring is spliced into the patched DEF.
+M5, V5 and M6 stay as release 2.0 drew them. The stage stops on a used input
+still on its tie net, on a change to any cell but a spare or the planned D
+pins, on a touched net that has wiring on M5, V5 or M6, on overflow in the
+global route and on router violations.
+
 RTL freeze
 ----------
 
@@ -669,3 +713,8 @@ codes with the enable bit 0. Release 1.2 is release 1.1 with the all-zero
 weight made as an eco on its routed layouts, by a patch to a copy of its
 sources and a script on its routed slice, both kept in its own commit.
 Release 2.0 is a new implementation of release 1.2's function at 1.1 GHz.
+Release 2.1 is release 2.0 with the gain ceiling of 28, made as an eco by
+metal and via masks only on release 2.0's routed slice. Its patch to a copy
+of the sources and its script are built beside release 2.0 by the same
+``make signoff``, and the top's layout is release 2.0's, merged again with
+the new slice.
