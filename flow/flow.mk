@@ -153,3 +153,52 @@ build/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_powe
 .PHONY: macro-views
 macro-views: $(SRAM_POWER_VIEWS)
 
+
+# eco 2 on release 2.0's routed slice: the gain ceiling, made on spare gates with metal and vias only
+ECO2_SLICE := build/eco2/bws_slice
+ECO2_TOP := build/eco2/bws_top
+ECO2_PARASITICS := build/signoff/bws_slice/parasitics
+ECO2_VIEWS := $(ECO2_SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(ECO2_SLICE)/views/bws_slice_$(corner).lib)
+ECO2_STAGE := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_final.tcl eco/eco2_spares.txt
+
+# the spares are rewired on the database, the changed nets routed in a scratch copy whose other nets are held
+# as special wiring, and their wiring spliced into the patched DEF, which becomes the eco's database
+$(ECO2_SLICE)/final.odb $(ECO2_SLICE)/final.def $(ECO2_SLICE)/final.v $(ECO2_SLICE)/final.spef: $(SLICE)/final.odb $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef $(ECO2_STAGE)
+	mkdir -p $(ECO2_SLICE)
+	$(call layout_step,bws_slice,flow/eco2.tcl,$(ECO2_SLICE)/eco2.log,BUILD_DIR=$(ECO2_SLICE) ECO_BASE=$(SLICE) ECO_PARASITICS=$(ECO2_PARASITICS) ECO2_PLAN=eco/eco2_spares.txt)
+	grep "^eco2:" $(ECO2_SLICE)/eco2.log | grep -v "drawn on"
+	$(call layout_step,bws_slice,flow/eco2_route.tcl,$(ECO2_SLICE)/eco2_route.log,BUILD_DIR=$(ECO2_SLICE))
+	grep "^eco2_route:" $(ECO2_SLICE)/eco2_route.log
+	$(PYTHON) flow/eco2_splice.py --patched $(ECO2_SLICE)/eco2_edit.def --routed $(ECO2_SLICE)/eco2_routed.def \
+	  --nets $(ECO2_SLICE)/eco2_nets.txt --out $(ECO2_SLICE)/eco2_spliced.def
+	$(call layout_step,bws_slice,flow/eco2_final.tcl,$(ECO2_SLICE)/eco2_final.log,BUILD_DIR=$(ECO2_SLICE))
+	grep -A5 "^eco2_final:" $(ECO2_SLICE)/eco2_final.log
+
+$(ECO2_SLICE)/final.gds: $(ECO2_SLICE)/final.def flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --def $< --out $@ > $(ECO2_SLICE)/8_gds.log 2>&1 || { tail -20 $(ECO2_SLICE)/8_gds.log; exit 1; }
+	tail -1 $(ECO2_SLICE)/8_gds.log
+
+$(ECO2_SLICE)/views/bws_slice.lef: $(ECO2_SLICE)/final.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(ECO2_SLICE)/5_abstract.log,BUILD_DIR=$(ECO2_SLICE))
+
+$(ECO2_SLICE)/views/bws_slice_%.lib $(ECO2_SLICE)/views/bws_slice_%.latency: $(ECO2_SLICE)/final.odb flow/abstract.tcl
+	$(call layout_step,bws_slice,flow/abstract.tcl,$(ECO2_SLICE)/5_abstract_$*.log,BUILD_DIR=$(ECO2_SLICE) CORNER=$*)
+
+# the top's layout stays as released; only its GDS takes the new slice
+$(ECO2_TOP)/final.gds: $(TOP)/final.def $(ECO2_SLICE)/final.gds $(ECO2_SLICE)/views/bws_slice.lef flow/gds_merge.py
+	mkdir -p $(ECO2_TOP)
+	$(PYTHON) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEFS) $(ECO2_SLICE)/views/bws_slice.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(ECO2_SLICE)/final.gds) --def $< --out $@ > $(ECO2_TOP)/8_gds.log 2>&1 || { tail -20 $(ECO2_TOP)/8_gds.log; exit 1; }
+	tail -1 $(ECO2_TOP)/8_gds.log
+
+# the eco slice with its used spares marked, drawn by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+$(ECO2_SLICE)/final_small.png: $(ECO2_SLICE)/final.gds flow/eco2_picture.py eco/eco2_spares.txt
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco2_picture.py --gds $< --def $(ECO2_SLICE)/final.def --spares eco/eco2_spares.txt --out $@
+
+.PHONY: eco2-slice eco2-views eco2-top eco2-picture
+eco2-slice: $(ECO2_SLICE)/final.gds
+eco2-views: $(ECO2_VIEWS)
+eco2-top: $(ECO2_TOP)/final.gds
+eco2-picture: $(ECO2_SLICE)/final_small.png

@@ -401,7 +401,23 @@ if {$scan_count == 0} {
   miss "no scan flops"
 }
 
-# spare gates: inputs on their group's tie cell, outputs open, under 1% of the cells, near every unit register
+# spare gates: inputs on their group's tie cell, outputs open, under 1% of the cells, near every unit register;
+# after a metal-only change the used ones are held to its plan instead
+array set planned {}
+if {[info exists ::env(SPARE_PLAN)]} {
+  foreach line [split [read [open $::env(SPARE_PLAN)]] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    if {[llength $line] < 6} {
+      miss "unparsed line in $::env(SPARE_PLAN): $line"
+      continue
+    }
+    set planned([lindex $line 2]) [list [lindex $line 3] [lrange $line 5 end]]
+  }
+  puts "check: [array size planned] spares used by the plan in $::env(SPARE_PLAN)"
+  if {[array size planned] == 0} {
+    miss "no used spare in $::env(SPARE_PLAN)"
+  }
+}
 set cell_count 0
 set spare_count 0
 array set group_x {}
@@ -415,7 +431,26 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
   incr spare_count
+  if {[info exists planned([$inst getName])]} {
+    lassign $planned([$inst getName]) planned_master planned_pins
+    if {$master_name ne $planned_master} {
+      miss "used spare [$inst getName] is $master_name, the plan has $planned_master"
+    }
+    foreach pair $planned_pins {
+      lassign [split $pair =] pin planned_net
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      if {$net ne $planned_net} {
+        miss "used spare [$inst getName] pin $pin is on '$net', the plan has $planned_net"
+      }
+    }
+    unset planned([$inst getName])
+    set used_spare 1
+  } else {
+    set used_spare 0
+  }
   foreach iterm [$inst getITerms] {
+    if {$used_spare} break
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
       set driver ""
@@ -443,6 +478,9 @@ foreach inst [$block getInsts] {
   incr group_x($group) $x
   incr group_y($group) $y
   incr group_size($group)
+}
+foreach name [array names planned] {
+  miss "planned spare $name is not in the layout"
 }
 set spare_share [expr {$cell_count ? 100.0 * $spare_count / $cell_count : 0.0}]
 puts [format "check: %d spare cells in %d groups, %.2f %% of %d cells" $spare_count [array size group_size] $spare_share $cell_count]
