@@ -679,13 +679,16 @@ INVx1                 gain 0 out   the OAI21's output
 
 Every input of a used gate is on a functional net, so none stays on the
 tie net, and no existing cell is left without a load. A group holds one gate
-of each kind, so each link takes a group of its own. The groups are chosen
-by hand as the nearest free group to the link's registers: link 0 takes
-group 5, link 1 group 9, link 2 group 0 and link 3 group 11, at most about
-21 um from the registers. Each used group keeps BUFx2, NOR2x1, OR2x2, XOR2x1
-and AOI21x1 on its tie net, and the other 15 groups are untouched.
+of each kind, so each link takes a group of its own, and gives up its
+inverter and AO22x1, which are the only mux a group can make. The groups are
+chosen by hand near the link's registers, leaving group 9 whole, because it
+is the nearest to the lanes' weight registers: link 0 takes group 17, link 1
+group 0, link 2 group 11 and link 3 group 5, at most about 26 um from the
+registers. Each used group keeps BUFx2, NOR2x1, OR2x2, XOR2x1 and AOI21x1 on
+its tie net, and the other 15 groups are untouched.
 
-The stage rewires the spares on the routed database and takes the wiring
+The stage starts only from release 2.0's routed slice, which it checks by
+the sha256 of its database and DEF. It rewires the spares and takes the wiring
 off every touched net (the five gain nets, the five new nets and the
 group's tie net, 11 a link, 44 in all). It then routes those nets in a
 scratch copy read from DEF, in which every other net is made special with
@@ -695,7 +698,9 @@ detailed-route call, and their wiring is spliced into the patched DEF.
 M5, V5 and M6 stay as release 2.0 drew them. The stage stops on a used input
 still on its tie net, on a change to any cell but a spare or the planned D
 pins, on a touched net that has wiring on M5, V5 or M6, on overflow in the
-global route and on router violations.
+global route and on router violations. The kit's LEFs carry no antenna
+rules, so the router's antenna check has nothing to judge and is not counted
+as a check.
 
 RTL freeze
 ----------
@@ -703,7 +708,10 @@ RTL freeze
 The RTL of release 2.0 starts from that of release 1.2 with the all-zero
 weight of a disabled element in ``bws_phase_lane``. An RTL change needs a
 reason from a report, a review or a failing test, and keeps the function
-that the locked benches check.
+that the locked benches check. Release 2.1's gain ceiling changes that
+function on purpose, so it is made only in the patched copy of the sources,
+whose model and benches carry the new rule, while the locked benches keep
+checking release 2.0.
 
 Releases
 --------

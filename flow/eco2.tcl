@@ -5,7 +5,28 @@ set start [clock seconds]
 # release 2.0's routed slice and its sign-off parasitics
 set base_dir $::env(ECO_BASE)
 set parasitics_dir $::env(ECO_PARASITICS)
+set fault ""
+if {[info exists ::env(ECO2_FAULT)]} {
+  set fault $::env(ECO2_FAULT)
+}
 file mkdir $build_dir
+
+# The change is made on release 2.0's layout exactly, and the sign-off of the eco starts from the same files, so a
+# rebuild that differs in one wire or cell stops here.
+foreach line [split [read [open $::env(ECO2_BASE_HASHES)]] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  lassign $line expected name
+  set file $base_dir/$name
+  if {$fault eq "changed_base" && $name eq "final.odb"} {
+    set file $base_dir/6_eco.odb
+  }
+  set found [lindex [exec sha256sum $file] 0]
+  if {$found ne $expected} {
+    puts "eco2: guard: $base_dir/$name is not release 2.0's slice (sha256 $found, expected $expected)"
+    exit 1
+  }
+}
+puts "eco2: the start is release 2.0's slice (final.odb and final.def by sha256)"
 read_db $base_dir/final.odb
 define_corners slow fast
 foreach corner {slow fast} {
@@ -24,14 +45,11 @@ foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -format slack_only -digits 1
   report_checks -path_delay min -corner $corner -format slack_only -digits 1
 }
-set fault ""
-if {[info exists ::env(ECO2_FAULT)]} {
-  set fault $::env(ECO2_FAULT)
-}
 
-# Each link's gain goes through one spare group. The groups were picked by hand as the nearest free group to the
-# link's enable_gain_group registers, and no two links can share one, because a group holds one gate of a kind.
-set link_group {0 5 1 9 2 0 3 11}
+# Each link's gain goes through one spare group of its own, because a group holds one gate of a kind. The groups
+# were picked by hand near the link's enable_gain_group registers, leaving group 9 whole: it is the nearest to the
+# lanes' weight registers, and each used group gives up its inverter and AO22, the only mux that a group can make.
+set link_group {0 17 1 0 2 11 3 5}
 
 # gain nets of each link: the D nets of enable_gain_group, which carry gain_current's true value
 set block [ord::get_db_block]
@@ -107,6 +125,16 @@ proc net_layers {net} {
 }
 set held_layers {M5 V5 M6}
 
+# a bad input for the guard below: a clock net, routed on M4 to M6, among the nets to route
+if {$fault eq "held_layer"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact [net_layers $net] M5] >= 0} {
+      set held_layer_net $net
+      break
+    }
+  }
+}
+
 set touched_nets {}
 set plan_lines {}
 set d_pins {}
@@ -161,6 +189,9 @@ foreach {link group} $link_group {
     lappend touched_nets $link_net($role)
   }
   lappend touched_nets $tie_net
+}
+if {$fault eq "held_layer"} {
+  lappend touched_nets $held_layer_net
 }
 if {$fault eq "resized_cell"} {
   set victim [$block findInst [lindex $d_pins 0]]

@@ -159,13 +159,13 @@ ECO2_SLICE := build/eco2/bws_slice
 ECO2_TOP := build/eco2/bws_top
 ECO2_PARASITICS := build/signoff/bws_slice/parasitics
 ECO2_VIEWS := $(ECO2_SLICE)/views/bws_slice.lef $(foreach corner,slow typical fast,$(ECO2_SLICE)/views/bws_slice_$(corner).lib)
-ECO2_STAGE := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_final.tcl eco/eco2_spares.txt
+ECO2_STAGE := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_final.tcl eco/eco2_spares.txt eco/eco2_base.sha256
 
 # the spares are rewired on the database, the changed nets routed in a scratch copy whose other nets are held
 # as special wiring, and their wiring spliced into the patched DEF, which becomes the eco's database
 $(ECO2_SLICE)/final.odb $(ECO2_SLICE)/final.def $(ECO2_SLICE)/final.v $(ECO2_SLICE)/final.spef: $(SLICE)/final.odb $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef $(ECO2_STAGE)
 	mkdir -p $(ECO2_SLICE)
-	$(call layout_step,bws_slice,flow/eco2.tcl,$(ECO2_SLICE)/eco2.log,BUILD_DIR=$(ECO2_SLICE) ECO_BASE=$(SLICE) ECO_PARASITICS=$(ECO2_PARASITICS) ECO2_PLAN=eco/eco2_spares.txt)
+	$(call layout_step,bws_slice,flow/eco2.tcl,$(ECO2_SLICE)/eco2.log,BUILD_DIR=$(ECO2_SLICE) ECO_BASE=$(SLICE) ECO_PARASITICS=$(ECO2_PARASITICS) ECO2_PLAN=eco/eco2_spares.txt ECO2_BASE_HASHES=eco/eco2_base.sha256)
 	grep "^eco2:" $(ECO2_SLICE)/eco2.log | grep -v "drawn on"
 	$(call layout_step,bws_slice,flow/eco2_route.tcl,$(ECO2_SLICE)/eco2_route.log,BUILD_DIR=$(ECO2_SLICE))
 	grep "^eco2_route:" $(ECO2_SLICE)/eco2_route.log

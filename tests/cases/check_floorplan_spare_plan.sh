@@ -9,7 +9,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failures=0
 
-sed 's/^\(0 5 spare_5_2 .* B=\)[^ ]*/\1_06762_/' "$plan" > "$work/wrong_net.txt"
+sed 's/^\(0 17 spare_17_2 .* B=\)[^ ]*/\1_06762_/' "$plan" > "$work/wrong_net.txt"
 if cmp -s "$plan" "$work/wrong_net.txt"; then
   echo "FAIL: the wrong_net case left $plan unchanged"
   exit 1
@@ -17,8 +17,8 @@ fi
 
 for case in no_plan wrong_net; do
   case $case in
-    no_plan) extra=""; expected="spare spare_5_2 input B is not held by spare_5_tie" ;;
-    wrong_net) extra="SPARE_PLAN=$work/wrong_net.txt"; expected="used spare spare_5_2 pin B is on '_06761_', the plan has _06762_" ;;
+    no_plan) extra=""; expected="spare spare_17_2 input B is not held by spare_17_tie" ;;
+    wrong_net) extra="SPARE_PLAN=$work/wrong_net.txt"; expected="used spare spare_17_2 pin B is on '_06761_', the plan has _06762_" ;;
   esac
   env $extra DEF="$def" DESIGN=bws_slice ${OPENROAD:-openroad} -exit scripts/check_floorplan.tcl > "$work/$case.log" 2>&1
   status=$?
