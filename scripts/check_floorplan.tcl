@@ -403,7 +403,7 @@ if {$scan_count == 0} {
 
 # spare gates: inputs on their group's tie cell, outputs open, under 1% of the cells, near every unit register;
 # after a metal-only change the used ones are held to its plan instead
-array set planned {}
+array set spare_plan {}
 if {[info exists ::env(SPARE_PLAN)]} {
   foreach line [split [read [open $::env(SPARE_PLAN)]] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue
@@ -411,10 +411,10 @@ if {[info exists ::env(SPARE_PLAN)]} {
       miss "unparsed line in $::env(SPARE_PLAN): $line"
       continue
     }
-    set planned([lindex $line 2]) [list [lindex $line 3] [lrange $line 5 end]]
+    set spare_plan([lindex $line 2]) [list [lindex $line 3] [lrange $line 5 end]]
   }
-  puts "check: [array size planned] spares used by the plan in $::env(SPARE_PLAN)"
-  if {[array size planned] == 0} {
+  puts "check: [array size spare_plan] spares used by the plan in $::env(SPARE_PLAN)"
+  if {[array size spare_plan] == 0} {
     miss "no used spare in $::env(SPARE_PLAN)"
   }
 }
@@ -431,8 +431,8 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
   incr spare_count
-  if {[info exists planned([$inst getName])]} {
-    lassign $planned([$inst getName]) planned_master planned_pins
+  if {[info exists spare_plan([$inst getName])]} {
+    lassign $spare_plan([$inst getName]) planned_master planned_pins
     if {$master_name ne $planned_master} {
       miss "used spare [$inst getName] is $master_name, the plan has $planned_master"
     }
@@ -444,7 +444,7 @@ foreach inst [$block getInsts] {
         miss "used spare [$inst getName] pin $pin is on '$net', the plan has $planned_net"
       }
     }
-    unset planned([$inst getName])
+    unset spare_plan([$inst getName])
     set used_spare 1
   } else {
     set used_spare 0
@@ -479,7 +479,7 @@ foreach inst [$block getInsts] {
   incr group_y($group) $y
   incr group_size($group)
 }
-foreach name [array names planned] {
+foreach name [array names spare_plan] {
   miss "planned spare $name is not in the layout"
 }
 set spare_share [expr {$cell_count ? 100.0 * $spare_count / $cell_count : 0.0}]
