@@ -6,10 +6,12 @@ below was worked through a concrete case. The table keeps the failing case,
 its severity, the fix and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, and S1 to S5 from a second
 review of the same plan. E1 to E13 come from the review of the plan for eco
-1, which release 1.2 made, and F1 to F10 from the review of the plan for
-release 2.0 at 1.1 GHz. Each of these reviews was given only the
-specification, the interface document and the plan of its release. The
-runs that E1 to E13 name are those of release 1.2's own commit.
+1, which release 1.2 made, F1 to F10 from the review of the plan for
+release 2.0 at 1.1 GHz, and G1 to G7 from the review of the plan for eco 2,
+which release 2.1 makes. Each of these reviews was given only the
+specification, the interface document and the plan of its release, and for
+eco 2 the spare gates' places as well. The runs that E1 to E13 name are
+those of release 1.2's own commit.
 
 First review
 ------------
@@ -409,4 +411,94 @@ e16ab77 (records r13 and r14), in which each passed.
      - none
      - sign-off slack, crossings, equiv and lvs of both levels; flat
        timing
+
+Eco 2 review
+------------
+
+The plan of eco 2 (the gain ceiling of 28 on release 2.0's spare gates) was
+reviewed while its patch was being written, and every fix below went in
+before the clean make signoff that record r15 describes. The runs named in
+the last column are those of that make signoff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Taper 20 and calibration gain 10 give gain 30 (byte 0xF8) under
+       the specification, but the eco sends 28 (0xF0). The specification
+       kept ``min(31, ...)``, had no release 2.1, and its RTL freeze asks
+       an RTL change to keep the function of the locked benches.
+     - medium
+     - The specification gives ``min(28, ...)`` as release 2.1's rule and
+       says that release 2.0 sends codes up to 31, lists release 2.1, and
+       keeps the new rule to the patched copy, whose model and benches
+       carry it, while the locked benches keep checking release 2.0. The
+       interface and integration notes say the same.
+     - bench of ``bws_slice_eco2`` and ``bws_top_eco2`` on the patched
+       copy; bench of ``bws_slice`` and ``bws_top`` on release 2.0
+   * - G2
+     - The stage starts from release 2.0's slice as make rebuilds it,
+       while the slice's ``[frozen]`` start is release 2.0's layout. With
+       exactly 44 nets rerouted against a bound of 44, one wire that the
+       rebuild draws differently fails the count.
+     - medium
+     - Both read the same rebuilt files in one make signoff, and the stage
+       stops unless the database and DEF carry release 2.0's sha256,
+       which the clean make signoff of e16ab77 gave. The committed list of
+       used spares and nets also stops it on a renamed net.
+     - ``tests/cases/eco2_guards.sh`` (case ``changed_base``); sign-off
+       frozen of ``bws_slice_eco2``
+   * - G3
+     - The D nets of ``enable_gain_group`` carry ``gain_current``'s true
+       value only if synthesis kept that register's polarity. Stored
+       inverted, gains 0 to 2 would become 3 and 29 to 31 would pass.
+     - low
+     - None needed: synthesis keeps every register's polarity, which the
+       equivalence of the eco netlist with the patched RTL's synthesis
+       proves register by register.
+     - sign-off equiv, rtl and gatesim of ``bws_slice_eco2``
+   * - G4
+     - Groups 9, 0 and 5 are the three nearest to the lanes' weight
+       registers. Using all three takes their only inverter and AO22, the
+       mux pair, and the nearest mux left is then 32 to 41 um from those
+       registers.
+     - low
+     - Links take groups 17, 0, 11 and 5, so group 9 stays whole, at a
+       longest distance of about 26 um instead of 21 um. The new D paths
+       keep over 480 ps of setup slack.
+     - eco plan in record r15; sign-off slack of ``bws_slice_eco2``
+   * - G5
+     - The kit's LEFs carry no antenna rules, so an antenna check of the
+       new nets (about 30 um each on M2 to M4) reports zero whatever their
+       shape.
+     - low
+     - The antenna check is written down as not run for want of rules, in
+       the specification, the record and the README, not as a pass.
+     - sign-off antenna (N/A, no rules in the kit)
+   * - G6
+     - The plan gave straight-line distances to the groups. The routed
+       nets are at least the Manhattan length, about 29 um for the
+       longest.
+     - low
+     - None in the design: at 30 um each way the review's estimate of the
+       slack was still about +430 ps at SS.
+     - new D path slacks in record r15
+   * - G7
+     - Items worked with no fault: sums 0 to 62 against ``min(28, sum)``
+       in a model of the five gates, a disabled element with sum 62
+       (0x000), ``LANES = 2`` and its hold register, a handover at a slot
+       boundary, hold at FF without buffers (at least +33 ps estimated),
+       the choice of one group a link, scan shift and capture, every
+       ``[frozen]`` key and the count of 44 nets, and the slice's views
+       at the top.
+     - none
+     - none
+     - sign-off bench, slack, frozen and levels of both eco
+       configurations; scan shift of the eco netlists
 

@@ -23,6 +23,14 @@ levels. The record comparison did not apply at either level, because the
 run wrote its figures to the sign-off record (``--record``) instead of
 comparing them. All 19 own checks of the run passed.
 
+Release 2.1 is release 2.0 with one functional change, made on release
+2.0's routed slice with metal and via masks only: the gain code is at most
+28, because codes 29 to 31 are the beamformer ICs' own test settings.
+Release 2.0 sends codes up to 31. Every cell of the slice, its place and
+its fill are release 2.0's, and so is the top's whole layout, whose GDS is
+merged again with the new slice. The section Release 2.1 below gives what
+changed at the block's pins and in its views.
+
 Release 1.2 (commit ad90d31) is release 1.1 at 1.0 GHz with an eco on its
 routed layouts that sends a disabled element as the all-zero weight. It
 keeps release 1.1's pins, outline and clock tree. Its own commit holds its
@@ -403,6 +411,39 @@ Group Slice, x / y     Top, x / y
 ===== ================ ================
 
 The top's groups lie in the fence of its own logic.
+
+Release 2.1
+-----------
+
+Release 2.1 limits the gain code to 28 (the interface, section Slice
+ports). The change is made on the slice's spare gates with metal and vias
+only, so the slice's cells, places, fill, pins, outline, clock tree, and
+its M5, V5 and M6 are release 2.0's, and so is the whole layout of the top.
+Only M1 to M4 and the vias below V5 of the slice change, on 44 nets. The
+slice's base layers and the top's masks can be reused from release 2.0.
+
+The eco uses 20 spare gates of the slice, five in each of groups 17, 0, 11
+and 5 (record r15 in ``runs/`` lists each gate and its nets). Those groups
+keep BUFx2, NOR2x1, OR2x2, XOR2x1 and AOI21x1 and no longer make a mux.
+The other 15 groups of the slice and all six of the top are whole.
+
+``make eco2-handoff`` writes release 2.1's views into ``build/eco2/handoff``
+in the layout of the table under Hand-off views, from the eco slice's
+layout, the top's release 2.0 layout merged again with it, and the two eco
+sign-off runs. Against release 2.0's views:
+
+* The slice LEF has the same pins, shapes, obstructions and size. Its
+  supply pins VDD and VSS are written first instead of last, because the
+  eco's database is read back from DEF, which lists them first.
+* The slice's Liberty views are written from the eco's own extraction.
+  The slow and fast views have the same tables, and their values differ
+  by at most 0.44 ps and 0.21 ps, from the slightly different coupling of
+  the rerouted nets and of a database read back from DEF. The typical view
+  shares its table templates differently, so it was not compared value by
+  value.
+* The slice netlist holds the same cells, with the 20 gates connected.
+* The top's GDS holds the eco slice. The top's DEF, netlist and SPEF are
+  release 2.0's.
 
 SRAM models
 -----------
