@@ -55,3 +55,11 @@ r13,e16ab77,bws_top,sign-off,func,17.3,0,14.7,0,0,131415,11684,SIGNOFF PASS; blo
 r13,e16ab77,bws_top,sign-off,shift,843.4,0,14.7,0,0,131415,11684,
 r13,e16ab77,both,flat timing,func,25.9,0,13.1,,,,,port registers 21.5/22.4 ps from mean (SS/FF); ctl_clk -6.5/+3.3 ps
 r13,e16ab77,both,flat timing,shift,843.4,0,13.1,,,,,
+r15,6325b28,bws_slice,eco stage,func,483.1,0,55.6,0,0,,20,eco 2: new D paths on the stage's extraction; 20 spares used; 44 nets routed on M1-M4
+r15,6325b28,bws_slice_eco2,sign-off,func,74.4,0,13.1,0,0,12067,22513,SIGNOFF PASS; frozen 0 added/removed/moved/resized; 44 nets rerouted; M5/V5/M6 unchanged; power 28.616 mW; IR 0.500/0.480 %
+r15,6325b28,bws_slice_eco2,sign-off,shift,7738.1,0,13.1,0,0,12067,22513,
+r15,6325b28,bws_top_eco2,sign-off,func,17.3,0,14.7,0,0,131415,11684,SIGNOFF PASS; frozen 0 added; 0 nets rerouted; block power 231.531 mW; IR 0.906/0.924 %
+r15,6325b28,bws_top_eco2,sign-off,shift,843.4,0,14.7,0,0,131415,11684,
+r15,6325b28,both,flat timing,func,25.6,0,13.1,,,,,eco 2 slice; port registers 21.5/22.4 ps from mean (SS/FF); ctl_clk -6.5/+3.3 ps
+r15,6325b28,both,flat timing,shift,843.4,0,13.1,,,,,eco 2 slice
+r15,6325b28,both,sign-off,func,17.3,0,13.1,0,0,,,release 2.0 rebuilt in the same run: bws_slice and bws_top SIGNOFF PASS with r13's figures
