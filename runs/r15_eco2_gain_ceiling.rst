@@ -292,6 +292,17 @@ failing cases, the eco's among them, all failed as they must.
 ``runs/bws_slice_eco2_final.png`` is the eco slice with its 20 used spares
 in red, over M4 to M6.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit c624934, which holds this record. ``signoff run
+--release`` on a clone of it, reading the layouts and sign-off runs of the
+clean run above, gave SIGNOFF PASS for ``bws_slice_eco2`` (30 checks, the
+lock and the record among them) and ``bws_top_eco2`` (31 checks, the lock,
+levels and record among them). The excerpts are
+``runs/r15_release_bws_slice_eco2.txt`` and
+``runs/r15_release_bws_top_eco2.txt``.
+
 Open
 ----
 
