@@ -303,6 +303,11 @@ levels and record among them). The excerpts are
 ``runs/r15_release_bws_slice_eco2.txt`` and
 ``runs/r15_release_bws_top_eco2.txt``.
 
+``make ci``, which now runs the lock, design, bench, coverage and mutant
+checks of both eco configurations beside release 2.0's, passed 12 of 12
+checks in 653 s on a clean clone of commit 67c8795 with an empty home
+folder, on an otherwise idle machine.
+
 Open
 ----
 
