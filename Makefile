@@ -108,7 +108,7 @@ hold-buffers:
 CASES := $(wildcard tests/cases/*.sh)
 .PHONY: check-cases
 check-cases:
-	status=0; for case in $(CASES); do if bash $$case > build/$$(basename $$case .sh).case.log 2>&1; \
+	status=0; for case in $(CASES); do if PNR=$(PNR) bash $$case > build/$$(basename $$case .sh).case.log 2>&1; \
 	  then echo "PASS $$case"; else echo "FAIL $$case, see build/$$(basename $$case .sh).case.log"; status=1; fi; done; exit $$status
 
 # hand-off views of both levels from the signed-off layouts, each read back; nothing is rebuilt here

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 work=$(mktemp -d -p "${TMPDIR:-/tmp}")
 trap 'rm -rf "$work"' EXIT
 failures=0
-pnr=${PNR:-laypnr}
+pnr=${PNR:?set PNR to the place-and-route command, as make check-cases does}
 stage="DESIGN=bws_slice THREADS=4 BUILD_DIR=$work ECO_BASE=build/bws_slice ECO_PARASITICS=build/signoff/bws_slice/parasitics ECO2_PLAN=eco/eco2_spares.txt ECO2_BASE_HASHES=eco/eco2_base.sha256"
 
 for fault in changed_base tied_input resized_cell held_layer overflow router_violations; do
