@@ -1,7 +1,7 @@
 #!/bin/bash
 # fails when a tool that the build or the checks call is missing
 missing=0
-for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator make python3 patch; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator make python3; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "required tool not found: $tool"
     missing=1

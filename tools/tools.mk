@@ -62,33 +62,3 @@ xcheck-slice: build/bws_slice/final.v
 
 xcheck-top: build/bws_top/final.v build/bws_slice/final.v
 	SIM=$(SIM) tools/reset_xcheck.sh bws_top build/bws_top/final.v build/bws_slice/final.v
-
-# eco 2: the patched copy synthesized as release 2.0's sources are, from inside the copy
-build/eco2/bws_slice/synth/bws_slice.v: build/eco2/src/patched tools/synth.tcl
-	mkdir -p $(@D)
-	cd build/eco2/src && $(SYNTH) $(CURDIR)/tools/synth.tcl bws_slice $(CURDIR)/$(@D) -threads $(THREADS) > $(CURDIR)/$(@D)/synth.log 2>&1 || { tail -20 $(CURDIR)/$(@D)/synth.log; exit 1; }
-	grep -E "FLOW-040|clock gates" $(@D)/synth.log
-
-build/eco2/bws_top/synth/bws_top.v: build/eco2/src/patched tools/synth.tcl
-	mkdir -p $(@D)
-	cd build/eco2/src && $(SYNTH) $(CURDIR)/tools/synth.tcl bws_top $(CURDIR)/$(@D) -threads $(THREADS) > $(CURDIR)/$(@D)/synth.log 2>&1 || { tail -20 $(CURDIR)/$(@D)/synth.log; exit 1; }
-	grep -E "FLOW-040|clock gates" $(@D)/synth.log
-
-.PHONY: synth-eco2
-synth-eco2: build/eco2/bws_slice/synth/bws_slice.v build/eco2/bws_top/synth/bws_top.v
-
-# scan shift and the four-state reset check on the eco netlists; the chains are release 2.0's
-.PHONY: eco2-scan-shift-slice eco2-scan-shift-top eco2-xcheck-slice eco2-xcheck-top
-eco2-scan-shift-slice: build/eco2/bws_slice/final.v build/bws_slice/scan_chains.txt
-	SIM=$(SIM) SIM_THREADS=$(THREADS) SIM_WORK=build/eco2/simscripts/bws_slice/scan_shift \
-	  tools/scan_shift.sh bws_slice build/eco2/bws_slice/final.v build/bws_slice/scan_chains.txt
-
-eco2-scan-shift-top: build/bws_top/final.v build/bws_top/scan_chains.txt build/eco2/bws_slice/final.v
-	SIM=$(SIM) SIM_THREADS=$(THREADS) SIM_WORK=build/eco2/simscripts/bws_top/scan_shift \
-	  tools/scan_shift.sh bws_top build/bws_top/final.v build/bws_top/scan_chains.txt build/eco2/bws_slice/final.v
-
-eco2-xcheck-slice: build/eco2/bws_slice/final.v
-	SIM=$(SIM) SIM_WORK=build/eco2/simscripts/bws_slice/reset_xcheck tools/reset_xcheck.sh bws_slice build/eco2/bws_slice/final.v
-
-eco2-xcheck-top: build/bws_top/final.v build/eco2/bws_slice/final.v
-	SIM=$(SIM) SIM_WORK=build/eco2/simscripts/bws_top/reset_xcheck tools/reset_xcheck.sh bws_top build/bws_top/final.v build/eco2/bws_slice/final.v
