@@ -17,15 +17,9 @@ help:
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
 	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
 	@echo "  ci                  every landing check, one line each and the totals"
-	@echo "  signoff             both levels to GDS, eco 2, the sign-off of each configuration and the own checks"
+	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
 	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
 	@echo "  handoff-check       read the views in build/handoff back against sign-off"
-	@echo "  eco2-src            copy rtl, model, tb, constraints and designs to build/eco2/src and apply the eco 2 patch"
-	@echo "  synth-eco2          synthesize both levels from the patched copy into build/eco2/LEVEL/synth"
-	@echo "  eco2-slice          eco 2 on release 2.0's routed slice, to GDS, in build/eco2/bws_slice"
-	@echo "  eco2-views, eco2-top, eco2-picture  the eco slice's views, the top GDS with it, its marked picture"
-	@echo "  eco2-handoff        the same views of eco 2 from its slice, top GDS and sign-off runs in build/eco2/handoff, read back"
-	@echo "  eco2-handoff-check  read the views in build/eco2/handoff back against eco 2's sign-off"
 	@echo "  hold-buffers        class every hold buffer of both levels by the min path it mends (build/hold_buffers)"
 	@echo "Variables: THREADS (default $(THREADS))"
 
@@ -121,34 +115,6 @@ handoff:
 
 handoff-check:
 	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff_check.sh
-
-# eco 2 from the eco slice and the top GDS merged with it, every file judged by the eco sign-off runs
-ECO2_HANDOFF ?= build/eco2/handoff
-ECO2_BASE := eco 2 (eco/eco2_gain_ceiling.patch) on release 2.0, commit 2d354be
-ECO2_RUNS := HANDOFF_SLICE_RUN=bws_slice_eco2 HANDOFF_TOP_RUN=bws_top_eco2
-.PHONY: eco2-handoff eco2-handoff-check
-eco2-handoff:
-	HANDOFF=$(ECO2_HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SLICE_DIR=$(HANDOFF_FROM)/eco2/bws_slice \
-	  HANDOFF_TOP_GDS=$(HANDOFF_FROM)/eco2/bws_top/final.gds $(ECO2_RUNS) HANDOFF_BASE="$(ECO2_BASE)" \
-	  THREADS=$(THREADS) bash scripts/handoff.sh
-
-eco2-handoff-check:
-	HANDOFF=$(ECO2_HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) $(ECO2_RUNS) THREADS=$(THREADS) bash scripts/handoff_check.sh
-
-# eco 2: release 2.0's sources stay as they are, so the patch is applied to a copy
-ECO2 := build/eco2
-ECO2_PATCH := eco/eco2_gain_ceiling.patch
-ECO2_INPUTS := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macro_models/*.sv designs/bws_slice.json designs/bws_top.json constraints/*.sdc)
-$(ECO2)/src/patched: $(ECO2_PATCH) $(ECO2_INPUTS)
-	rm -rf $(ECO2)/src
-	mkdir -p $(ECO2)/src/designs
-	cp -r rtl model tb constraints $(ECO2)/src/
-	cp designs/bws_slice.json designs/bws_top.json $(ECO2)/src/designs/
-	patch -p1 --no-backup-if-mismatch -d $(ECO2)/src < $(ECO2_PATCH)
-	touch $@
-
-.PHONY: eco2-src
-eco2-src: $(ECO2)/src/patched
 
 # landing checks: function checks of both levels, the slice flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the top's early sign-off

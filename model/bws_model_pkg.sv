@@ -87,7 +87,7 @@ package bws_model_pkg;
     p        = acc + {cal[20:10], 21'd0};
     phase    = 6'((p + 32'h0200_0000) >> 26);
     gain_sum = {1'b0, cal[9:5]} + {1'b0, cal[4:0]};
-    gain     = (gain_sum > 6'd31) ? 5'd31 : gain_sum[4:0];
+    gain     = (gain_sum > 6'd28) ? 5'd28 : gain_sum[4:0];
     return (pos_enable && sweep_enable) ? {1'b1, gain, phase} : 12'h000;
   endfunction
 

@@ -362,11 +362,12 @@ module bws_sweep_ctrl #(
       gain_sum[k] = {1'b0, cal_next[k][9:5]} + {1'b0, cal_next[k][4:0]};
   end
 
+  // gain codes 29 to 31 are the beamformer ICs' own test settings, so they are never sent
   always_ff @(posedge current_clk) begin
     for (int k = 0; k < 4; k++) begin
       pos_current[k]       <= pos_next[k];
       cal_phase_current[k] <= cal_next[k][20:10];
-      gain_current[k]      <= gain_sum[k][5] ? 5'd31 : gain_sum[k][4:0];
+      gain_current[k]      <= (gain_sum[k] > 6'd28) ? 5'd28 : gain_sum[k][4:0];
     end
   end
 

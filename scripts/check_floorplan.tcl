@@ -401,23 +401,7 @@ if {$scan_count == 0} {
   miss "no scan flops"
 }
 
-# spare gates: inputs on their group's tie cell, outputs open, under 1% of the cells, near every unit register;
-# after a metal-only change the used ones are held to its plan instead
-array set spare_plan {}
-if {[info exists ::env(SPARE_PLAN)]} {
-  foreach line [split [read [open $::env(SPARE_PLAN)]] "\n"] {
-    if {[string trim $line] eq "" || [string match "#*" $line]} continue
-    if {[llength $line] < 6} {
-      miss "unparsed line in $::env(SPARE_PLAN): $line"
-      continue
-    }
-    set spare_plan([lindex $line 2]) [list [lindex $line 3] [lrange $line 5 end]]
-  }
-  puts "check: [array size spare_plan] spares used by the plan in $::env(SPARE_PLAN)"
-  if {[array size spare_plan] == 0} {
-    miss "no used spare in $::env(SPARE_PLAN)"
-  }
-}
+# spare gates: inputs on their group's tie cell, outputs open, under 1% of the cells, near every unit register
 set cell_count 0
 set spare_count 0
 array set group_x {}
@@ -431,26 +415,7 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
   incr spare_count
-  if {[info exists spare_plan([$inst getName])]} {
-    lassign $spare_plan([$inst getName]) planned_master planned_pins
-    if {$master_name ne $planned_master} {
-      miss "used spare [$inst getName] is $master_name, the plan has $planned_master"
-    }
-    foreach pair $planned_pins {
-      lassign [split $pair =] pin planned_net
-      set iterm [$inst findITerm $pin]
-      set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-      if {$net ne $planned_net} {
-        miss "used spare [$inst getName] pin $pin is on '$net', the plan has $planned_net"
-      }
-    }
-    unset spare_plan([$inst getName])
-    set used_spare 1
-  } else {
-    set used_spare 0
-  }
   foreach iterm [$inst getITerms] {
-    if {$used_spare} break
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
       set driver ""
@@ -478,9 +443,6 @@ foreach inst [$block getInsts] {
   incr group_x($group) $x
   incr group_y($group) $y
   incr group_size($group)
-}
-foreach name [array names spare_plan] {
-  miss "planned spare $name is not in the layout"
 }
 set spare_share [expr {$cell_count ? 100.0 * $spare_count / $cell_count : 0.0}]
 puts [format "check: %d spare cells in %d groups, %.2f %% of %d cells" $spare_count [array size group_size] $spare_share $cell_count]

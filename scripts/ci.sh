@@ -27,15 +27,6 @@ run_check() {
 run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_slice &
 run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top &
 
-# the same function checks of eco 2, on the patched copy of the sources
-# At 4 cores a top's function checks take about 8 minutes and a slice's about one, so the four runs and the
-# flow ask for more than 15 cores only in the first minutes.
-run_check eco2_src make eco2-src
-if grep -q '^PASS' "$status_dir/eco2_src.status"; then
-  run_check function_slice_eco2 signoff run signoff/bws_slice_eco2.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_slice_eco2 &
-  run_check function_top_eco2 signoff run signoff/bws_top_eco2.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top_eco2 &
-fi
-
 # slice flow through placement, then its checks
 run_check place_slice make place-slice macro-views
 if grep -q '^PASS' "$status_dir/place_slice.status"; then

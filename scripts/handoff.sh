@@ -26,7 +26,7 @@ case $(basename "$handoff") in
   *) fail "HANDOFF=$handoff does not name a hand-off folder" ;;
 esac
 
-# sign-off runs and layouts, release 2.0's unless an eco names its own
+# sign-off runs and layouts of the level, unless others are named
 declare -A run=([bws_slice]=${HANDOFF_SLICE_RUN:-bws_slice} [bws_top]=${HANDOFF_TOP_RUN:-bws_top})
 slice_dir=${HANDOFF_SLICE_DIR:-$from/bws_slice}
 top_gds=${HANDOFF_TOP_GDS:-$from/bws_top/final.gds}

@@ -35,10 +35,9 @@ if ! passed layout; then
   exit 1
 fi
 
-# the slice's sign-off must stand before the top's, whose levels check reads it, and before eco 2, which reads
-# its parasitics; flat timing reads both levels' extracted netlists and parasitics from their sign-off runs
+# the slice's sign-off must stand before the top's, whose levels check reads it; flat timing reads both levels'
+# extracted netlists and parasitics from their sign-off runs
 run_check signoff_slice signoff run signoff/bws_slice.toml -j "$jobs" $signoff_args
-run_check eco2_layout make eco2-src synth-eco2 eco2-slice eco2-views eco2-top eco2-picture THREADS="$threads"
 {
   run_check signoff_top signoff run signoff/bws_top.toml -j "$jobs" $signoff_args
   run_check ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice/ir
@@ -52,29 +51,6 @@ run_check eco2_layout make eco2-src synth-eco2 eco2-slice eco2-views eco2-top ec
   done
 } &
 
-# eco 2 on release 2.0's routed slice; the eco top's frozen check starts from the export of the top that release
-# 2.0's sign-off writes, so the eco top waits for that run
-if passed eco2_layout; then
-  {
-    run_check signoff_slice_eco2 signoff run signoff/bws_slice_eco2.toml -j "$jobs" $signoff_args
-    while [ ! -f "$status_dir/signoff_top.status" ]; do
-      sleep 30
-    done
-    run_check signoff_top_eco2 signoff run signoff/bws_top_eco2.toml -j "$jobs" $signoff_args
-    run_check eco2_ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice_eco2/ir
-    run_check eco2_ir_hotspots_top python3 scripts/ir_hotspots.py --level bws_top build/signoff/bws_top_eco2/ir
-    run_check eco2_ir_instances make ir-instances SIGNOFF_SLICE=build/signoff/bws_slice_eco2 SIGNOFF_TOP=build/signoff/bws_top_eco2 \
-      SLICE_LEF=build/eco2/bws_slice/views/bws_slice.lef
-    for mode in func shift; do
-      for corner in slow fast; do
-        run_check "eco2_flat_timing_${mode}_${corner}" make flat-timing MODE="$mode" CORNER="$corner" THREADS="$threads" \
-          SIGNOFF_SLICE=build/signoff/bws_slice_eco2 SIGNOFF_TOP=build/signoff/bws_top_eco2 FLAT_WORK=build/eco2/flat_timing &
-      done
-      wait
-    done
-  } &
-fi
-
 # own checks on the routed layouts
 run_check floorplan_slice env DESIGN=bws_slice DEF=build/bws_slice/final.def openroad -exit scripts/check_floorplan.tcl
 run_check floorplan_top env DESIGN=bws_top DEF=build/bws_top/final.def openroad -exit scripts/check_floorplan.tcl
@@ -85,20 +61,8 @@ run_check scan_shift_slice make scan-shift-slice THREADS="$threads"
 run_check scan_shift_top make scan-shift-top THREADS="$threads"
 wait
 
-# the same own checks on the eco layouts; the spare check takes the gates that eco 2 used from its plan
-if passed eco2_layout; then
-  run_check eco2_floorplan_slice env DESIGN=bws_slice DEF=build/eco2/bws_slice/final.def \
-    SPARE_PLAN=eco/eco2_spares.txt openroad -exit scripts/check_floorplan.tcl
-  run_check eco2_slvt make check-slvt SLVT_DEFS="build/eco2/bws_slice/final.def build/bws_top/final.def"
-  run_check eco2_reset_xcheck_slice make eco2-xcheck-slice THREADS="$threads"
-  run_check eco2_reset_xcheck_top make eco2-xcheck-top THREADS="$threads"
-  run_check eco2_scan_shift_slice make eco2-scan-shift-slice THREADS="$threads"
-  run_check eco2_scan_shift_top make eco2-scan-shift-top THREADS="$threads"
-fi
-
-# hand-off views from the signed-off layouts, each read back: release 2.0's and the eco's
+# hand-off views from the signed-off layouts, each read back
 run_check handoff make handoff THREADS="$threads"
-run_check eco2_handoff make eco2-handoff THREADS="$threads"
 
 # some failing cases start from the sign-off's outputs or the hand-off
 run_check failing_cases make check-cases
@@ -107,7 +71,7 @@ passed=$(cat "$status_dir"/*.status | grep -c '^PASS')
 failed=$(cat "$status_dir"/*.status | grep -c '^FAIL')
 echo
 grep -h '^PASS\|^FAIL' "$status_dir"/*.status
-for run in signoff_slice signoff_top signoff_slice_eco2 signoff_top_eco2; do
+for run in signoff_slice signoff_top; do
   grep -h "^SIGNOFF" "$status_dir/$run.log" 2>/dev/null | sed "s/^/$run: /"
 done
 echo "signoff: $passed passed, $failed failed"

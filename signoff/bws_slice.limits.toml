@@ -38,3 +38,8 @@ max = 320
 [[goal]]
 figure = "die_area_um2"
 max = 12117
+
+# power at the virus load: release 2.1 drew 28.616 mW, 14.11 mW of it in the SRAMs, and the own logic must come 10% lower
+[[goal]]
+figure = "power_mw"
+max = 27.15

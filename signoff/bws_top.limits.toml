@@ -76,3 +76,8 @@ max = 320
 [[goal]]
 figure = "die_area_um2"
 max = 131916
+
+# power of the block at the virus load: 5% below release 2.1's 231.531 mW
+[[goal]]
+figure = "power_mw"
+max = 219.9

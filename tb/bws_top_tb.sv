@@ -156,10 +156,17 @@ module bws_top_tb;
   longint   weights_off_sweep = 0;
   longint   weights_coded = 0;
 
+  // gain sums of the calibration words behind the compared weights
+  int       bank_gain_sum [8][2][4][LINK_WEIGHTS];
+  int       frame_gain_sum [32][LINK_WEIGHTS];
+  longint   enabled_gain_sums [63] = '{default: 0};
+  longint   disabled_over_ceiling = 0;
+
   // weights streamed in the virus window
   longint   window_from = -1;
   longint   window_compared = 0;
   longint   window_disabled = 0;
+  longint   window_over_ceiling = 0;
 
   always @(negedge core_clk) begin
     if (slot_latency < 0 && first_strobe_edge >= 0) begin
@@ -224,11 +231,25 @@ module bws_top_tb;
       if (frame_coded[link][w])
         weights_coded++;
     end
+    if (frame_disabled[link][w] == ON)
+      enabled_gain_sums[frame_gain_sum[link][w]]++;
+    else if (frame_gain_sum[link][w] > 28)
+      disabled_over_ceiling++;
     if (window_from >= 0 && cycle >= window_from && cycle < window_from + 128) begin
       window_compared++;
       if (frame_disabled[link][w] != ON)
         window_disabled++;
+      else if (frame_gain_sum[link][w] > 28)
+        window_over_ceiling++;
     end
+  endfunction
+
+  function automatic longint enabled_with_sum(int low, int high);
+    longint count;
+    count = 0;
+    for (int g = low; g <= high; g++)
+      count += enabled_gain_sums[g];
+    return count;
   endfunction
 
   // disabled elements of the banks swept at this start, then the banks that the new frames stream;
@@ -253,6 +274,7 @@ module bws_top_tb;
             bank_disabled[s][back][k][w] = !slice.pos[e][20] ? OFF_POSITION :
                                            !slice.swept_sweep_enable ? OFF_SWEEP : ON;
             bank_coded[s][back][k][w]    = codes[10:0] != 11'd0;
+            bank_gain_sum[s][back][k][w] = int'(slice.cal[e][9:5]) + int'(slice.cal[e][4:0]);
           end
         end
       end
@@ -260,6 +282,7 @@ module bws_top_tb;
         frame_swept[4*s + k]    = slice.bank_valid[slice.front];
         frame_disabled[4*s + k] = bank_disabled[s][slice.front][k];
         frame_coded[4*s + k]    = bank_coded[s][slice.front][k];
+        frame_gain_sum[4*s + k] = bank_gain_sum[s][slice.front][k];
       end
     end
   endfunction
@@ -858,6 +881,21 @@ module bws_top_tb;
     wait_cycle(cycle + 100);
   endtask
 
+  // Calibration words around the gain ceiling of 28 in every link of every slice, the last two
+  // on disabled elements. The sums are 27 to 32 and 62, with each field alone at 28, 29 and 31.
+  task automatic write_gain_ceiling();
+    bit [10:0] cases [12] = '{{1'b1, 5'd20, 5'd7}, {1'b1, 5'd14, 5'd14}, {1'b1, 5'd0, 5'd28},
+                              {1'b1, 5'd15, 5'd14}, {1'b1, 5'd29, 5'd0}, {1'b1, 5'd1, 5'd29},
+                              {1'b1, 5'd0, 5'd31}, {1'b1, 5'd16, 5'd15}, {1'b1, 5'd16, 5'd16},
+                              {1'b1, 5'd31, 5'd31}, {1'b0, 5'd31, 5'd31}, {1'b0, 5'd13, 5'd17}};
+    for (int k = 0; k < 4; k++) begin
+      foreach (cases[i]) begin
+        wr(all_addr(ADDR_POS + 10'(16 * k + i)), {11'd0, cases[i][10], 20'($urandom)});
+        wr(all_addr(ADDR_CAL + 10'(16 * k + i)), {11'd0, 11'($urandom), cases[i][9:0]});
+      end
+    end
+  endtask
+
   task automatic test_handover();
     longint start;
     bit [31:0] data;
@@ -872,6 +910,7 @@ module bws_top_tb;
     bit [23:0] map_near  = 24'h9BDD64;
     bit [23:0] map_wide  = 24'h7D6B1A;
     bring_up(slots);
+    write_gain_ceiling();
     start = cycle + 20;
     for (int n = 0; n < slots; n++) begin
       strobe_expect(start + SLOT_CYCLES * n, first_slot + 32'(n), 1'b1);
@@ -1663,11 +1702,25 @@ module bws_top_tb;
              weights_off_sweep);
     if (weights_compared != 0 && weights_coded == 0)
       fail("no compared weight of a disabled element had a non-zero gain or phase code");
+    $display("enabled weights compared by gain sum: 27 %0d, 28 %0d, 29 %0d, 30 %0d, 31 %0d, above 31 %0d",
+             enabled_gain_sums[27], enabled_gain_sums[28], enabled_gain_sums[29], enabled_gain_sums[30],
+             enabled_gain_sums[31], enabled_with_sum(32, 62));
+    $display("disabled weights with a gain sum above 28: %0d", disabled_over_ceiling);
+    if (weights_compared != 0 && enabled_with_sum(29, 62) == 0)
+      fail("no compared weight of an enabled element had a gain sum above 28");
+    if (test == "handover" && (enabled_gain_sums[27] == 0 || enabled_gain_sums[28] == 0 ||
+                               enabled_gain_sums[29] == 0 || enabled_gain_sums[30] == 0 ||
+                               enabled_gain_sums[31] == 0 || enabled_with_sum(32, 62) == 0 ||
+                               disabled_over_ceiling == 0))
+      fail("a gain sum of the ceiling cases was not compared on the links");
     if (test == "virus") begin
       $display("virus window: link weights compared %0d, of disabled elements %0d", window_compared,
                window_disabled);
+      $display("virus window: weights of enabled elements with a gain sum above 28 %0d", window_over_ceiling);
       if (window_compared == 0)
         fail("the virus window streamed no weight");
+      if (window_over_ceiling == 0)
+        fail("no weight in the virus window had a gain sum above 28");
     end
     $display("run %s: %0d cycles, %0d writes, %0d reads, %0d frame bytes compared (%0d expected nonzero), %0d errors",
              test, cycle, writes_done, reads_done, bytes_compared, bytes_nonzero, errors);
