@@ -62,3 +62,5 @@ xcheck-slice: build/bws_slice/final.v
 
 xcheck-top: build/bws_top/final.v build/bws_slice/final.v
 	SIM=$(SIM) tools/reset_xcheck.sh bws_top build/bws_top/final.v build/bws_slice/final.v
+
+include tools/power.mk
