@@ -67,8 +67,9 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # The resizer's hold repair, run here on the global routes, buffered about 350 paths of one slice to mend two
 # endpoints. So each endpoint under the margin on the extracted wires gets one buffer of its own instead.
-if {$hold_before < $eco_hold_margin_ps} {
-  set mended 0
+set mended 0
+proc mend_hold {} {
+  global mended eco_hold_margin_ps eco_setup_margin_ps eco_hold_buffer eco_hold_buffer_delay_ps
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin_ps] {
     set pin [$path pin]
     set name [get_full_name $pin]
@@ -86,20 +87,35 @@ if {$hold_before < $eco_hold_margin_ps} {
     incr mended
   }
 }
+if {$hold_before < $eco_hold_margin_ps} {
+  mend_hold
+}
 if {$setup_before < $eco_setup_margin_ps} {
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ps
 }
-detailed_placement
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $build_dir/6_eco.odb
-
-# the final stage extracts again; this reading only tells the repair's result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-read_spef $build_dir/6_eco.spef
+proc route_and_extract {} {
+  global build_dir fill_cells platform
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_eco.spef
+  read_spef $build_dir/6_eco.spef
+}
+route_and_extract
 puts [format "eco: after repair worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Routing the new buffers moves wires beside them, and a few other endpoints can fall under the hold margin.
+# Up to two more rounds mend those on the new extraction.
+for {set round 2} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin_ps} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  mend_hold
+  route_and_extract
+  puts [format "eco: round %d, worst setup %.1f ps, worst hold %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+write_db $build_dir/6_eco.odb
 puts [format "eco: %d s" [expr {[clock seconds] - $start}]]
