@@ -3,20 +3,24 @@ module bws_phase_lane #(
   parameter int INDEX = 0
 ) (
   input  logic        clk,
+  input  logic        test_mode,
 
   // accumulator read
   input  logic [63:0] acc_rdata_0,
   input  logic [63:0] acc_rdata_1,
   input  logic        half_1,
+  input  logic        half_3,
 
   // element and set operands
   input  logic [79:0] position,
+  input  logic        position_loaded,
   input  logic [31:0] operand_u,
   input  logic [31:0] operand_v,
   input  logic        reseed_3,
   input  logic        reseed_4,
   input  logic        repeat_3,
-  input  logic [4:0]  forward,
+  input  logic [2:0]  forward,
+  input  logic        history_load,
 
   // quantization
   input  logic        half_5,
@@ -36,6 +40,7 @@ module bws_phase_lane #(
   logic [1:0]  link_6;
   logic [63:0] file_word;
   logic [31:0] acc_word;
+  logic        element_clk;
 
   if (LANES == 4) begin : g_four
     assign link_1    = 2'(INDEX);
@@ -43,22 +48,27 @@ module bws_phase_lane #(
     assign link_6    = 2'(INDEX);
     assign file_word = (INDEX < 2) ? acc_rdata_0 : acc_rdata_1;
     assign acc_word  = INDEX[0] ? file_word[63:32] : file_word[31:0];
+
+    // a lane's position changes once an element group, so it loads only then
+    bws_clock_gate u_element_gate (
+      .clk         (clk),
+      .enable      (position_loaded),
+      .test_enable (test_mode),
+      .gated_clk   (element_clk)
+    );
   end else begin : g_two
-    assign link_1    = {half_1, INDEX[0]};
-    assign link_5    = {half_5, INDEX[0]};
-    assign link_6    = {half_6, INDEX[0]};
-    assign file_word = half_1 ? acc_rdata_1 : acc_rdata_0;
-    assign acc_word  = INDEX[0] ? file_word[63:32] : file_word[31:0];
+    assign link_1      = {half_1, INDEX[0]};
+    assign link_5      = {half_5, INDEX[0]};
+    assign link_6      = {half_6, INDEX[0]};
+    assign file_word   = half_3 ? acc_rdata_1 : acc_rdata_0;
+    assign acc_word    = INDEX[0] ? file_word[63:32] : file_word[31:0];
+    assign element_clk = clk;
   end
 
-  // accumulator and position registers
-  logic [31:0] acc_2;
-  logic [31:0] acc_3;
-  logic [31:0] acc_4;
+  // position register
   logic [19:0] element_2;
 
-  always_ff @(posedge clk) begin
-    acc_2     <= acc_word;
+  always_ff @(posedge element_clk) begin
     element_2 <= position[20*link_1 +: 20];
   end
 
@@ -111,22 +121,31 @@ module bws_phase_lane #(
     end
   end
 
-  // accumulator update; sums two to five issues back are forwarded a stage early
-  logic [31:0] history [3];
+  // accumulator update; the file is read in stage 2 and its word arrives in stage 3, so the
+  // sums of the three issues before, not yet written, are forwarded
+  logic [31:0] acc_4;
+  logic [31:0] history;
   logic [31:0] acc_base;
+  logic        history_clk;
+
+  bws_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_load),
+    .test_enable (test_mode),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history <= sum;
+  end
 
   always_ff @(posedge clk) begin
-    acc_3 <= acc_2;
     if (forward[1])
       acc_4 <= sum;
     else if (forward[2])
-      acc_4 <= history[0];
-    else if (forward[3])
-      acc_4 <= history[1];
-    else if (forward[4])
-      acc_4 <= history[2];
+      acc_4 <= history;
     else
-      acc_4 <= acc_3;
+      acc_4 <= acc_word;
   end
 
   always_comb begin
@@ -139,10 +158,7 @@ module bws_phase_lane #(
   end
 
   always_ff @(posedge clk) begin
-    sum        <= acc_base + u_term + v_term;
-    history[0] <= sum;
-    history[1] <= history[0];
-    history[2] <= history[1];
+    sum <= acc_base + u_term + v_term;
   end
 
   // phase sum: only bits 31:25 of acc + (cal_phase << 21) are needed

@@ -200,6 +200,7 @@ module bws_slice #(
   logic [6:0]  acc_waddr;
   logic [1:0]  acc_wen;
   logic        half_1;
+  logic        half_3;
   logic        half_5;
   logic        half_6;
   logic [31:0] operand_u;
@@ -207,8 +208,10 @@ module bws_slice #(
   logic        reseed_3;
   logic        reseed_4;
   logic        repeat_3;
-  logic [4:0]  forward;
+  logic [2:0]  forward;
+  logic        history_load;
   logic [79:0] position;
+  logic        position_loaded;
   logic [43:0] phase;
   logic [23:0] enable_gain;
   logic        write_request;
@@ -241,6 +244,7 @@ module bws_slice #(
     .acc_waddr       (acc_waddr),
     .acc_wen         (acc_wen),
     .half_1          (half_1),
+    .half_3          (half_3),
     .half_5          (half_5),
     .half_6          (half_6),
     .operand_u       (operand_u),
@@ -249,7 +253,9 @@ module bws_slice #(
     .reseed_4        (reseed_4),
     .repeat_3        (repeat_3),
     .forward         (forward),
+    .history_load    (history_load),
     .position        (position),
+    .position_loaded (position_loaded),
     .phase           (phase),
     .enable_gain     (enable_gain),
     .write_request   (write_request),
@@ -302,25 +308,29 @@ module bws_slice #(
       .LANES (LANES),
       .INDEX (k)
     ) u_lane (
-      .clk          (core_clk),
-      .acc_rdata_0  (acc_rdata_0),
-      .acc_rdata_1  (acc_rdata_1),
-      .half_1       (half_1),
-      .position     (position),
-      .operand_u    (operand_u),
-      .operand_v    (operand_v),
-      .reseed_3     (reseed_3),
-      .reseed_4     (reseed_4),
-      .repeat_3     (repeat_3),
-      .forward      (forward),
-      .half_5       (half_5),
-      .half_6       (half_6),
-      .phase        (phase),
-      .enable_gain  (enable_gain),
-      .sweep_enable (result_enable),
-      .sum          (lane_sum[k]),
-      .weight       (lane_weight[k]),
-      .weight_prev  (lane_weight_prev[k])
+      .clk             (core_clk),
+      .test_mode       (test_mode),
+      .acc_rdata_0     (acc_rdata_0),
+      .acc_rdata_1     (acc_rdata_1),
+      .half_1          (half_1),
+      .half_3          (half_3),
+      .position        (position),
+      .position_loaded (position_loaded),
+      .operand_u       (operand_u),
+      .operand_v       (operand_v),
+      .reseed_3        (reseed_3),
+      .reseed_4        (reseed_4),
+      .repeat_3        (repeat_3),
+      .forward         (forward),
+      .history_load    (history_load),
+      .half_5          (half_5),
+      .half_6          (half_6),
+      .phase           (phase),
+      .enable_gain     (enable_gain),
+      .sweep_enable    (result_enable),
+      .sum             (lane_sum[k]),
+      .weight          (lane_weight[k]),
+      .weight_prev     (lane_weight_prev[k])
     );
   end
 

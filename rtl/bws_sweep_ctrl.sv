@@ -33,6 +33,7 @@ module bws_sweep_ctrl #(
 
   // lane controls
   output logic         half_1,
+  output logic         half_3,
   output logic         half_5,
   output logic         half_6,
   output logic [31:0]  operand_u,
@@ -40,8 +41,10 @@ module bws_sweep_ctrl #(
   output logic         reseed_3,
   output logic         reseed_4,
   output logic         repeat_3,
-  output logic [4:0]   forward,
+  output logic [2:0]   forward,
+  output logic         history_load,
   output logic [79:0]  position,
+  output logic         position_loaded,
   output logic [43:0]  phase,
   output logic [23:0]  enable_gain,
 
@@ -111,10 +114,10 @@ module bws_sweep_ctrl #(
   assign next_repeat = repeat_position[next_word[2:0]];
 
   // stage registers, stage 0 is the issue register
-  logic [7:0] valid_stage;
-  logic [7:0] half_stage;
+  logic [6:0] valid_stage;
+  logic [6:0] half_stage;
   logic [5:0] first_stage;
-  logic [6:0] addr_stage [8];
+  logic [6:0] addr_stage [6];
   logic [2:0] set_stage_0;
   logic [2:0] set_stage_1;
   logic [3:0] repeat_stage;
@@ -128,26 +131,27 @@ module bws_sweep_ctrl #(
       acc_ren     <= '0;
       acc_wen     <= '0;
     end else begin
-      valid_stage <= {valid_stage[6:0], next_valid};
+      valid_stage <= {valid_stage[5:0], next_valid};
       first_stage <= {first_stage[4:0], next_first};
-      acc_ren[0]  <= next_valid & ((LANES == 4) | ~next_half);
-      acc_ren[1]  <= next_valid & ((LANES == 4) | next_half);
+      acc_ren[0]  <= valid_stage[1] & ((LANES == 4) | ~half_stage[1]);
+      acc_ren[1]  <= valid_stage[1] & ((LANES == 4) | half_stage[1]);
       acc_wen[0]  <= valid_stage[4] & ((LANES == 4) | ~half_stage[4]);
       acc_wen[1]  <= valid_stage[4] & ((LANES == 4) | half_stage[4]);
     end
     issue_index <= next_index;
-    half_stage  <= {half_stage[6:0], next_half};
+    half_stage  <= {half_stage[5:0], next_half};
     addr_stage[0] <= {next_word[6:3], next_set};
-    for (int t = 1; t < 8; t++)
+    for (int t = 1; t < 6; t++)
       addr_stage[t] <= addr_stage[t-1];
     set_stage_0 <= next_set;
     set_stage_1 <= set_stage_0;
     repeat_stage <= {repeat_stage[2:0], next_repeat};
   end
 
-  assign acc_raddr = addr_stage[0];
+  assign acc_raddr = addr_stage[2];
   assign acc_waddr = addr_stage[5];
   assign half_1    = half_stage[1];
+  assign half_3    = half_stage[3];
   assign half_5    = half_stage[5];
   assign half_6    = half_stage[6];
 
@@ -164,14 +168,15 @@ module bws_sweep_ctrl #(
 
   assign repeat_3 = repeat_stage[3];
 
-  // forwarding: an accumulator updated up to five issues earlier is still in a lane.
-  // forward[0] (one issue back) acts at the sum stage, forward[4:1] (two to five back)
-  // one stage earlier, each compared against the issue one stage ahead of its use.
-  logic [4:1] match_early;
-  logic [4:0] forward_next;
+  // forwarding: the file is read in stage 2, so an accumulator updated up to three issues
+  // earlier is not in it yet. forward[0] (one issue back) acts at the sum stage, forward[2:1]
+  // (two and three back) one stage earlier, each compared against the issue one stage ahead
+  // of its use.
+  logic [2:1] match_early;
+  logic [2:0] forward_next;
   logic       match_last;
 
-  for (genvar d = 2; d <= 5; d++) begin : g_match
+  for (genvar d = 2; d <= 3; d++) begin : g_match
     assign match_early[d-1] = valid_stage[2+d]
                             & (half_stage[2+d] == half_stage[2])
                             & (addr_stage[2+d] == addr_stage[2]);
@@ -184,8 +189,9 @@ module bws_sweep_ctrl #(
   assign forward_next[0] = valid_stage[3] & match_last;
   assign forward_next[1] = valid_stage[2] & match_early[1];
   assign forward_next[2] = valid_stage[2] & match_early[2] & ~match_early[1];
-  assign forward_next[3] = valid_stage[2] & match_early[3] & ~|match_early[2:1];
-  assign forward_next[4] = valid_stage[2] & match_early[4] & ~|match_early[3:1];
+
+  // the lanes' sum three issues back is kept only for the issue that takes it
+  assign history_load = forward_next[2] | reset;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -340,6 +346,15 @@ module bws_sweep_ctrl #(
     .test_enable (test_mode),
     .gated_clk   (current_clk)
   );
+
+  // the lanes take a new position one cycle after it is loaded here
+  logic current_loaded;
+
+  always_ff @(posedge clk) begin
+    current_loaded <= first_stage[0] | reset;
+  end
+
+  assign position_loaded = current_loaded | reset;
 
   bws_clock_gate u_phase_gate (
     .clk         (clk),
