@@ -64,3 +64,8 @@ xcheck-top: build/bws_top/final.v build/bws_slice/final.v
 	SIM=$(SIM) tools/reset_xcheck.sh bws_top build/bws_top/final.v build/bws_slice/final.v
 
 include tools/power.mk
+
+# the slice RTL against release 2.1's, in lockstep on the same inputs
+.PHONY: lockstep-slice
+lockstep-slice:
+	SIM=$(SIM) tools/lockstep.sh
