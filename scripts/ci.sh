@@ -27,6 +27,10 @@ run_check() {
 run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_slice &
 run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top &
 
+# the slice RTL against release 2.1's in lockstep, and its check on a held gate
+run_check lockstep_slice make lockstep-slice
+run_check lockstep_check_fails bash tests/cases/lockstep_bad_gate.sh
+
 # slice flow through placement, then its checks
 run_check place_slice make place-slice macro-views
 if grep -q '^PASS' "$status_dir/place_slice.status"; then

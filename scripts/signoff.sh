@@ -59,6 +59,7 @@ run_check reset_xcheck_slice make xcheck-slice THREADS="$threads"
 run_check reset_xcheck_top make xcheck-top THREADS="$threads"
 run_check scan_shift_slice make scan-shift-slice THREADS="$threads"
 run_check scan_shift_top make scan-shift-top THREADS="$threads"
+run_check lockstep_slice make lockstep-slice
 wait
 
 # hand-off views from the signed-off layouts, each read back
