@@ -417,7 +417,8 @@ Eco 2 review
 
 The plan of eco 2 (the gain ceiling of 28 on release 2.0's spare gates) was
 reviewed while its patch was being written, and every fix below went in
-before the clean make signoff that record r15 describes. The runs named in
+before the clean make signoff that record r15 describes. The eco's files
+named below stand in release 2.1's commit c624934. The runs named in
 the last column are those of that make signoff.
 
 .. list-table::
@@ -502,3 +503,210 @@ the last column are those of that make signoff.
      - sign-off bench, slack, frozen and levels of both eco
        configurations; scan shift of the eco netlists
 
+Power review
+------------
+
+The power plan of release 2.2 (specification, section Power) and its first
+RTL were worked through the cases below before the RTL was committed. The
+timing figures come from that RTL's own slice layout, timed with the flow's
+extraction at SS and FF, and the power figures from zero-delay runs of
+``+test=virus`` on it, reported at TT by the layout tool. The function
+comparisons ran release 2.1's RTL and the new one side by side in the
+simulator. None of these runs is a sign-off. The fixes went in before the
+clean make signoff that record r17 describes, and the last column names the
+checks of that run that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The slice outline follows the synthesized area at 53%, and with 530
+       fewer registers the first RTL's floorplan gives a die of 101.520 x 114.480
+       um (``1_floorplan.log``, cells 3,040.8 um2) against release 2.1's
+       105.408 x 114.480 um. The top is four slices wide, so its die (454.032 x
+       289.440 um in the integration notes), the keep-out's place at a third of
+       the width, the bump map and the M7 straps over the slices all move. The
+       plan named none of this.
+     - medium
+     - The outline is derived again from the new synthesis at 53%, as the
+       release asks, so the slice narrows. The specification (section Power)
+       says so, and the integration notes list the top's die, fence, keep-out
+       and straps, which follow it.
+     - sign-off placement and goals (die area) of both levels, the floorplan
+       checks, the hand-off read-back of the LEF and GDS sizes
+   * - P2
+     - Function is kept only by the benches. The first RTL moves the file read from
+       t+1 to t+3, cuts forwarding from five issues to three and, at
+       ``LANES = 2``, selects the file word by ``half_3`` and enables the reads
+       from stage 1. No project check compares it with release 2.1. Eqcheck of
+       release 2.1's RTL against the first RTL's synthesized netlist, in mode reset
+       with the SRAMs as boxes, reports NOT-EQUIVALENT at ``u_acc_rf_0``
+       ``wdata_in[62]`` in frame 20, because a box's read data cannot be
+       matched two cycles apart. Sign-off's ``rtl`` and ``equiv`` compare the
+       netlist with the new RTL alone. The locked benches run ``LANES = 4``
+       only, and forwarding at one to three issues back is exercised by
+       ``+test=maps`` alone (mutants with ``history`` never loaded, loaded a
+       cycle late, ``forward[2]`` taking ``sum``, the distance-3 compare
+       removed, or ``forward[1]`` or ``forward[2]`` dropped each fail ``maps``
+       and pass the other eight runs). A side-by-side simulation found no
+       difference: 3 seeds at ``LANES = 4`` (about 20,600 cycles each) and at
+       ``LANES = 2`` (about 14,500), maps with repeats at distances 1 to 7, one
+       set at every position and random maps, 2 to 6 resets inside a sweep and
+       2 to 5 starts during a sweep a run. It mismatched from cycle 2,730 with
+       ``history_load`` held at 0. The locked slice bench also passed 9 of 9
+       runs at ``LANES = 2`` (default changed in a scratch copy).
+     - medium
+     - ``make lockstep-slice`` runs the lockstep testbench
+       (``tests/lockstep``) against release 2.1's slice RTL, generated from
+       the commit that holds the gain ceiling in the RTL, at ``LANES = 4``
+       and 2 with three seeds each, and compares every output in every
+       cycle. It runs in make ci and make signoff and fails with
+       ``history_load`` held at 0 (``tests/cases/lockstep_bad_gate.sh``).
+       Record r17 gives the slice bench's nine runs at ``LANES = 2``.
+     - ``make lockstep-slice``; ``tests/cases/lockstep_bad_gate.sh``;
+       slice bench at ``LANES = 2`` in the simulator (record r17)
+   * - P3
+     - Judging the goal at placement passes with no change at all. The
+       layout-stage power report read 12.7 mW placed, 14.9 mW after the tree
+       and 14.8 mW routed on release 2.0's slice against sign-off's 14.6 mW
+       (commit 89fb8a3), so release 2.0's placed slice already reads 26.7 mW
+       against the goal of 27.15 mW. The same method on the first RTL gives 10.92
+       mW placed (clock 0.06 mW, no tree) and 12.63 mW routed.
+     - medium
+     - The specification judges each measure after the clock tree, against
+       the same stage of a layout of release 2.1's function, and the goal on
+       the routed layout by sign-off.
+     - ``make power-slice`` at ``4_place`` and ``5_cts`` on both layouts,
+       sign-off's power check (record r17)
+   * - P4
+     - The saving itself has no test. ``history_load`` held at 1 and
+       ``position_loaded`` held at 1 each pass all nine slice runs, since the
+       extra loads change no output. Sign-off replaces such mutants as proved,
+       so a lost gate shows only in the power report.
+     - low
+     - The lockstep testbench counts the history and position loads in every
+       window that repeats no set, and fails unless the history gate stays
+       shut and, at ``LANES = 4``, the position gate opens 16 times in 128
+       cycles. It fails with ``history_load`` held at 1.
+     - ``make lockstep-slice``; ``tests/cases/lockstep_bad_gate.sh``
+   * - P5
+     - Saving figures. The first RTL's routed layout draws 12.63 mW in its own
+       cells and SRAM output nets against sign-off's 14.616 mW for release 2.1
+       (sequential 5.106 against 6.727, clock 1.806 against 2.178,
+       combinational 5.600 against 5.599) and the layout report's 14.8 mW for
+       release 2.0. That is about 2.0 mW off, or 26.63 mW a slice and 215.6 mW
+       for the block (8 slices and the top's 2.6 mW), against the plan's 1.6
+       mW, 27.0 mW and 218.6 mW. The clock tree fell by 0.38 mW (293 buffers,
+       1.770 mW, against 379 and 2.148 mW), twice the plan's 0.1 to 0.2 mW.
+       Registers that stop loading every cycle are 720 (512 removed, 128
+       ``history``, 80 ``element_2``), not 640. The gated ``history`` registers
+       cost 0.27 uW each without loading, since ``sum`` still toggles their D
+       pins, and the eight new gates 0.005 mW together.
+     - low
+     - Record r17 gives each measure's saving from the layout tool's report
+       after the tree and from sign-off's power check on the routed slice.
+       The specification counts 720 registers.
+     - sign-off's power check; ``make power-slice`` (record r17)
+   * - P6
+     - The specification says that ``bws_clock_gate`` is open while its
+       domain's reset is asserted. ``u_history_gate`` is enabled by
+       ``history_load`` alone, and ``u_element_gate`` by ``position_loaded``,
+       which follows the reset a cycle late. Neither bank has a reset, and no
+       output is affected: ``history`` is read only in the cycle after it
+       loads, and ``element_2`` loads before the first issue of every group.
+       The reset term of ``position_loaded`` changes nothing (a copy without it
+       passes all nine runs).
+     - low
+     - Both enables are ORed with the sweep control's reset
+       (``history_load`` and ``position_loaded``), so every gate is open
+       during reset as the specification says.
+     - four-state reset check of both levels; lockstep resets inside a
+       sweep
+   * - P7
+     - The specification requires every SRAM output to reach a register through
+       at most one level of multiplexing. At ``LANES = 2`` the file word passes
+       the ``half_3`` select and then the 3-way forward mux into ``acc_4``. At
+       ``LANES = 4`` the first RTL maps the 3-way mux into one AO332x1: file clock
+       204.7 ps, clock-to-output 239.8 ps (218 ps plus 10%), mux 66.2 ps, D at
+       511.0 ps against 1,051.4 ps (setup 23.9 ps), slack +540.3 ps, worst
+       ``acc_4`` endpoint +366.9 ps. Bit 0 of each lane's ``acc_4`` lies 5 to
+       12 um east of the files.
+     - low
+     - The specification states the path and its two levels at
+       ``LANES = 2``. The layouts are built at ``LANES = 4``, so that case is
+       simulated only.
+     - sign-off slack at SS of ``bws_slice``
+   * - P8
+     - The file's read address now comes from ``addr_stage[2]``, which also
+       feeds the distance-2 and distance-3 compares. In the first RTL those
+       registers sit at (17.1, 82.3) and (27.2, 87.2) um, north of both files
+       (pins at x 9.4 um, y 2.2 to 70.5 um), and drive the 14 address pins and
+       the compare through an INVx3 with 125 ps of slew. Setup is +564.1 ps at
+       SS and hold +19.2 ps at FF, against the rule that a register near the
+       macro drives every SRAM input. The same INVx3 is the first stage of the
+       ``history_load`` path.
+     - low
+     - Left as it is. The address and the compare share the register, and
+       the layout meets the SRAM inputs' setup and hold with margin.
+     - sign-off slack at SS and FF of ``bws_slice``
+   * - P9
+     - Scan chain ends. In the first RTL's chains the first flop of chain 3 and the
+       last of chain 1 are ``g_lane[1].u_lane.history[0]`` and ``history[21]``,
+       behind ``u_history_gate``, so a gated register is a slice port register.
+       They arrive 8.7 and 8.2 ps before the mean of the 124 port registers at
+       SS (203.5 ps, range 192.2 to 208.8 ps) and 5.7 and 5.2 ps before it at
+       FF, within the 25 ps bound.
+     - low
+     - None. The port-register skew check of every layout covers any gated
+       bank that the chain order puts at a port.
+     - ``make flat-timing`` skew at SS and FF; sign-off's clocks check
+   * - P10
+     - Figures that the change leaves stale: the scan section's chains of 1,364
+       and 1,365 flops and the top's 5,737 and 5,738 (the first RTL has 4,929 flops
+       in chains of 1,232, 1,232, 1,232 and 1,233), the integration notes'
+       chain lengths, "within three positions" in the lane pipeline (at
+       ``LANES = 2`` only neighbouring positions are forwarded, as issues two
+       apart), and "the power measures below" in the RTL freeze section, which
+       stands after them.
+     - low
+     - The scan section, the integration notes and the two sentences are
+       updated from the new layouts.
+     - ``scan_chains.txt`` of each layout; ``make scan-shift-slice`` and
+       ``scan-shift-top``
+   * - P11
+     - Cases worked through with no fault. ``history_load`` at SS: arrival
+       709.8 ps, gate clock at 124.9 ps against 223.6 ps at the launch
+       register, gate setup 80.3 ps, slack +227.1 ps, over about 71 um from the
+       sweep control to the lane gates (y 10.8 to 55.1 um) with 5 pins on one
+       INVx1. ``position_loaded``: +553.8 ps. Gate enable hold at FF: +100.6 ps
+       or more. Hold at FF into the gated banks: ``sum`` to ``history`` +39.9
+       ps, ``pos_current`` to ``element_2`` +20.4 ps, ``history`` to ``acc_4``
+       +24.4 ps, scan input of ``element_2`` +15.7 ps in shift. The builder
+       hangs each new gate about three levels below the root and puts one
+       BUFx16f under it. First cycle after a reset: ``history_load`` may be 1
+       in the reset cycle, but ``forward`` is cleared, so that load is never
+       read. ``element_2`` reloads after the reset and at each group's first
+       issue. Distance 3: the read of issue i and the write of issue i-3 share
+       edge t+3, the file returns the old word, and ``history`` takes ``sum``
+       of i-3 at t+3 for ``acc_4`` at t+4. Distance 4 and beyond reads the file
+       after the write. At ``LANES = 4`` forwards fired 896 to 1,166, 960 to
+       1,096 and 443 to 581 times at one, two and three issues back. At
+       ``LANES = 2`` only two back fired (1,226 to 1,648), and one and three
+       never. A start during a sweep is ignored, since ``swap`` needs
+       ``link_ready``. Sweeps never overlap, so a map change or reseed at the
+       take meets no issue in flight. Scan: shift through all four chains of
+       the routed draft passed, and every one of the 4,929 flops is on a chain.
+       Virus window: ``history_clk`` 0 edges and ``element_clk`` 16 edges in
+       each lane, the glitch power that zero-delay activity leaves out on the
+       9.3 fF enable net is about 5 uW even at one toggle a cycle, and the
+       gate-level ``+test=virus`` passed. The placed netlist is proved equal to
+       the first RTL RTL (``make eq-slice-placed`` run in a scratch copy, exit 0).
+     - none
+     - none
+     - the runs named in each case

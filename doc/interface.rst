@@ -71,8 +71,7 @@ registered at the pin, and every slice output comes from a register.
 low, at both levels. A frame carries the 128 weights of its link in the
 order and packing of the specification, section Frame order. A disabled
 element's weight is 0 in all 12 bits, and an enabled one's is
-``{1, gain, phase}``. In release 2.1 the gain code is at most 28. Release
-2.0 sends codes up to 31.
+``{1, gain, phase}``, with a gain code of at most 28.
 
 Broadcast bus
 ~~~~~~~~~~~~~

@@ -108,10 +108,9 @@ Weight quantization
 A disabled element is sent as the all-zero weight. ``sweep_enable`` is
 defined under Start-up below. Gain codes 29 to 31 are the beamformer ICs'
 own test settings and are never sent, so a sum of 28 or more is sent as 28.
-This ceiling is release 2.1's. Release 2.0 limits the gain to 31 and sends
-codes up to 31. The ceiling is applied where the sweep control copies a
-link's gain into ``enable_gain_group``, so both lanes' weights of a word see
-it at ``LANES = 2`` too.
+The sweep control applies the ceiling where it adds the two gain fields of
+a link's calibration word into ``gain_current``, so both lanes' weights of a
+word see it at ``LANES = 2`` too.
 
 Frame order
 ~~~~~~~~~~~
@@ -210,15 +209,26 @@ write edge.
 Edge  Step
 ===== ==========================================================
 t     issue register (accumulator address, set position)
-t+1   accumulator file read
-t+2   accumulator, position and operand registers
-t+3   first product stage
-t+4   second product stage, products registered
+t+2   position and operand registers
+t+3   first product stage; accumulator file read
+t+4   second product stage, products and accumulator registered
 t+5   sum registered (accumulator write data)
 t+6   accumulator write; phase sum registered
 t+7   weight registered
 t+8   weight SRAM write
 ===== ==========================================================
+
+The file is read at t+3, one edge before the word is needed, so an issue
+can find the accumulators of the three issues before it not yet written.
+Their sums are forwarded: that of the issue before from ``sum`` at the sum
+stage, that of two before from ``sum`` into the accumulator register, and
+that of three before from the lane's ``history`` register. These matches
+occur only where the set map names a set twice within three positions at
+``LANES = 4``, or in adjacent positions at ``LANES = 2``, where issues of
+one word's two halves never match. The file's word reaches ``acc_4``
+through the lane's word select and the forward mux, two levels of
+multiplexing at ``LANES = 2``, a path that a register between them would
+only lengthen by a cycle.
 
 A refresh therefore takes ``512/LANES + 8`` cycles, counted from the edge
 at which the slice's ``sc_start`` input register is loaded to the weight
@@ -658,60 +668,81 @@ no repair resizes or removes it. With their outputs open they drive
 nothing, so equivalence, scan and timing do not see them, and layout
 versus schematic compares them as ordinary cells.
 
-Eco 2: the gain ceiling on spare gates
----------------------------------------
+Power
+-----
 
-Release 2.1 makes the gain ceiling on release 2.0's routed slice with
-metal and vias only. ``min(28, g)`` differs from ``g`` only in bits 1 and 0,
-which are cleared when bits 4, 3 and 2 are all set. Each link's logic takes
-the D nets of ``enable_gain_group[k][4:0]``, which carry ``gain_current``'s
-true value behind an inverter, and drives the D pins of bits 1 and 0:
+At the virus load (record r16, release 2.1's sign-off) a slice draws
+28.616 mW. The seven SRAMs count 14.0 mW fixed, and the slice's own cells
+and nets 14.616 mW, of which 6.73 mW are sequential, 5.60 combinational,
+2.18 the clock tree and gates and 0.11 the nets that the SRAMs drive. The
+four lanes hold 2,156 of the slice's 5,459 registers and 5.16 mW of the
+sequential power, because none of them is behind a clock gate and every one
+is clocked in every cycle of the window. An ungated lane register costs
+about 2.4 uW, a gated register that loads once in eight cycles about
+0.3 uW, and one that does not load almost nothing. The top's own cells draw
+2.6 mW, and every slice counts at its own figure in the block's 231.5 mW.
 
-===================== ============ =====================================
-Gate                  Function     Inputs
-===================== ============ =====================================
-AND2x2                ``high``     gain 4, gain 3
-NAND2x1               ``below``    ``high``, gain 2
-AO22x1                gain 1 out   gain 1 and ``below`` on both pairs
-OAI21x1               gain 0 out   gain 0 on A1 and A2, ``below`` on B
-INVx1                 gain 0 out   the OAI21's output
-===================== ============ =====================================
+The goals are 27.15 mW a slice and 219.9 mW for the block. The virus
+window is the busy part of a sweep, with a set map that names every set
+once, so the measures remove or gate registers that load in that window
+without need:
 
-Every input of a used gate is on a functional net, so none stays on the
-tie net, and no existing cell is left without a load. A group holds one gate
-of each kind, so each link takes a group of its own, and gives up its
-inverter and AO22x1, which are the only mux a group can make. The groups are
-chosen by hand near the link's registers, leaving group 9 whole, because it
-is the nearest to the lanes' weight registers: link 0 takes group 17, link 1
-group 0, link 2 group 11 and link 3 group 5, at most about 26 um from the
-registers. Each used group keeps BUFx2, NOR2x1, OR2x2, XOR2x1 and AOI21x1 on
-its tie net, and the other 15 groups are untouched.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 38
 
-The stage starts only from release 2.0's routed slice, which it checks by
-the sha256 of its database and DEF. It rewires the spares and takes the wiring
-off every touched net (the five gain nets, the five new nets and the
-group's tie net, 11 a link, 44 in all). It then routes those nets in a
-scratch copy read from DEF, in which every other net is made special with
-its wires as special wiring, so that the router treats it as fixed and
-leaves it as drawn. The changed nets are routed on M1 to M4, with one
-detailed-route call, and their wiring is spliced into the patched DEF.
-M5, V5 and M6 stay as release 2.0 drew them. The stage stops on a used input
-still on its tie net, on a change to any cell but a spare or the planned D
-pins, on a touched net that has wiring on M5, V5 or M6, on overflow in the
-global route and on router violations. The kit's LEFs carry no antenna
-rules, so the router's antenna check has nothing to judge and is not counted
-as a check.
+   * - Measure
+     - Unit
+     - Saving, mW
+     - Cost
+   * - file read at t+3 instead of t+1, without ``acc_2``, ``acc_3`` and two
+       of the three ``history`` words (512 registers)
+     - ``bws_phase_lane``, ``bws_sweep_ctrl``
+     - 1.1 to 1.3
+     - the file's read data reaches the accumulator register through a 3-way
+       mux, a path of its own at SS
+   * - ``history`` gated, loading only for the issue that takes it (128
+       registers)
+     - ``bws_phase_lane``
+     - 0.25
+     - one clock gate a lane, enabled by the forward compare at stage 2
+   * - ``element_2`` gated, loading once a group at ``LANES = 4`` (80
+       registers)
+     - ``bws_phase_lane``
+     - 0.15
+     - one clock gate a lane, enabled by a register of the sweep control
+   * - smaller clock tree
+     - both levels
+     - 0.1 to 0.2
+     - none, since 720 registers no longer load in every cycle of the window
+
+Together these take about 1.6 mW off a slice's own cells, to about 27.0 mW
+a slice and 218.6 mW for the block, with the top's cells unchanged. Each
+new gate is a ``bws_clock_gate`` with ``test_mode`` on its test enable, so
+shift and capture clock every register as before, and each gated register
+stays on its scan chain. Both are open during reset, as every gate is. The
+slice's outline is derived again from the smaller netlist at 53%, so the
+slice narrows, and the top's fence, die, keep-out and straps follow it. The
+integration notes give each figure that moves. Leakage is 0.035 mW a slice at the typical corner
+that the goal is judged at, so moving cells to higher thresholds is not
+worth its timing. Operand isolation of the multipliers saves nothing in
+the window, because every product of a map without a repeated set is used.
+Each measure is judged by the layout tool's power report on the virus
+activity after the clock tree, against the same stage of a layout of
+release 2.1's function, because before the tree the clock's buffers and
+wires are missing (about 2.2 mW of the slice's 14.6). The routed total is
+confirmed by the sign-off's power check.
 
 RTL freeze
 ----------
 
-The RTL of release 2.0 starts from that of release 1.2 with the all-zero
-weight of a disabled element in ``bws_phase_lane``. An RTL change needs a
-reason from a report, a review or a failing test, and keeps the function
-that the locked benches check. Release 2.1's gain ceiling changes that
-function on purpose, so it is made only in the patched copy of the sources,
-whose model and benches carry the new rule, while the locked benches keep
-checking release 2.0.
+The RTL of release 2.2 holds release 2.1's function, the all-zero weight
+of a disabled element and the gain ceiling of 28 among it. An RTL change
+needs a reason from a report, a review or a failing test, and keeps the
+function that the locked benches check. The power measures change no
+port's cycle, only which registers load and when the accumulator file is
+read, and a lockstep testbench holds every slice output equal to release
+2.1's RTL in every cycle at both ``LANES`` values.
 
 Releases
 --------
@@ -721,8 +752,8 @@ codes with the enable bit 0. Release 1.2 is release 1.1 with the all-zero
 weight made as an eco on its routed layouts, by a patch to a copy of its
 sources and a script on its routed slice, both kept in its own commit.
 Release 2.0 is a new implementation of release 1.2's function at 1.1 GHz.
-Release 2.1 is release 2.0 with the gain ceiling of 28, made as an eco by
-metal and via masks only on release 2.0's routed slice. Its patch to a copy
-of the sources and its script are built beside release 2.0 by the same
-``make signoff``, and the top's layout is release 2.0's, merged again with
-the new slice.
+Release 2.1 is release 2.0 with the gain ceiling of 28, made by metal and
+via masks only on release 2.0's routed slice. Its own commit rebuilds
+release 2.0 and applies that change in one ``make signoff``. Release 2.2
+holds the ceiling in its RTL and draws less power at the same clock, on new
+layouts of both levels.
