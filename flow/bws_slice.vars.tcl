@@ -65,6 +65,10 @@ set pin_edge_band 4.0
 # the scan pins' share of the strip edge, from its west end
 set scan_pin_span 12.0
 set strip_edge top
+# The clock pin stands three quarters of the way east. The PLL keep-out covers about x 3 to 63 um of the second
+# column's slices, and with the pin in the middle the top's clock wire to them went round it, so that their
+# registers came 16 to 22 ps after the others at SS.
+set clock_pin_share 0.75
 set link_edge bottom
 # the top's M7 strap pairs over a slice: offset, pitch and width of a pair with its spacing, in um
 set top_strap_columns {2.0 2.7 1.568}

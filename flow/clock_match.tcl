@@ -220,3 +220,19 @@ proc delay_top_registers {clock masters} {
   }
   return $levels
 }
+
+# A delay buffer goes in front of the block pin's own leaf buffer where that buffer drives the pin alone, because
+# a BUFx2 there took 17 to 29 ps in one layout, while one driving the block pin took 24 to 38 ps with its load.
+proc block_clock_delay_pin {pin} {
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} {
+    return $pin
+  }
+  set cell [get_cells -of_objects $drivers]
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    return $pin
+  }
+  return [get_pins [get_full_name $cell]/A]
+}

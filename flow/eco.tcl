@@ -51,13 +51,20 @@ if {$setup_before >= $eco_setup_margin_ps && $hold_before >= $eco_hold_margin_ps
 
 remove_fillers
 global_route -start_incremental
-foreach {pin count lead} $early_pins {
-  for {set step 0} {$step < $count} {incr step} {
-    set name block_clock_delay_[string map {. _ / _} [get_full_name $pin]]_$step
-    insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins $pin -buffer_name $name -net_name $name
+
+proc delay_early_pins {early_pins} {
+  global block_clock_delay_buffer
+  foreach {pin count lead} $early_pins {
+    set start [llength [get_cells -quiet block_clock_delay_[string map {. _ / _} [get_full_name $pin]]_*]]
+    for {set step $start} {$step < $start + $count} {incr step} {
+      set name block_clock_delay_[string map {. _ / _} [get_full_name $pin]]_$step
+      insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins [block_clock_delay_pin $pin] -buffer_name $name -net_name $name
+    }
+    puts [format "eco: %s %.1f ps early against the blocks' median, %d delay buffers" [get_full_name $pin] $lead $count]
   }
-  puts [format "eco: %s %.1f ps early against the blocks' median, %d delay buffers" [get_full_name $pin] $lead $count]
 }
+delay_early_pins $early_pins
+
 foreach {follower leader} $clock_matching {
   set removed [hasten_clock $follower $leader {}]
   puts [format "eco: %s delay chain of %d buffers, %d taken out, mean register arrival %.1f ps against %.1f ps on %s" \
@@ -109,10 +116,22 @@ route_and_extract
 puts [format "eco: after repair worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Routing the new buffers moves wires beside them, and a few other endpoints can fall under the hold margin.
-# Up to two more rounds mend those on the new extraction.
-for {set round 2} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin_ps} {incr round} {
+# A block pin's delay buffers take a step that its own wires set, so a pin can still be early on the new
+# extraction. Up to two more rounds mend both, one delay buffer a round at each early pin.
+proc early_pins_now {} {
+  global balanced_block_clocks
+  set early {}
+  foreach {clock masters} $balanced_block_clocks {
+    foreach {pin count lead} [early_block_clock_pins $clock $masters] {
+      lappend early $pin 1 $lead
+    }
+  }
+  return $early
+}
+for {set round 2} {$round <= 3 && ([sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin_ps || [llength [early_pins_now]])} {incr round} {
   remove_fillers
   global_route -start_incremental
+  delay_early_pins [early_pins_now]
   mend_hold
   route_and_extract
   puts [format "eco: round %d, worst setup %.1f ps, worst hold %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

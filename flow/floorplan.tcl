@@ -258,7 +258,7 @@ if {$design eq "bws_slice"} {
     }
   }
   place_pin -pin_name core_clk -layer $pin_layer_vertical \
-    -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+    -location [list [expr {$die_width * $clock_pin_share}] $die_height] -force_to_die_boundary
   set_io_pin_constraint -pin_names $strip_pins -region $strip_edge:*
   # The scan pins stand at the west end, toward the top's scan ports and its logic, because the scan inputs of the
   # far slices crossed the die to pins at the east end and set the top's setup slack.
