@@ -411,8 +411,11 @@ subtrees of each net. The builder left the top's registers about 22 ps
 early on the mean of both corners, so one level is added, and since the
 slices branch off near the root, that level is a single buffer above the
 whole register tree of the top. After routing, a slice pin more than 10 ps
-early against the slices' median gets BUFx2 delay buffers until it is
-within 10 ps.
+early against the slices' median gets BUFx2 delay buffers in front of its
+own leaf buffer, where that buffer drives the pin alone, since there the
+step is 17 to 29 ps, against 24 to 38 ps at the pin. The pins
+are judged again on each new extraction, for up to two more rounds with
+one buffer a round, until each is within 10 ps.
 The ``ctl_clk`` tree is built alone and then delayed at its root by a chain
 of BUFx4 until the mean arrival at its registers is within 10 ps of the mean
 at the top's ``core_clk`` registers. The chain is trimmed again on the
@@ -519,11 +522,15 @@ pins facing west). The lanes lie between them, and the link serializers
 along the south edge. Macros are flush with the core edge, with a 4 um band
 kept free of cells along each pin edge for hold buffers. Broadcast,
 read-return, clock, reset and scan pins are on the north edge, with
-``core_clk`` at its centre and the scan pins within 12 um of its west end,
+``core_clk`` three quarters of the way east and the scan pins within 12 um
+of its west end,
 and the links on the south edge. The top's scan ports stand on its west
 edge, and with the scan pins at the slice's east end the path from
 ``scan_in[7]`` to the far slice set the top's setup slack (+47 ps at SS in
-one sign-off).
+one sign-off). The PLL keep-out covers about x 3 to 63 um of the second
+column's slices. With ``core_clk`` at the centre, the top's clock wire to
+those two slices went round the keep-out, and their registers came 16 to
+22 ps after the other slices' at SS.
 
 The slice outline follows from the routed cell area at 53% utilization,
 counted as standard cells, taps and macros over the core. The west column
@@ -722,7 +729,7 @@ new gate is a ``bws_clock_gate`` with ``test_mode`` on its test enable, so
 shift and capture clock every register as before, and each gated register
 stays on its scan chain. Both are open during reset, as every gate is. The
 slice's outline is derived again from the smaller netlist at 53%, so the
-slice narrows, and the top's fence, die, keep-out and straps follow it. The
+slice narrows, and the top's die, keep-out and straps follow it. The
 integration notes give each figure that moves. Leakage is 0.035 mW a slice at the typical corner
 that the goal is judged at, so moving cells to higher thresholds is not
 worth its timing. Operand isolation of the multipliers saves nothing in
