@@ -160,8 +160,8 @@ if {$design eq "bws_slice"} {
     set on_north [expr {abs($y - $die_y1) < 0.5}]
     set on_south [expr {$y < 0.5}]
     if {$name eq "core_clk"} {
-      if {!$on_north || abs($x - $die_x1 / 2) > 2.0} {
-        miss [format "core_clk at (%.2f, %.2f), not at the centre of the north edge" $x $y]
+      if {!$on_north || abs($x - $die_x1 * $clock_pin_share) > 2.0} {
+        miss [format "core_clk at (%.2f, %.2f), not at %.2f of the north edge's width" $x $y $clock_pin_share]
       }
     } elseif {[regexp {^link_(valid\[([0-9]+)\]|data\[([0-9]+)\])$} $name -> - valid_bit data_bit]} {
       set link [expr {$valid_bit ne "" ? $valid_bit : $data_bit / 8}]
