@@ -2,7 +2,7 @@ Integration notes
 =================
 
 lakeside-bws is integrated as one hard block, ``bws_top``, of
-454.032 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
+438.480 x 289.440 um. It holds the eight ``bws_slice`` partitions as placed
 instances (``u_slice_0`` to ``_3`` in the south row, ``u_slice_4`` to ``_7``
 in the north row) and the top's own logic in a fence at the west end of the
 strip between them. These notes give what the SoC must provide around the
@@ -10,34 +10,38 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-These notes describe release 2.0, which runs ``core_clk`` at 1.1 GHz. Its
-figures are from the clean make signoff of commit e16ab77, which laid out
-both levels, signed off each of them, ran the own checks on the routed
-layouts and collected the hand-off views. Positions are read from the final
-DEFs of that run, and the other figures from its sign-off reports, flat
-timing logs, own checks and hand-off. Each table names its source. Both
-levels are signed off. The slice's sign-off ended SIGNOFF PASS with 28
-checks passed, and the top's SIGNOFF PASS with 29 checks passed, with no
-item pending. Both counts include the lock comparison, which passed at both
-levels. The record comparison did not apply at either level, because the
-run wrote its figures to the sign-off record (``--record``) instead of
-comparing them. All 19 own checks of the run passed.
+These notes describe release 2.2, which runs ``core_clk`` at 1.1 GHz. Its
+RTL holds release 2.1's function, in which the gain code is at most 28, and
+it draws less power at the same clock. The slice reads its accumulator file
+two cycles later, which removes 512 lane registers, and two new clock gates
+in each lane stop registers that need not load (the lakeside-bws
+specification, sections Lane pipeline and Power). The figures are from the
+clean make signoff of commit c1ad63e, which laid out both levels, signed
+off each of them, ran the own checks on the routed layouts and collected
+the hand-off views. Positions are read from the final DEFs of that run, and
+the other figures from its sign-off reports, flat timing logs, own checks
+and hand-off. Each table names its source. Both levels are signed off. The
+slice's sign-off ended SIGNOFF PASS with 28 checks passed, and the top's
+SIGNOFF PASS with 29 checks passed, with no item pending. Both counts
+include the lock comparison, which passed at both levels. The record
+comparison did not apply at either level, because the run wrote its
+figures to the sign-off record (``--record``) instead of comparing them.
+The antenna check did not apply at either level, because the kit has no
+antenna rules, and neither did the checks of frozen layers, rebuilt views
+and injected faults, which this configuration does not list. The slice's
+levels check did not apply either, since the slice holds no hardened
+block. All 20 own checks of the run passed. The section Changes from
+release 2.0 gives what moved at the block's pins and in its figures.
 
-Release 2.1 is release 2.0 with one functional change, made on release
-2.0's routed slice with metal and via masks only: the gain code is at most
-28, because codes 29 to 31 are the beamformer ICs' own test settings.
-Release 2.0 sends codes up to 31. Every cell of the slice, its place and
-its fill are release 2.0's, and so is the top's whole layout, whose GDS is
-merged again with the new slice. The section Release 2.1 below gives what
-changed at the block's pins and in its views.
+Release 2.1 (commit c624934) is release 2.0's layout with the gain ceiling
+made by metal and vias, built and handed off from its own commit.
 
 Release 1.2 (commit ad90d31) is release 1.1 at 1.0 GHz with an eco on its
-routed layouts that sends a disabled element as the all-zero weight. It
-keeps release 1.1's pins, outline and clock tree. Its own commit holds its
-patch, eco script and sign-off configurations, and builds its hand-off with
-``make eco1-handoff``. The figures of the earlier releases are kept in their
-run records in ``runs/``: release 1.0.1 in r09, release 1.1 in r10 and
-release 1.2 in r11.
+routed layouts that sends a disabled element as the all-zero weight, and
+builds its hand-off from its own commit with ``make eco1-handoff``. The
+figures of the earlier releases are kept in their run records in
+``runs/``: release 1.0.1 in r09, release 1.1 in r10, release 1.2 in r11,
+release 2.0 in r13 and release 2.1 in r15.
 
 Clocks
 ------
@@ -57,13 +61,13 @@ period.
 Clock            Function  Shift  Setup       Hold        Mean register arrival,
                  period    period uncertainty uncertainty SS / TT / FF
 ================ ========= ====== =========== =========== ==========================
-``core_clk``     0.909 ns  10 ns  30 ps       8 ps        511.3 / 366.5 / 285.7 ps
-``ctl_clk``      1.818 ns  10 ns  60 ps       8 ps        504.8 / 368.4 / 289.0 ps
+``core_clk``     0.909 ns  10 ns  30 ps       8 ps        423.5 / 309.9 / 245.3 ps
+``ctl_clk``      1.818 ns  10 ns  60 ps       8 ps        428.9 / 311.7 / 244.2 ps
 between clocks                    +20 ps      +20 ps
 ================ ========= ====== =========== =========== ==========================
 
 The mean arrivals are figures of the top's sign-off report in the clean
-make signoff of commit e16ab77, from the clock port to the top's own
+make signoff of commit c1ad63e, from the clock port to the top's own
 registers, and are the same in function and in shift mode. The slices'
 registers are reached through the same tree, which takes each slice's
 insertion delay from its timing view. That view gives the delay to the
@@ -73,32 +77,36 @@ the tree is built, every slice clock pin gets a BUFx2 (24 ps at SS) while
 the top's registers run later than the slices' by more than half that step.
 While they run earlier by more than half a BUFx4 step (7.5 ps of 15 ps), a
 level of BUFx4 delay buffers goes in front of the subtrees of the top's own
-registers.
+registers. After routing, a slice clock pin more than 10 ps early against
+the slices' median gets BUFx2 delay buffers in front of the leaf buffer
+that drives it alone. The pins are judged again on each new extraction, for
+up to two more rounds with one buffer a round.
 
 In the layout of that run the tree stage's estimate put the top's registers
-early (372.1 ps against 424.8 ps in the slices), so no slice pin was
-buffered. Three levels of one BUFx4 each were added above the top's
-registers, before which they were 52.7, 32.6 and 13.1 ps early, and they
-then arrived at 431.0 ps against 424.7 ps. After routing, the clock pins of
-``u_slice_0`` and ``u_slice_4``, next to the clock ports, were 49.3 and
-41.1 ps early against the slices' median and got two BUFx2 each, and that
-of ``u_slice_5``, 12.9 ps early, got one. The ``ctl_clk`` tree is delayed
-at its root by a chain of BUFx4 to arrive with ``core_clk``. The tree stage
-placed 17 of them, and routing and the eco took four out, which leaves 13
-in the final layout. Flat timing of both levels in the same run reads these
-arrivals in function and in shift mode alike:
+early (310.8 ps against 350.8 ps in the slices), so no slice pin was
+buffered. Two levels of two BUFx4 each were added above the top's
+registers, before which they were 40.1 and 20.5 ps early, and they then
+arrived at 349.9 ps against 350.8 ps. After routing, the clock pins of
+``u_slice_0`` and ``u_slice_4``, next to the clock ports, were 30.5 and
+34.1 ps early against the slices' median, and that of ``u_slice_6`` was
+14.0 ps early. Each got one BUFx2. On the next extraction ``u_slice_0`` and
+``u_slice_4`` were still 12.4 and 15.4 ps early and got a second one, after
+which no pin was more than 10 ps early. The ``ctl_clk`` tree is delayed at
+its root by a chain of BUFx4 to arrive with ``core_clk``. The tree stage
+placed 11 of them, and routing took two out, which leaves 9 in the final
+layout. Flat timing of both levels in the same run reads these arrivals in
+function and in shift mode alike:
 
-=============================================== ========= ========= =======
-Figure                                          SS        FF        Bound
-=============================================== ========= ========= =======
-``ctl_clk`` mean against the top's ``core_clk`` -6.5 ps   +3.3 ps   30 ps
-mean
-slice-port registers, farthest from their mean  21.5 ps   22.4 ps   25 ps
-slice-port registers, spread                    38.9 ps   38.6 ps
-=============================================== ========= ========= =======
+==================================================== ========= ========= =======
+Figure                                               SS        FF        Bound
+==================================================== ========= ========= =======
+``ctl_clk`` mean against the top's ``core_clk`` mean +5.5 ps   -1.1 ps   30 ps
+slice-port registers, farthest from their mean       21.6 ps   11.6 ps   25 ps
+slice-port registers, spread                         35.4 ps   21.5 ps
+==================================================== ========= ========= =======
 
-The slice-port registers are the 1,328 registers at either end of every
-slice port, in the top and in the slices.
+The slice-port registers are the 1,331 registers at either end of every
+slice port, 992 in the slices and 339 in the top.
 
 Resets
 ------
@@ -150,18 +158,18 @@ input therefore has its budget plus the clock's arrival at the block's
 mean register, and an output its budget minus that arrival. The hand-off
 SDC holds these port delays resolved at each corner, from the register
 nearest the mean (``make handoff`` in the clean make signoff of commit
-e16ab77):
+c1ad63e):
 
 ========== ===================== ===================== =====================
 Clock      SS, early / late      TT, early / late      FF, early / late
 ========== ===================== ===================== =====================
-core_clk   477.4 / 545.2 ps      342.2 / 390.9 ps      267.0 / 304.5 ps
-ctl_clk    472.7 / 536.9 ps      346.2 / 390.6 ps      271.8 / 306.2 ps
+core_clk   394.3 / 452.6 ps      288.4 / 331.5 ps      229.4 / 261.2 ps
+ctl_clk    401.3 / 456.6 ps      292.5 / 331.1 ps      229.3 / 259.0 ps
 ========== ===================== ===================== =====================
 
 For example, at SS the SoC must launch ``slot_time`` so that it reaches
-the port no later than 1,045.2 ps (0.5 ns plus the late arrival) and no
-earlier than 477.4 ps after the ``core_clk`` edge at the clock port. A
+the port no later than 952.6 ps (0.5 ns plus the late arrival) and no
+earlier than 394.3 ps after the ``core_clk`` edge at the clock port. A
 ``-max`` delay is counted from the late arrival and a ``-min`` delay from
 the early one, as the timer counts a reference pin.
 
@@ -170,26 +178,26 @@ Pins
 
 Every signal pin of the top is a shape 0.024 um wide that reaches
 0.084 um into the die from its edge. Positions are the pin centres in the
-top's final DEF of the clean make signoff of commit e16ab77, in um from the
+top's final DEF of the clean make signoff of commit c1ad63e, in um from the
 die's south-west corner.
 
 ================================================ ====== ===== ========================
 Ports                                            Edge   Layer Position
 ================================================ ====== ===== ========================
-``core_clk``                                     west   M4    y 147.180
-``ctl_clk``                                      west   M4    y 137.772
-``core_rst_n``, ``ctl_rst_n``                    west   M4    y 134.124, 134.412
-``s_axi_*`` but the protection bits, ``irq``     west   M4    y 125.004 to 152.076
-``slot_strobe``, ``slot_time``                   west   M4    y 126.060 to 149.004
-``test_mode``, ``scan_en``                       west   M4    y 143.244, 144.684
+``core_clk``                                     west   M4    y 146.604
+``ctl_clk``                                      west   M4    y 124.140
+``core_rst_n``, ``ctl_rst_n``                    west   M4    y 120.588, 120.492
+``s_axi_*`` but the protection bits, ``irq``     west   M4    y 121.260 to 152.364
+``slot_strobe``, ``slot_time``                   west   M4    y 128.460 to 146.988
+``test_mode``, ``scan_en``                       west   M4    y 141.804, 144.684
 ``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.380 to 119.052
 ``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.412 to 171.084
-``scan_out[8]``                                  west   M4    y 134.220
+``scan_out[8]``                                  west   M4    y 126.732
 ``scan_in[8]``                                   west   M4    y 2.028
 ``s_axi_awprot[2:1]``                            west   M4    y 2.124, 2.220
 ``s_axi_awprot[0]``, ``s_axi_arprot``            west   M4    y 286.476 to 287.340
-``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 27.180 to 426.828
-``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 27.180 to 426.828
+``link_valid[15:0]``, ``link_data[127:0]``       south  M5    x 24.588 to 412.332
+``link_valid[31:16]``, ``link_data[255:128]``    north  M5    x 24.588 to 412.332
 ================================================ ====== ===== ========================
 
 The protection bits, which are not read, and ``scan_in[8]`` stand apart
@@ -200,10 +208,10 @@ its slice:
 =========== ================ =============== =========== ================ =============== =====================
 South slice ``link_valid``   ``link_data``   North slice ``link_valid``   ``link_data``   Pins, x
 =========== ================ =============== =========== ================ =============== =====================
-0           [3:0]            [31:0]          4           [19:16]          [159:128]       27.180 to 86.604
-1           [7:4]            [63:32]         5           [23:20]          [191:160]       140.460 to 199.884
-2           [11:8]           [95:64]         6           [27:24]          [223:192]       253.836 to 313.260
-3           [15:12]          [127:96]        7           [31:28]          [255:224]       367.404 to 426.828
+0           [3:0]            [31:0]          4           [19:16]          [159:128]       24.588 to 83.916
+1           [7:4]            [63:32]         5           [23:20]          [191:160]       134.124 to 193.452
+2           [11:8]           [95:64]         6           [27:24]          [223:192]       243.660 to 302.796
+3           [15:12]          [127:96]        7           [31:28]          [255:224]       353.196 to 412.332
 =========== ================ =============== =========== ================ =============== =====================
 
 Each link output is driven by a BUFx4 port buffer that is placed in the
@@ -212,12 +220,16 @@ pin.
 
 Inside the top each slice has its broadcast, read-return, clock, reset and
 scan pins on M5 along its strip-facing edge (the north edge in the slice's
-own frame, x 2.028 to 103.212) and its link pins on M5 along the far edge
-(x 23.436 to 82.092), from the slice's final DEF of the same run, whose die
-is 105.408 x 114.480 um. On the strip-facing edge the scan inputs and
-outputs stand at its west end (x 2.028 to 13.068), and the other pins at
-x 52.716 to 103.212, with ``core_clk`` westmost at x 52.716 and ``scan_en``
-at the east end.
+own frame, x 2.028 to 99.372) and its link pins on M5 along the far edge
+(x 22.764 to 77.388), from the slice's final DEF of the same run, whose die
+is 101.520 x 114.480 um. On the strip-facing edge the scan inputs and
+outputs stand at its west end (x 2.028 to 13.068), the broadcast,
+read-return, reset and ``test_mode`` pins at x 35.436 to 78.348, and
+``scan_en`` alone at the east end (x 99.372). ``core_clk`` stands among the
+broadcast pins at x 76.140, three quarters of the way east, so that the
+top's clock wire to the second column need not go round the PLL keep-out,
+which lies in front of those slices' edge from x 2.5 to 62.5 um of their
+own frame.
 
 Power and the PLL
 -----------------
@@ -229,21 +241,23 @@ the PLL keep-out (two sites left out). Each bump is a 16 um pad
 whose pin covers every M9 strap of its net that passes under it. The top's
 own grid has M9 straps of 2 um at a 6 um pitch, M8 straps of 0.96 um at a
 3 um pitch, and M7 straps at 18 um in the strip and at 2.7 um over the
-slices, down onto the slices' M6 straps.
+slices, down onto the slices' M6 straps. The bump centres below are read
+from the top's final DEF of the clean make signoff of commit c1ad63e, in um
+from the die's south-west corner.
 
-================ ============== ======================================================
-Net              Bumps          Centres in um (final DEF)
-================ ============== ======================================================
+================ ============== ========================================================
+Net              Bumps          Centres, um
+================ ============== ========================================================
 VDD              26             rows y 25, 125, 225 at x 33.05, 129.05, 231.05, 333.05,
                                 429.05, and rows y 75, 175, 275 at x 81.05, 183.05,
                                 279.05, 381.05 (none at 129.05, 125)
 VSS              26             rows y 75, 175, 275 at x 30.05, 132.05, 228.05, 330.05,
                                 432.05, and rows y 25, 125, 225 at x 78.05, 180.05,
                                 282.05, 378.05 (none at 180.05, 125)
-================ ============== ======================================================
+================ ============== ========================================================
 
 The PLL keep-out is 60 x 40 um in the strip between the slice rows, centred
-a third of the die width from the west edge (x 121.344 to 181.344,
+a third of the die width from the west edge (x 116.160 to 176.160,
 y 124.720 to 164.720 in the final DEF). The block places no cell there,
 routes nothing below M8 over it and places no bump over it.
 
@@ -253,19 +267,19 @@ Power at virus load
 Power is taken from the window of the power-virus bench in which every lane
 and every link run together, at the typical corner (0.70 V, 25 C). The
 current is the power over 0.70 V. The figures are from the two sign-off
-reports of the clean make signoff of commit e16ab77.
+reports of the clean make signoff of commit c1ad63e.
 
 ===================== ============ ============ ==============
 Part                  Power        Current      Report
 ===================== ============ ============ ==============
-one slice             28.60 mW     40.86 mA     slice
-eight slices          228.84 mW    326.91 mA    top
-top's own cells       2.56 mW      3.65 mA      top
-block                 231.39 mW    330.56 mA    top
+one slice             26.55 mW     37.93 mA     slice
+eight slices          212.40 mW    303.43 mA    top
+top's own cells       2.73 mW      3.91 mA      top
+block                 215.13 mW    307.33 mA    top
 ===================== ============ ============ ==============
 
-Of a slice's 28.60 mW, 14.11 mW are its seven SRAMs, the fixed 2 mW of
-each and 0.11 mW of switching on the nets that they drive.
+Of a slice's 26.55 mW, 14.12 mW are its seven SRAMs, the fixed 2 mW of
+each and 0.12 mW of switching on the nets that they drive.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -276,9 +290,9 @@ split as 1.8% for the top (bump to slice pin and to the top's cells) and
 0.6% for the slice (slice pin to cell), and each level's sign-off judges
 its share at the virus load. Every percentage here is of the nominal
 0.7 V supply, at which both the sign-off's analysis and the instance check
-below hold the rails. In the clean make signoff of commit e16ab77 the
-slice's sign-off read 0.500% (VDD) and 0.480% (VSS), and the top's 0.906%
-and 0.923%.
+below hold the rails. In the clean make signoff of commit c1ad63e the
+slice's sign-off read 0.516% (VDD) and 0.501% (VSS), and the top's 0.928%
+and 0.810%.
 
 The top's analysis takes each slice's current at one point in the middle
 of the slice, so the drop in a slice instance is the top's drop at that
@@ -291,31 +305,30 @@ in the same run, at 0.70 V.
 Instance    Rail  Top, mV    Slice,   Sum at virus At 1.25x     Share
                              mV       load, mV     load, mV
 =========== ===== ========== ======== ============ ============ ========
-u_slice_0   VDD   6.32       3.50     9.81         12.27        1.753%
-u_slice_0   VSS   5.50       3.36     8.86         11.08        1.582%
-u_slice_1   VDD   4.84       3.50     8.34         10.42        1.489%
-u_slice_1   VSS   4.36       3.36     7.72         9.65         1.378%
-u_slice_2   VDD   5.48       3.50     8.98         11.22        1.603%
-u_slice_2   VSS   4.11       3.36     7.46         9.33         1.333%
-u_slice_3   VDD   6.23       3.50     9.73         12.16        1.737%
-u_slice_3   VSS   6.46       3.36     9.82         12.27        1.753%
-u_slice_4   VDD   6.00       3.50     9.50         11.87        1.696%
-u_slice_4   VSS   5.59       3.36     8.95         11.19        1.599%
-u_slice_5   VDD   4.05       3.50     7.54         9.43         1.347%
-u_slice_5   VSS   4.09       3.36     7.45         9.31         1.330%
-u_slice_6   VDD   4.82       3.50     8.32         10.40        1.486%
-u_slice_6   VSS   4.29       3.36     7.65         9.56         1.365%
-u_slice_7   VDD   6.10       3.50     9.60         11.99        1.714%
-u_slice_7   VSS   6.36       3.36     9.71         12.14        1.735%
-top cells   VDD   6.34                6.34         7.93         1.132%
-top cells   VSS   5.73                5.73         7.17         1.024%
+u_slice_0   VDD   5.80       3.61     9.41         11.77        1.681%
+u_slice_0   VSS   4.55       3.50     8.05         10.06        1.438%
+u_slice_1   VDD   5.57       3.61     9.18         11.47        1.639%
+u_slice_1   VSS   3.82       3.50     7.32         9.15         1.308%
+u_slice_2   VDD   4.08       3.61     7.69         9.62         1.374%
+u_slice_2   VSS   2.55       3.50     6.06         7.57         1.082%
+u_slice_3   VDD   4.44       3.61     8.05         10.07        1.438%
+u_slice_3   VSS   3.79       3.50     7.29         9.11         1.302%
+u_slice_4   VDD   5.57       3.61     9.18         11.47        1.639%
+u_slice_4   VSS   4.60       3.50     8.10         10.13        1.447%
+u_slice_5   VDD   4.85       3.61     8.46         10.58        1.511%
+u_slice_5   VSS   3.58       3.50     7.08         8.85         1.264%
+u_slice_6   VDD   3.46       3.61     7.07         8.84         1.262%
+u_slice_6   VSS   2.72       3.50     6.23         7.79         1.112%
+u_slice_7   VDD   3.84       3.61     7.45         9.31         1.330%
+u_slice_7   VSS   4.00       3.50     7.50         9.38         1.340%
+top cells   VDD   6.50                6.50         8.12         1.160%
+top cells   VSS   5.67                5.67         7.09         1.012%
 =========== ===== ========== ======== ============ ============ ========
 
-The check reports ``u_slice_3`` on VSS as the worst instance, at 1.753% of
-0.7 V against 3% (``u_slice_0`` on VDD rounds to the same share). The same
-drop is 1.948% of the slow corner's 0.63 V. The SoC's grid must
-deliver VDD and VSS at the bumps within its own budget, which these figures
-leave out.
+The check reports ``u_slice_0`` on VDD as the worst instance, at 1.681% of
+0.7 V against 3%. The same drop is 1.868% of the slow corner's 0.63 V. The
+SoC's grid must deliver VDD and VSS at the bumps within its own budget,
+which these figures leave out.
 
 Scan
 ----
@@ -328,25 +341,24 @@ chain inverts, so the listing gives whether a chain's output is inverted.
 At both levels the chains are stitched again along the clock tree once it
 is built, so the order of the flops in a chain follows the tree and is
 read from the routed netlist. Lengths are from the chain listings of both
-levels in the clean make signoff of commit e16ab77.
+levels in the clean make signoff of commit c1ad63e.
 
 ========== ============ ========== ============ ===========
 Chain      Ports        Clock      Flops        Inverted
 ========== ============ ========== ============ ===========
-0 to 3     ``[0]`` to   core_clk   5,737 each   yes
-           ``[3]``
-4          ``[4]``      core_clk   5,738        no
-5 to 7     ``[5]`` to   core_clk   5,737 each   yes
+0          ``[0]``      core_clk   5,207        yes
+1          ``[1]``      core_clk   5,208        no
+2 to 7     ``[2]`` to   core_clk   5,207 each   yes
            ``[7]``
 8          ``[8]``      ctl_clk    169          yes
 ========== ============ ========== ============ ===========
 
-One load takes 5,738 shift cycles of the longest chain (chain 4), 57.4 us
-at 100 MHz. A slice alone has four chains of 1,364, 1,365, 1,365 and 1,365
-flops (13.7 us a load), of which only chain 0 is not inverted. The scan
-shift check of the same run simulated the routed netlists of both levels
-(5,994 shift cycles at the top, 1,621 in the slice) and found every chain's
-length and inversion as listed.
+One load takes 5,208 shift cycles of the longest chain (chain 1), 52.1 us
+at 100 MHz. A slice alone has four chains of 1,232, 1,232, 1,232 and 1,233
+flops (12.3 us a load), of which only chain 3 is inverted. The scan shift
+check of the same run simulated the routed netlists of both levels (5,464
+shift cycles at the top, 1,489 in the slice) and found every chain's length
+and inversion as listed.
 
 Spare gates
 -----------
@@ -367,15 +379,15 @@ A metal-only change moves a spare's inputs from its group's tie net to the
 nets that the new logic needs and connects its output to the new load. No
 cell moves, so only the metal and via layers change.
 
-In the clean make signoff of commit e16ab77 the floorplan checks of the
+In the clean make signoff of commit c1ad63e the floorplan checks of the
 routed layouts found:
 
 ===== ====== =========== ========= ====== ======================
 Level Groups Spare cells Level's   Share  Farthest unit register
                          cells            from a group
 ===== ====== =========== ========= ====== ======================
-slice 19     209         22,513    0.93%  18.2 um
-top   6      66          11,684    0.56%  17.3 um
+slice 18     198         21,275    0.93%  18.6 um
+top   6      66          11,443    0.58%  18.9 um
 ===== ====== =========== ========= ====== ======================
 
 The specification holds the spares under 1% of a level's cells and every
@@ -389,61 +401,122 @@ die.
 ===== ================ ================
 Group Slice, x / y     Top, x / y
 ===== ================ ================
-0     74.56 / 61.28    35.21 / 139.60
-1     30.39 / 49.08    37.20 / 159.66
-2     30.64 / 15.26    17.30 / 135.67
-3     64.53 / 91.76    7.44 / 159.70
-4     36.28 / 75.17    33.20 / 120.11
-5     56.37 / 37.10    53.20 / 141.69
-6     64.49 / 3.40
-7     16.10 / 79.29
-8     56.35 / 109.09
-9     82.72 / 27.16
-10    12.18 / 37.15
-11    51.97 / 61.13
-12    78.32 / 79.29
-13    14.21 / 3.08
-14    27.77 / 93.43
-15    82.51 / 5.41
-16    74.28 / 107.57
-17    51.94 / 17.29
-18    14.23 / 59.41
+0     66.27 / 63.44    35.07 / 139.63
+1     30.37 / 24.88    13.23 / 147.63
+2     59.80 / 93.65    37.35 / 159.66
+3     30.02 / 57.38    24.95 / 121.56
+4     62.41 / 15.23    11.14 / 165.74
+5     38.12 / 89.43    53.11 / 127.48
+6     58.30 / 39.24
+7     78.27 / 81.26
+8     14.00 / 35.06
+9     26.84 / 75.34
+10    78.03 / 47.21
+11    34.07 / 3.25
+12    38.24 / 109.31
+13    44.34 / 71.17
+14    14.31 / 9.31
+15    76.03 / 103.55
+16    76.41 / 3.30
+17    40.32 / 41.54
 ===== ================ ================
 
 The top's groups lie in the fence of its own logic.
 
-Release 2.1
------------
+Changes from release 2.0
+------------------------
 
-Release 2.1 limits the gain code to 28 (the interface, section Slice
-ports). The change is made on the slice's spare gates with metal and vias
-only, so the slice's cells, places, fill, pins, outline, clock tree, and
-its M5, V5 and M6 are release 2.0's, and so is the whole layout of the top.
-Only M1 to M4 and the vias below V5 of the slice change, on 44 nets. The
-slice's base layers and the top's masks can be reused from release 2.0.
+At the pins, release 2.2 has release 2.1's function, in which the gain code
+is at most 28 (the lakeside-bws interface, section Slice ports), where
+release 2.0 sends codes up to 31. Every port keeps its cycle, because the
+power measures change only which registers load and when the accumulator
+file is read. The lockstep check of the same run ran the slice's RTL beside
+release 2.1's on the same random traffic and found every output equal in
+every cycle, at ``LANES`` = 4 and 2. The layouts of both levels are new.
 
-The eco uses 20 spare gates of the slice, five in each of groups 17, 0, 11
-and 5 (record r15 in ``runs/`` lists each gate and its nets). Those groups
-keep BUFx2, NOR2x1, OR2x2, XOR2x1 and AOI21x1 and no longer make a mux.
-The other 15 groups of the slice and all six of the top are whole.
+The slice's outline is derived again from the smaller netlist at 53%
+utilization, so the slice is 101.520 x 114.480 um instead of
+105.408 x 114.480 um, with a core of 99.360 x 110.160 um instead of
+103.248 x 110.160 um. Its 127 signal pins keep their names, layers and
+edges, and each is still a 0.024 x 0.084 um shape on M5. They are placed
+again for the narrower outline, and 119 of them moved. Only the eight scan
+inputs and outputs kept their places. The positions below are pin centres
+in um in the slice's own frame, from the slice's final DEF of release 2.0
+(the clean make signoff of commit e16ab77) and of release 2.2 (the clean
+make signoff of commit c1ad63e):
 
-``make eco2-handoff`` writes release 2.1's views into ``build/eco2/handoff``
-in the layout of the table under Hand-off views, from the eco slice's
-layout, the top's release 2.0 layout merged again with it, and the two eco
-sign-off runs. Against release 2.0's views:
+=========================================== ===== ===== ===== ================= ================= ===================
+Pins                                        Edge  Count Moved Release 2.0, x    Release 2.2, x    Shift, um
+=========================================== ===== ===== ===== ================= ================= ===================
+``scan_in``, ``scan_out``                   north 8     0     2.028 to 13.068   2.028 to 13.068   0
+``bc_valid``, ``bc_write``, ``bc_addr``     north 12    12    67.020 to 69.900  35.820 to 40.908  -33.024 to -28.992
+``bc_wdata``                                north 32    32    62.316 to 81.996  35.436 to 78.348  -39.840 to -3.168
+``rb_valid``, ``rb_data``, ``st_overrun``   north 34    34    57.516 to 75.948  42.540 to 72.972  -26.688 to +3.552
+``rst_n``, ``sc_start``                     north 2     2     70.380, 70.668    41.484, 41.964    -28.896, -28.704
+``test_mode``                               north 1     1     66.732            40.716            -26.016
+``core_clk``                                north 1     1     52.716            76.140            +23.424
+``scan_en``                                 north 1     1     103.212           99.372            -3.840
+``link_valid``, ``link_data``               south 36    36    23.436 to 82.092  22.764 to 77.388  -4.992 to +7.296
+=========================================== ===== ===== ===== ================= ================= ===================
 
-* The slice LEF has the same pins, shapes, obstructions and size. Its
-  supply pins VDD and VSS are written first instead of last, because the
-  eco's database is read back from DEF, which lists them first.
-* The slice's Liberty views are written from the eco's own extraction.
-  The slow and fast views have the same tables, and their values differ
-  by at most 0.44 ps and 0.21 ps, from the slightly different coupling of
-  the rerouted nets and of a database read back from DEF. The typical view
-  shares its table templates differently, so it was not compared value by
-  value.
-* The slice netlist holds the same cells, with the 20 gates connected.
-* The top's GDS holds the eco slice. The top's DEF, netlist and SPEF are
-  release 2.0's.
+In release 2.0 ``core_clk`` stood at the centre of the north edge, west of
+every other pin but the scan pins. In release 2.2 the broadcast pins,
+``test_mode``, ``rst_n`` and ``sc_start`` come first from x 35.436, and
+the read-return pins follow from x 42.540, interleaved with the rest of the
+broadcast data. ``core_clk`` stands at x 76.140, three quarters of the way
+east, with eight broadcast data pins east of it up to x 78.348.
+
+The top follows the narrower slice. Its die is 438.480 x 289.440 um instead
+of 454.032 x 289.440 um, and the slices of the second, third and fourth
+columns stand 3.888, 7.776 and 11.664 um further west. The PLL keep-out
+stays a third of the die width from the west edge, so it moves 5.184 um
+west, to x 116.160 to 176.160 (from x 121.344 to 181.344), with the same
+y 124.720 to 164.720. The top's M7 straps over the slices move with them.
+The fence of the top's own logic (x 4.050 to 58.050, y 118.720 to 170.720)
+and the 52 bumps did not move, and the same two bump sites are left out
+over the keep-out. The top's 466 signal ports keep their names, edges and
+layers. Of them, 24 kept their places: ``scan_in[8:0]``, ``scan_out[7:0]``,
+``scan_en`` and the six protection bits. The other 154 ports on the west
+edge are placed again between y 120.492 and 152.364 (y 125.004 to 152.076
+in release 2.0), and the link ports follow their slices, 2.6 to 14.5 um
+further west. The section Pins gives the new positions.
+
+The slice holds 4,929 flops instead of 5,459, and the top's share of each
+core chain is unchanged at 278 flops (279 in one chain). The chain lengths
+are therefore, from the chain listings of both releases' runs:
+
+=================== ================== ==================
+Chains              Release 2.0        Release 2.2
+=================== ================== ==================
+slice, 0 to 3       1,364, 1,365,      1,232, 1,232,
+                    1,365, 1,365       1,232, 1,233
+top, 0 to 7         5,737 each, 5,738  5,207 each, 5,208
+                    in chain 4         in chain 1
+top, 8              169                169
+one load            5,738 cycles,      5,208 cycles,
+                    57.4 us            52.1 us
+=================== ================== ==================
+
+Power at the virus load, and the current at 0.70 V, compare as follows.
+Release 2.0's figures are from its run record r13 (the clean make signoff
+of commit e16ab77), release 2.1's from r15 (the clean make signoff of
+commit 6325b28) and release 2.2's from the clean make signoff of commit
+c1ad63e.
+
+=========== ============ ============ ============
+Figure      Release 2.0  Release 2.1  Release 2.2
+=========== ============ ============ ============
+slice, mW   28.605       28.616       26.550
+slice, mA   40.86        40.88        37.93
+block, mW   231.395      231.531      215.134
+block, mA   330.56       330.76       307.33
+=========== ============ ============ ============
+
+A slice draws 2.066 mW (7.2%) less than in release 2.1 and the block
+16.397 mW (7.1%) less, within the specification's goals of 27.15 mW and
+219.9 mW (section Power), which both sign-off runs checked. The top's own
+cells draw 2.735 mW against 2.557 mW in release 2.0, and the clock tree
+takes 1.016 mW of that against 0.919 mW.
 
 SRAM models
 -----------
@@ -518,12 +591,12 @@ with supply connections are only linked. The read-back passes when each
 worst setup and hold slack equals sign-off's, and every port's slacks
 those of the constraints as sign-off reads them, within 0.05 ps.
 
-In the clean make signoff of commit e16ab77 the hand-off holds the 28
+In the clean make signoff of commit c1ad63e the hand-off holds the 28
 files above and the manifest, which records both levels' sign-off as PASS.
 ``make handoff`` passed all 16 of its checks. All 24 worst slacks matched
 within 0.001 ps, and the slacks of every port within 0.05 ps. The outlines
-that the read-back found in the LEF and GDS files are 105.408 x 114.480 um
-and 454.032 x 289.440 um, the dies of the signed-off slice and top. The
+that the read-back found in the LEF and GDS files are 101.520 x 114.480 um
+and 438.480 x 289.440 um, the dies of the signed-off slice and top. The
 manifest marks the working tree as changed, because sign-off writes its
 figures to the repository's sign-off record while it runs.
 

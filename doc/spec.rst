@@ -407,10 +407,10 @@ is built, while the top's registers run later than the slices' by more
 than half a step, every slice pin gets a BUFx2 (24 ps at SS). While they
 run earlier by more than half a step of 15 ps, a BUFx4 goes in front of
 every subtree of the top's tree that holds no slice, one buffer for the
-subtrees of each net. The builder left the top's registers about 22 ps
-early on the mean of both corners, so one level is added, and since the
-slices branch off near the root, that level is a single buffer above the
-whole register tree of the top. After routing, a slice pin more than 10 ps
+subtrees of each net. In release 2.2's layout the builder left the top's
+registers 40 ps early on the mean of both corners, and still 21 ps after
+one level, so two levels are added, each of two buffers, since the slices
+branch off near the root. After routing, a slice pin more than 10 ps
 early against the slices' median gets BUFx2 delay buffers in front of its
 own leaf buffer, where that buffer drives the pin alone, since there the
 step is 17 to 29 ps, against 24 to 38 ps at the pin. The pins
@@ -646,8 +646,8 @@ buffers, since their wires cross the die to the far slices.
 SDFH has
 only an inverting output, so each stage inverts, and the chain listing of
 each level (``scan_chains.txt`` in its build folder) gives every chain's
-length and whether its output is inverted. The slice chains hold 1,364 and
-1,365 flops, the top's core chains 5,737 or 5,738 and the ``ctl_clk`` chain
+length and whether its output is inverted. The slice chains hold 1,232 and
+1,233 flops, the top's core chains 5,207 or 5,208 and the ``ctl_clk`` chain
 169.
 
 Spare gates
@@ -723,8 +723,12 @@ without need:
      - 0.1 to 0.2
      - none, since 720 registers no longer load in every cycle of the window
 
-Together these take about 1.6 mW off a slice's own cells, to about 27.0 mW
-a slice and 218.6 mW for the block, with the top's cells unchanged. Each
+Together these were planned to take about 1.6 mW off a slice's own cells,
+to about 27.0 mW a slice and 218.6 mW for the block, with the top's cells
+unchanged. On trial layouts they took 1.81, 0.20 and 0.16 mW, and release
+2.2 draws 26.550 mW a slice and 215.134 mW for the block (record r17). The
+top's own cells came out 0.135 mW above release 2.1's, from a larger clock
+tree and setup repair that sized up registers of the attitude unit. Each
 new gate is a ``bws_clock_gate`` with ``test_mode`` on its test enable, so
 shift and capture clock every register as before, and each gated register
 stays on its scan chain. Both are open during reset, as every gate is. The

@@ -63,3 +63,14 @@ r15,6325b28,bws_top_eco2,sign-off,shift,843.4,0,14.7,0,0,131415,11684,
 r15,6325b28,both,flat timing,func,25.6,0,13.1,,,,,eco 2 slice; port registers 21.5/22.4 ps from mean (SS/FF); ctl_clk -6.5/+3.3 ps
 r15,6325b28,both,flat timing,shift,843.4,0,13.1,,,,,eco 2 slice
 r15,6325b28,both,sign-off,func,17.3,0,13.1,0,0,,,release 2.0 rebuilt in the same run: bws_slice and bws_top SIGNOFF PASS with r13's figures
+r17,f3aabb7,bws_slice,trial layout,func,,,,0,,,,"release 2.1's function, flow of 68ea2dd; layout tool 14.862 mW after the tree; sign-off power 28.676 mW"
+r17,68ea2dd,bws_slice,trial layout,func,,,,0,,,,"file read at t+3 only (gates clocked free); layout tool 13.228 mW after the tree; sign-off power 26.868 mW"
+r17,68ea2dd,bws_slice,trial layout,func,,,,0,,,,"file read at t+3 and history gated; layout tool 13.026 mW after the tree; sign-off power 26.668 mW"
+r17,68ea2dd,bws_slice,sign-off,func,73.7,0,12.9,0,0,11622,21219,"first clean make signoff of release 2.2; SIGNOFF PASS; power 26.512 mW"
+r17,68ea2dd,both,flat timing,func,63.2,0,12.9,,,,,"FAIL: port registers 25.9/25.0 ps from mean (SS/FF), over 25; slices 1 and 5 late behind the PLL keep-out"
+r17,c1ad63e,bws_slice,sign-off,func,65.8,0,14.2,0,0,11622,21275,"release 2.2 clean make signoff; SIGNOFF PASS; power 26.550 mW (goal 27.15); IR 0.516/0.501 %; SLVT 11.7%; 198 spares"
+r17,c1ad63e,bws_slice,sign-off,shift,7741.6,0,14.2,0,0,11622,21275,
+r17,c1ad63e,bws_top,sign-off,func,58.6,0,14.8,0,0,126914,11443,"SIGNOFF PASS; block power 215.134 mW (goal 219.9); IR 0.928/0.810 %; SLVT 9.8%; 66 spares"
+r17,c1ad63e,bws_top,sign-off,shift,836.8,0,14.8,0,0,126914,11443,
+r17,c1ad63e,both,flat timing,func,65.8,0,14.2,,,,,"port registers 21.6/11.6 ps from mean (SS/FF); ctl_clk +5.5/-1.1 ps"
+r17,c1ad63e,both,flat timing,shift,836.8,0,14.2,,,,,
