@@ -438,3 +438,12 @@ Not checked
 - Release 2.2 has 530 fewer slice registers than release 2.1: 512 in the
   lanes and 18 in the sweep control, whose compares for forwards of four
   and five issues back are gone.
+
+Release
+-------
+
+Release 2.2 is commit 8f29b22, which holds these records. ``signoff run
+--release`` on a clone of it, reading the layouts of the clean make
+signoff of commit c1ad63e, gave SIGNOFF PASS for ``bws_slice`` (29 checks,
+the lock and the record comparison among them) and ``bws_top`` (30
+checks, with the lock, levels and record comparison).
