@@ -48,6 +48,9 @@ else
     mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
 fi
 
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "designs/$level.json")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1])).get("defines") or []))' "designs/$level.json")
+
 mapfile -t clocks < <(python3 -c 'import json, sys; print("\n".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "designs/$level.json")
 
 platform=$FLOW_HOME/platforms/asap7
@@ -62,9 +65,12 @@ for macro in fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x21; d
 done
 
 # reference
-ref_options=(--top "$level")
+ref_options=(--top "$top")
 for library in "${libraries[@]}"; do
     ref_options+=(--lib "$library")
+done
+for define in "${defines[@]}"; do
+    [ -n "$define" ] && ref_options+=(-D "$define")
 done
 [ -n "$lanes" ] && ref_options+=(-G "LANES=$lanes")
 [ "$scan" = 1 ] && ref_options+=(--remove-port scan_out)
@@ -74,7 +80,7 @@ done
 # netlist
 if [ "$scan" = 1 ]; then
     # Scan outputs are not in the reference, so the copy turns them into inner nets.
-    python3 - "$netlist" "$work/in/net.v" "$level" <<'EOF'
+    python3 - "$netlist" "$work/in/net.v" "$top" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 module = re.search(r"module\s+\\?%s\s*\((.*?)\);" % re.escape(sys.argv[3]), text, re.S)
@@ -99,8 +105,8 @@ fi
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
-    echo "verilog_design1_top: '$level'"
-    echo "verilog_design2_top: '$level'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     printf "liberty_files: ["
     separator=""
     for library in "${libraries[@]}"; do

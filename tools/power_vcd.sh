@@ -20,7 +20,7 @@ fail() {
 
 # the slice bench marks its window in virus_from_ns; the top bench has no such variable yet
 case $level in
-  bws_slice) bench=bws_slice_tb ;;
+  bws_slice | bws_slice_2lane) bench=bws_slice_tb ;;
   *) fail "no virus window variable in the bench of $level" ;;
 esac
 design=designs/$level.json

@@ -18,17 +18,17 @@ fail() {
 }
 
 case $level in
-  bws_slice)
+  bws_slice | bws_slice_2lane)
     top=reset_xcheck_slice_tb
     netlists=("$netlist")
     ;;
-  bws_top)
+  bws_top | bws_top_2lane)
     top=reset_xcheck_top_tb
     # the slices run from the routed slice netlist, or the placed one until routing has run
     slice=${3:-}
     if [ -z "$slice" ]; then
-      slice=build/bws_slice/final.v
-      [ -f "$slice" ] || slice=build/bws_slice/4_place.v
+      slice=build/${level/top/slice}/final.v
+      [ -f "$slice" ] || slice=build/${level/top/slice}/4_place.v
     fi
     netlists=("$netlist" "$slice")
     echo "slice netlist: $slice"

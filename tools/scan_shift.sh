@@ -19,17 +19,17 @@ fail() {
 }
 
 case $level in
-  bws_slice)
+  bws_slice | bws_slice_2lane)
     top=scan_shift_slice_tb
     netlists=("$netlist")
     ;;
-  bws_top)
+  bws_top | bws_top_2lane)
     top=scan_shift_top_tb
     # the slices run from the routed slice netlist, or the placed one until routing has run
     slice=${4:-}
     if [ -z "$slice" ]; then
-      slice=build/bws_slice/final.v
-      [ -f "$slice" ] || slice=build/bws_slice/4_place.v
+      slice=build/${level/top/slice}/final.v
+      [ -f "$slice" ] || slice=build/${level/top/slice}/4_place.v
     fi
     netlists=("$netlist" "$slice")
     echo "slice netlist: $slice"
@@ -44,7 +44,7 @@ done
 command -v "$sim" > /dev/null || fail "simulator $sim not found"
 mkdir -p "$work"
 
-plusargs=$(python3 scripts/scan_chains.py --level "$level" --netlist "$netlist" "$chains") \
+plusargs=$(python3 scripts/scan_chains.py --level "${level%_2lane}" --netlist "$netlist" "$chains") \
   || fail "chain listing $chains is not usable"
 python3 scripts/scan_cell_models.py --out "$work/cells.v" --models tb/macro_models/*.sv -- "${netlists[@]}" \
   || fail "no cell models"

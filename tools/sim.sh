@@ -23,6 +23,7 @@ else
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 passed=0
@@ -31,7 +32,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   log=$work/$name.log
   # shellcheck disable=SC2086
-  if "$sim" sim -f "$work/files.f" --top "$top" --threads 1 $run +period_ns=$period > "$log" 2>&1 \
+  if "$sim" sim -f "$work/files.f" "${defines[@]}" --top "$top" --threads 1 $run +period_ns=$period > "$log" 2>&1 \
      && [ "$(grep -v '^\s*$' "$log" | tail -1)" = "BENCH PASS" ]; then
     echo "PASS $level $run"
     passed=$((passed + 1))

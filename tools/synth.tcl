@@ -34,6 +34,16 @@ if {$source_list ne ""} {
     }
     set sources [regexp -all -inline {[^\s",]+} $file_list]
 }
+
+# module and defines of the product; the first "top" is the design's, the bench's comes later
+set top $level
+set defines {}
+if {[info exists design_text]} {
+    regexp {"top"\s*:\s*"(\w+)"} $design_text -> top
+    if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $design_text -> define_list]} {
+        set defines [regexp -all -inline {[^\s",]+} $define_list]
+    }
+}
 foreach source $sources {
     if {![file exists $source]} { error "synth.tcl: $source is missing" }
 }
@@ -69,11 +79,14 @@ set_design_rules -same_polarity
 set_thread_count $threads
 
 # sources
-set read_options [list -top $level]
+set read_options [list -top $top]
 foreach parameter $parameters {
     lappend read_options -parameter $parameter
 }
-if {$level eq "bws_top"} {
+foreach define $defines {
+    lappend read_options -define $define
+}
+if {$top eq "bws_top"} {
     # the slice is hardened apart and has no timing view yet
     lappend read_options -blackbox bws_slice
 }
@@ -89,7 +102,7 @@ if {[info exists design_text]} {
 }
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
 
 # Clock gates are kept even where an enable reads constant, because scan and layout count on them.
 set clock_gates [get_cells -quiet -hierarchical *.u_icg]
@@ -100,14 +113,14 @@ puts "synth.tcl: [llength $clock_gates] clock gates kept"
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/$level.v
+write_netlist $out_dir/$top.v
 
 # timing report
-report_results > $out_dir/$level.timing.rpt
-report_wns >> $out_dir/$level.timing.rpt
-report_tns >> $out_dir/$level.timing.rpt
-report_checks -path_count 10 >> $out_dir/$level.timing.rpt
-report_estimate >> $out_dir/$level.timing.rpt
+report_results > $out_dir/$top.timing.rpt
+report_wns >> $out_dir/$top.timing.rpt
+report_tns >> $out_dir/$top.timing.rpt
+report_checks -path_count 10 >> $out_dir/$top.timing.rpt
+report_estimate >> $out_dir/$top.timing.rpt
 
 # cell report
 set counts [dict create R 0 L 0 SL 0 other 0]
@@ -127,11 +140,11 @@ foreach cell [get_cells *] {
 set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL] + [dict get $counts other]}]
 set slvt_share [expr {$cells ? double([dict get $counts SL]) / $cells : 0.0}]
 
-report_cell_usage > $out_dir/$level.cells.rpt
-report_design_area >> $out_dir/$level.cells.rpt
-set channel [open $out_dir/$level.cells.rpt a]
+report_cell_usage > $out_dir/$top.cells.rpt
+report_design_area >> $out_dir/$top.cells.rpt
+set channel [open $out_dir/$top.cells.rpt a]
 puts $channel ""
-puts $channel "level            $level [join $parameters { }]"
+puts $channel "level            $level [join [concat $parameters $defines] { }]"
 puts $channel "standard cells   $cells"
 puts $channel "flip-flops       $flops"
 puts $channel "macros           $macros"

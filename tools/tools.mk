@@ -7,61 +7,91 @@ THREADS ?= 4
 
 RTL_SOURCES := $(wildcard rtl/*.sv)
 
+# Each product is a slice and a top: the four-lane block (bws_slice, bws_top) and the two-lane derivative
+# (bws_slice_2lane, bws_top_2lane). A design description names the module and its defines, and its
+# results go to build/DESIGN.
+SLICE_DESIGNS := bws_slice bws_slice_2lane
+TOP_DESIGNS := bws_top bws_top_2lane
+slice_of = $(subst top,slice,$(1))
+
 # synthesis
-build/bws_slice/synth/bws_slice.v: tools/synth.tcl designs/bws_slice.json constraints/bws_slice_func.sdc $(RTL_SOURCES)
+$(foreach design,$(SLICE_DESIGNS),build/$(design)/synth/bws_slice.v): build/%/synth/bws_slice.v: tools/synth.tcl designs/%.json constraints/bws_slice_func.sdc $(RTL_SOURCES)
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl bws_slice $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $* $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|clock gates" $(@D)/synth.log
 
-build/bws_slice/synth_lanes2/bws_slice.v: tools/synth.tcl designs/bws_slice.json constraints/bws_slice_func.sdc $(RTL_SOURCES)
+$(foreach design,$(TOP_DESIGNS),build/$(design)/synth/bws_top.v): build/%/synth/bws_top.v: tools/synth.tcl designs/%.json constraints/bws_top_func.sdc $(RTL_SOURCES)
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl bws_slice $(@D) -threads $(THREADS) -G LANES=2 > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $* $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|clock gates" $(@D)/synth.log
 
-build/bws_top/synth/bws_top.v: tools/synth.tcl designs/bws_top.json constraints/bws_top_func.sdc $(RTL_SOURCES)
-	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl bws_top $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-040|clock gates" $(@D)/synth.log
-
-.PHONY: synth-slice synth-slice-lanes2 synth-top
+.PHONY: synth-slice synth-top synth-slice-2lane synth-top-2lane
 synth-slice: build/bws_slice/synth/bws_slice.v
-synth-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
 synth-top: build/bws_top/synth/bws_top.v
+synth-slice-2lane: build/bws_slice_2lane/synth/bws_slice.v
+synth-top-2lane: build/bws_top_2lane/synth/bws_top.v
 
-# equivalence
-.PHONY: eq-slice eq-slice-lanes2
+# equivalence of a synthesized slice with its RTL
+.PHONY: eq-slice eq-slice-2lane
 eq-slice: build/bws_slice/synth/bws_slice.v
 	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --hints $(<D)/stages --threads $(THREADS)
 
-eq-slice-lanes2: build/bws_slice/synth_lanes2/bws_slice.v
-	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --lanes 2 --hints $(<D)/stages --threads $(THREADS) --name eq_lanes2
+eq-slice-2lane: build/bws_slice_2lane/synth/bws_slice.v
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice_2lane $< --hints $(<D)/stages --threads $(THREADS)
+
+# the four-lane slice synthesized from this tree against the RTL of a release, as in REF_COMMIT=8f29b22
+.PHONY: eq-slice-release
+eq-slice-release: build/bws_slice/synth/bws_slice.v
+	@test -n "$(REF_COMMIT)" || { echo "eq-slice-release: set REF_COMMIT"; exit 1; }
+	rm -rf build/release_rtl/$(REF_COMMIT)
+	mkdir -p build/release_rtl/$(REF_COMMIT)
+	git archive $(REF_COMMIT) rtl designs/bws_slice.json | tar -x -C build/release_rtl/$(REF_COMMIT)
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/designs/bws_slice.json"))["files"]))' \
+	  build/release_rtl/$(REF_COMMIT) > build/release_rtl/$(REF_COMMIT)/files.txt
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice $< --files build/release_rtl/$(REF_COMMIT)/files.txt \
+	  --hints $(<D)/stages --threads $(THREADS) --name eq_release_$(REF_COMMIT)
 
 # equivalence of the placed slice, scan flops held in function mode
-.PHONY: eq-slice-placed
+.PHONY: eq-slice-placed eq-slice-2lane-placed
 eq-slice-placed: build/bws_slice/4_place.odb
 	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice build/bws_slice/4_place.v --scan --threads $(THREADS) --name eq_placed
 
-# bench runs in the simulator, all of a level's runs
-.PHONY: sim-slice sim-top
-sim-slice:
-	SIM=$(SIM) tools/sim.sh bws_slice
+eq-slice-2lane-placed: build/bws_slice_2lane/4_place.odb
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/eqcheck_job.sh bws_slice_2lane build/bws_slice_2lane/4_place.v --scan --threads $(THREADS) --name eq_placed
 
-sim-top:
-	SIM=$(SIM) tools/sim.sh bws_top
+# bench runs in the simulator, all of a design's runs
+.PHONY: sim-slice sim-top sim-slice-2lane sim-top-2lane
+sim-slice sim-top sim-slice-2lane sim-top-2lane: sim-%:
+	SIM=$(SIM) tools/sim.sh $(subst -2lane,_2lane,bws_$*)
 
 # scan shift through every chain, and the four-state reset check, on the routed netlists
+.PHONY: $(foreach design,$(SLICE_DESIGNS) $(TOP_DESIGNS),scan-shift-$(design) xcheck-$(design))
+scan-shift-bws_slice scan-shift-bws_slice_2lane: scan-shift-%: build/%/final.v build/%/scan_chains.txt
+	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh $* build/$*/final.v build/$*/scan_chains.txt
+
+scan-shift-bws_top scan-shift-bws_top_2lane: scan-shift-%: build/%/final.v build/%/scan_chains.txt
+	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh $* build/$*/final.v build/$*/scan_chains.txt build/$(call slice_of,$*)/final.v
+
+xcheck-bws_slice xcheck-bws_slice_2lane: xcheck-%: build/%/final.v
+	SIM=$(SIM) tools/reset_xcheck.sh $* build/$*/final.v
+
+xcheck-bws_top xcheck-bws_top_2lane: xcheck-%: build/%/final.v
+	SIM=$(SIM) tools/reset_xcheck.sh $* build/$*/final.v build/$(call slice_of,$*)/final.v
+
+# the top bench at LANES = 2 on a copy patched where it assumes four lanes, on the RTL and on the routed netlists
+.PHONY: bench-top-2lane bench-top-2lane-netlist
+bench-top-2lane:
+	SIM=$(SIM) tools/top_bench_2lane.sh
+
+bench-top-2lane-netlist: build/bws_top_2lane/final.v build/bws_slice_2lane/final.v
+	SIM=$(SIM) SIM_WORK=build/bws_top_2lane/bench_patched_netlist tools/top_bench_2lane.sh $^
+
+# short names of the four-lane block's checks
 .PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top
-scan-shift-slice: build/bws_slice/final.v build/bws_slice/scan_chains.txt
-	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh bws_slice build/bws_slice/final.v build/bws_slice/scan_chains.txt
-
-scan-shift-top: build/bws_top/final.v build/bws_top/scan_chains.txt build/bws_slice/final.v
-	SIM=$(SIM) SIM_THREADS=$(THREADS) tools/scan_shift.sh bws_top build/bws_top/final.v build/bws_top/scan_chains.txt build/bws_slice/final.v
-
-xcheck-slice: build/bws_slice/final.v
-	SIM=$(SIM) tools/reset_xcheck.sh bws_slice build/bws_slice/final.v
-
-xcheck-top: build/bws_top/final.v build/bws_slice/final.v
-	SIM=$(SIM) tools/reset_xcheck.sh bws_top build/bws_top/final.v build/bws_slice/final.v
+scan-shift-slice: scan-shift-bws_slice
+scan-shift-top: scan-shift-bws_top
+xcheck-slice: xcheck-bws_slice
+xcheck-top: xcheck-bws_top
 
 include tools/power.mk
 
