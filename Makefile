@@ -9,34 +9,40 @@ include flow/flow.mk
 .PHONY: help
 help:
 	@echo "Targets (outputs under build/LEVEL/):"
-	@echo "  synth-slice         synthesize bws_slice (LANES = 4) into build/bws_slice/synth"
-	@echo "  synth-slice-lanes2  synthesize bws_slice at LANES = 2 into build/bws_slice/synth_lanes2"
+	@echo "Products: the four-lane block (designs bws_slice, bws_top) and the two-lane derivative (bws_slice_2lane,"
+	@echo "bws_top_2lane); a target ending in -2lane, or PRODUCT=2lane for the own checks, selects the derivative."
+	@echo "  synth-slice         synthesize bws_slice into build/bws_slice/synth (synth-slice-2lane: build/bws_slice_2lane)"
 	@echo "  synth-top           synthesize bws_top, slices as black boxes, into build/bws_top/synth"
 	@echo "  eq-slice            prove the bws_slice netlist equal to its RTL (build/bws_slice/eq)"
-	@echo "  eq-slice-lanes2     the same at LANES = 2"
+	@echo "  eq-slice-release    prove this tree's four-lane netlist equal to a release's RTL (REF_COMMIT=...)"
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
 	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
 	@echo "  ci                  every landing check, one line each and the totals"
-	@echo "  signoff             both levels to GDS, the sign-off of each level and the own checks"
+	@echo "  signoff             both products' levels to GDS, the sign-off of each level and the own checks"
 	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
+	@echo "                      (PRODUCT=2lane: the derivative's, in build/handoff_2lane)"
 	@echo "  handoff-check       read the views in build/handoff back against sign-off"
 	@echo "  hold-buffers        class every hold buffer of both levels by the min path it mends (build/hold_buffers)"
-	@echo "Variables: THREADS (default $(THREADS))"
+	@echo "Variables: THREADS (default $(THREADS)), PRODUCT (4lane or 2lane, default $(PRODUCT))"
 
 # both levels from the netlists to GDS, the sign-off of each level and the own checks
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
 
-# own checks on the signed-off layouts: flat timing and cross-level skew (one corner and mode a session),
-# the SLVT share of each level and the IR hot spots of each rail
-SIGNOFF_SLICE ?= build/signoff/bws_slice
-SIGNOFF_TOP ?= build/signoff/bws_top
+# own checks on the signed-off layouts of one product: flat timing and cross-level skew (one corner and mode a
+# session), the SLVT share of each level and the IR hot spots of each rail
+PRODUCT ?= 4lane
+product_suffix = $(if $(filter 2lane,$(PRODUCT)),_2lane,$(if $(filter 4lane,$(PRODUCT)),,$(error PRODUCT is 4lane or 2lane)))
+SLICE_DESIGN = bws_slice$(product_suffix)
+TOP_DESIGN = bws_top$(product_suffix)
+SIGNOFF_SLICE ?= build/signoff/$(SLICE_DESIGN)
+SIGNOFF_TOP ?= build/signoff/$(TOP_DESIGN)
 MODE ?= func
 CORNER ?= slow
 corner_code = $(if $(filter slow,$(CORNER)),SS,FF)
 .PHONY: flat-timing check-slvt ir-hotspots
-FLAT_WORK ?= build/flat_timing
+FLAT_WORK ?= build/flat_timing$(product_suffix)
 flat-timing:
 	mkdir -p $(FLAT_WORK)
 	MODE=$(MODE) CORNER=$(CORNER) WORK=$(FLAT_WORK) \
@@ -47,8 +53,8 @@ flat-timing:
 
 # worst paths of each level and mode against sign-off's worst slacks, the flat worst paths through the slice ports,
 # and the run record written from them; name the commit of the signed-off layouts, as in LAYOUT_COMMIT=c37e5ca
-PATHS_VIEWS ?= build/bws_slice/views
-PATHS_WORK ?= build/worst_paths
+PATHS_VIEWS ?= build/$(SLICE_DESIGN)/views
+PATHS_WORK ?= build/worst_paths$(product_suffix)
 PATHS_RECORD ?= runs/r07_worst_paths.rst
 .PHONY: worst-paths
 worst-paths:
@@ -69,24 +75,24 @@ worst-paths:
 	  sta -no_init -no_splash -exit scripts/worst_paths.tcl || status=1; \
 	exit $$status
 
-SLVT_DEFS ?= build/bws_slice/final.def build/bws_top/final.def
+SLVT_DEFS ?= build/$(SLICE_DESIGN)/final.def build/$(TOP_DESIGN)/final.def
 check-slvt:
 	python3 scripts/check_slvt.py $(SLVT_DEFS)
 
 ir-hotspots:
-	python3 scripts/ir_hotspots.py --level bws_slice $(SIGNOFF_SLICE)/ir
-	python3 scripts/ir_hotspots.py --level bws_top $(SIGNOFF_TOP)/ir
+	python3 scripts/ir_hotspots.py --level $(SLICE_DESIGN) $(SIGNOFF_SLICE)/ir
+	python3 scripts/ir_hotspots.py --level $(TOP_DESIGN) $(SIGNOFF_TOP)/ir
 
 # each slice instance: the top's drop over it plus the slice's own, and the top's own cells, at 1.25 times the virus load
 TOP_DEF ?= $(SIGNOFF_TOP)/layout/final.def
-SLICE_LEF ?= build/bws_slice/views/bws_slice.lef
+SLICE_LEF ?= build/$(SLICE_DESIGN)/views/bws_slice.lef
 .PHONY: ir-instances
 ir-instances:
 	python3 scripts/ir_instances.py --top $(SIGNOFF_TOP)/ir --slice $(SIGNOFF_SLICE)/ir --def $(TOP_DEF) --lef $(SLICE_LEF)
 
 # hold buffers of each level classed by the min path they mend, at FF with the func constraints
-HOLD_WORK ?= build/hold_buffers
-HOLD_VIEWS ?= build/bws_slice/views
+HOLD_WORK ?= build/hold_buffers$(product_suffix)
+HOLD_VIEWS ?= build/$(SLICE_DESIGN)/views
 .PHONY: hold-buffers
 hold-buffers:
 	mkdir -p $(HOLD_WORK)
@@ -107,14 +113,17 @@ check-cases:
 
 # hand-off views of both levels from the signed-off layouts, each read back; nothing is rebuilt here
 # HANDOFF_FROM names the build tree that holds the layouts and build/signoff, so another tree can be handed off
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(product_suffix)
 HANDOFF_FROM ?= build
+handoff_runs = HANDOFF_SLICE_RUN=$(SLICE_DESIGN) HANDOFF_TOP_RUN=$(TOP_DESIGN) HANDOFF_SLICE_DIR=$(HANDOFF_FROM)/$(SLICE_DESIGN) \
+  HANDOFF_TOP_GDS=$(HANDOFF_FROM)/$(TOP_DESIGN)/final.gds
 .PHONY: handoff handoff-check
 handoff:
-	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff.sh
+	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) $(handoff_runs) THREADS=$(THREADS) bash scripts/handoff.sh
 
 handoff-check:
-	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) THREADS=$(THREADS) bash scripts/handoff_check.sh
+	HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SLICE_RUN=$(SLICE_DESIGN) HANDOFF_TOP_RUN=$(TOP_DESIGN) \
+	  THREADS=$(THREADS) bash scripts/handoff_check.sh
 
 # landing checks: function checks of both levels, the slice flow through placement with its
 # equivalence, early sign-off and floorplan checks, and the top's early sign-off

@@ -1,13 +1,18 @@
 set design bws_slice
+# the product's design description names the build folder, bws_slice or bws_slice_2lane
+set product bws_slice
+if {[info exists ::env(DESIGN)]} {
+  set product $::env(DESIGN)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build_dir build/bws_slice
+set build_dir build/$product
 set threads 4
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 
 # inputs
-set netlist build/bws_slice/synth/bws_slice.v
+set netlist build/$product/synth/bws_slice.v
 set sdc constraints/bws_slice_func.sdc
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)

@@ -1,15 +1,22 @@
 set design bws_top
+# the product's design description names the build folder, bws_top or bws_top_2lane
+set product bws_top
+if {[info exists ::env(DESIGN)]} {
+  set product $::env(DESIGN)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build_dir build/bws_top
+set build_dir build/$product
 set threads 4
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 
 # inputs
-set netlist build/bws_top/synth/bws_top.v
+set netlist build/$product/synth/bws_top.v
 set sdc constraints/bws_top_func.sdc
-set slice_views build/bws_slice/views
+# the slice of the same product
+set slice_build build/[string map {bws_top bws_slice} $product]
+set slice_views $slice_build/views
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
@@ -98,7 +105,7 @@ set tie_low_cell TIELOx1_ASAP7_75t_R
 # until the chains are stitched after placement, a scan output may have no timed path
 set unstitched_scan_ports {scan_out*}
 set scan_core_chain_count 8
-set slice_chain_listing build/bws_slice/scan_chains.txt
+set slice_chain_listing $slice_build/scan_chains.txt
 set scan_row_pitch 5.4
 set scan_out_buffer BUFx2_ASAP7_75t_R
 

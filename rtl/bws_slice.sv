@@ -1,5 +1,10 @@
+// The lane count is set per product by the design description; four unless it says otherwise.
+`ifndef BWS_LANES
+`define BWS_LANES 4
+`endif
+
 module bws_slice #(
-  parameter int LANES = 4
+  parameter int LANES = `BWS_LANES
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 #!/bin/bash
-# rebuilds both levels to GDS, signs off each level and runs the project's own checks, one line each
+# rebuilds both products' levels to GDS, signs off each level and runs the project's own checks, one line each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,43 +27,53 @@ passed() {
   grep -q '^PASS' "$status_dir/$1.status"
 }
 
-# layouts, views and pictures of both levels
-run_check layout make macro-views gds-slice abstract-slice gds-top final-picture-bws_slice final-picture-bws_top \
+# layouts, views and pictures of both products' levels
+run_check layout make macro-views gds-slice abstract-slice gds-top gds-slice-2lane abstract-slice-2lane gds-top-2lane \
+  final-picture-bws_slice final-picture-bws_top final-picture-bws_slice_2lane final-picture-bws_top_2lane \
   THREADS="$threads" LAYOUT_THREADS="$threads"
 if ! passed layout; then
   echo "signoff: 0 passed, 1 failed"
   exit 1
 fi
 
-# the slice's sign-off must stand before the top's, whose levels check reads it; flat timing reads both levels'
-# extracted netlists and parasitics from their sign-off runs
-run_check signoff_slice signoff run signoff/bws_slice.toml -j "$jobs" $signoff_args
-{
-  run_check signoff_top signoff run signoff/bws_top.toml -j "$jobs" $signoff_args
-  run_check ir_hotspots_slice python3 scripts/ir_hotspots.py --level bws_slice build/signoff/bws_slice/ir
-  run_check ir_hotspots_top python3 scripts/ir_hotspots.py --level bws_top build/signoff/bws_top/ir
-  run_check ir_instances make ir-instances
-  for mode in func shift; do
-    for corner in slow fast; do
-      run_check "flat_timing_${mode}_${corner}" make flat-timing MODE="$mode" CORNER="$corner" THREADS="$threads" &
+# Sign-off and own checks of one product; check names of the derivative end in _2lane. The slice's sign-off must
+# stand before the top's, whose levels check reads it, and flat timing reads both levels' extracted netlists and
+# parasitics from their sign-off runs.
+check_product() {
+  local product=$1 suffix=$2
+  local slice=bws_slice$suffix top=bws_top$suffix
+  run_check "signoff_slice$suffix" signoff run "signoff/$slice.toml" -j "$jobs" $signoff_args
+  {
+    run_check "signoff_top$suffix" signoff run "signoff/$top.toml" -j "$jobs" $signoff_args
+    run_check "ir_hotspots_slice$suffix" python3 scripts/ir_hotspots.py --level "$slice" "build/signoff/$slice/ir"
+    run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
+    run_check "ir_instances$suffix" make ir-instances PRODUCT="$product"
+    for mode in func shift; do
+      for corner in slow fast; do
+        run_check "flat_timing_${mode}_${corner}$suffix" make flat-timing PRODUCT="$product" MODE="$mode" CORNER="$corner" \
+          THREADS="$threads" &
+      done
+      wait
     done
-    wait
-  done
-} &
+  } &
 
-# own checks on the routed layouts
-run_check floorplan_slice env DESIGN=bws_slice DEF=build/bws_slice/final.def openroad -exit scripts/check_floorplan.tcl
-run_check floorplan_top env DESIGN=bws_top DEF=build/bws_top/final.def openroad -exit scripts/check_floorplan.tcl
-run_check slvt make check-slvt
-run_check reset_xcheck_slice make xcheck-slice THREADS="$threads"
-run_check reset_xcheck_top make xcheck-top THREADS="$threads"
-run_check scan_shift_slice make scan-shift-slice THREADS="$threads"
-run_check scan_shift_top make scan-shift-top THREADS="$threads"
+  # own checks on the routed layouts
+  run_check "floorplan_slice$suffix" env DESIGN="$slice" DEF="build/$slice/final.def" openroad -exit scripts/check_floorplan.tcl
+  run_check "floorplan_top$suffix" env DESIGN="$top" DEF="build/$top/final.def" openroad -exit scripts/check_floorplan.tcl
+  run_check "slvt$suffix" make check-slvt PRODUCT="$product"
+  run_check "reset_xcheck_slice$suffix" make "xcheck-$slice" THREADS="$threads"
+  run_check "reset_xcheck_top$suffix" make "xcheck-$top" THREADS="$threads"
+  run_check "scan_shift_slice$suffix" make "scan-shift-$slice" THREADS="$threads"
+  run_check "scan_shift_top$suffix" make "scan-shift-$top" THREADS="$threads"
+  wait
+
+  # hand-off views from the signed-off layouts, each read back
+  run_check "handoff$suffix" make handoff PRODUCT="$product" THREADS="$threads"
+}
+
+check_product 4lane ""
+check_product 2lane _2lane
 run_check lockstep_slice make lockstep-slice
-wait
-
-# hand-off views from the signed-off layouts, each read back
-run_check handoff make handoff THREADS="$threads"
 
 # some failing cases start from the sign-off's outputs or the hand-off
 run_check failing_cases make check-cases
@@ -72,7 +82,7 @@ passed=$(cat "$status_dir"/*.status | grep -c '^PASS')
 failed=$(cat "$status_dir"/*.status | grep -c '^FAIL')
 echo
 grep -h '^PASS\|^FAIL' "$status_dir"/*.status
-for run in signoff_slice signoff_top; do
+for run in signoff_slice signoff_top signoff_slice_2lane signoff_top_2lane; do
   grep -h "^SIGNOFF" "$status_dir/$run.log" 2>/dev/null | sed "s/^/$run: /"
 done
 echo "signoff: $passed passed, $failed failed"

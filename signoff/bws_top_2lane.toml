@@ -1,0 +1,104 @@
+include = "signoff/bws_top_2lane.limits.toml"
+design = "designs/bws_top_2lane.json"
+
+[files]
+synth = "build/bws_top_2lane/synth/bws_top.v"
+def = "build/bws_top_2lane/final.def"
+gds = "build/bws_top_2lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bws_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bws_top_shift.sdc"]
+
+[[macro]]
+name = "bws_slice"
+lef = "build/bws_slice_2lane/views/bws_slice.lef"
+gds = "build/bws_slice_2lane/final.gds"
+lib = { slow = "build/bws_slice_2lane/views/bws_slice_slow.lib", typical = "build/bws_slice_2lane/views/bws_slice_typical.lib", fast = "build/bws_slice_2lane/views/bws_slice_fast.lib" }
+report = "build/signoff/bws_slice_2lane/report.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macro_models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macro_models/fakeram7_64x21.sv"]
+
+# AXI protection bits carry nothing this slave uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "every access is served alike, so the protection attributes are not read"
+
+# resets: both ports are asynchronous and enter synchronizers only
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.rst_out_n", "u_core_rst_sync.stage_n"]
+reason = "core reset synchronizer, asserts at once and releases on the second core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_rst_sync.rst_out_n", "u_ctl_rst_sync.stage_n"]
+reason = "control reset synchronizer, asserts at once and releases on the second ctl_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ctl_bridge.u_sync_core_rst.stage"]
+reason = "the control side learns the core reset through a two-flop synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_bridge.u_sync_ctl_rst.stage"]
+reason = "the core side learns the control reset through a two-flop synchronizer on core_clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "link_*"
+load_ff = 6
+
+# scan ports carry no data in function mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# shift: the tester's strobe points at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# power from the window in which every lane and link runs together
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
