@@ -212,9 +212,17 @@ if {$design eq "bws_top"} {
   set channel_x1 ""
   set channel_y0 ""
   set channel_y1 ""
+  set cuts {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] < [$west_slice xMax] || [$box xMax] > [$east_slice xMin]} continue
+    if {[$box xMin] < [$west_slice xMax] || [$box xMax] > [$east_slice xMin]} {
+      # a strip row that the keep-out ends inside the channel keeps its endcap there, out of the blockage
+      if {([$box xMax] > [$west_slice xMax] && [$box xMax] < [$east_slice xMin])
+          || ([$box xMin] > [$west_slice xMax] && [$box xMin] < [$east_slice xMin])} {
+        lappend cuts [list [$box yMin] [$box yMax]]
+      }
+      continue
+    }
     set channel_x0 [expr {[$box xMin] + $tap_width}]
     set channel_x1 [expr {[$box xMax] - $tap_width}]
     if {$channel_y0 eq "" || [$box yMin] < $channel_y0} {
@@ -224,7 +232,18 @@ if {$design eq "bws_top"} {
       set channel_y1 [$box yMax]
     }
   }
-  odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1
+  set y0 $channel_y0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_y0 cut_y1
+    if {$cut_y0 > $y0} {
+      odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $cut_y0
+    }
+    set y0 [expr {max($y0, $cut_y1)}]
+  }
+  if {$channel_y1 > $y0} {
+    odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $channel_y1
+  }
+  puts "place: channel blockage cut at [llength $cuts] rows that end inside the channel"
 }
 
 # global placement
