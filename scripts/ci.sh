@@ -23,9 +23,15 @@ run_check() {
 }
 
 
-# function checks of both levels run beside the flow
-run_check function_slice signoff run signoff/bws_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_slice &
-run_check function_top signoff run signoff/bws_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function_top &
+# function checks of both levels of both products run beside the flow
+for design in bws_slice bws_top bws_slice_2lane bws_top_2lane; do
+  run_check "function_${design#bws_}" signoff run "signoff/$design.toml" --only lock,design,bench,coverage,mutants -j "$jobs" \
+    --out "build/signoff/ci_function_${design#bws_}" &
+done
+
+# the derivative's top bench on a copy patched where it assumes four lanes, and that copy failing on the four-lane clear
+run_check bench_top_2lane make bench-top-2lane
+run_check bench_top_2lane_check_fails bash tests/cases/top_bench_2lane_four_lane_clear.sh
 
 # the slice RTL against release 2.1's in lockstep, and its check on a held gate
 run_check lockstep_slice make lockstep-slice
@@ -43,6 +49,15 @@ run_check synth_top make synth-top
 if grep -q '^PASS' "$status_dir/synth_top.status"; then
   run_check early_top signoff run signoff/bws_top.toml --early build/bws_top/synth/bws_top.v -j "$jobs" --out build/signoff/ci_early_top
 fi
+
+# the derivative's levels from their synthesized netlists
+for level in slice top; do
+  run_check "synth_${level}_2lane" make "synth-$level-2lane"
+  if grep -q '^PASS' "$status_dir/synth_${level}_2lane.status"; then
+    run_check "early_${level}_2lane" signoff run "signoff/bws_${level}_2lane.toml" --early "build/bws_${level}_2lane/synth/bws_$level.v" \
+      -j "$jobs" --out "build/signoff/ci_early_${level}_2lane"
+  fi
+done
 wait
 
 passed=$(cat "$status_dir"/*.status | grep -c '^PASS')
