@@ -7,8 +7,9 @@ its severity, the fix and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, and S1 to S5 from a second
 review of the same plan. E1 to E13 come from the review of the plan for eco
 1, which release 1.2 made, F1 to F10 from the review of the plan for
-release 2.0 at 1.1 GHz, and G1 to G7 from the review of the plan for eco 2,
-which release 2.1 makes. Each of these reviews was given only the
+release 2.0 at 1.1 GHz, G1 to G7 from the review of the plan for eco 2,
+which release 2.1 makes, P1 to P11 from the review of release 2.2's power
+plan and T1 to T5 from the review of the two-lane derivative. Each of these reviews was given only the
 specification, the interface document and the plan of its release, and for
 eco 2 the spare gates' places as well. The runs that E1 to E13 name are
 those of release 1.2's own commit.
@@ -710,3 +711,93 @@ checks of that run that cover them.
      - none
      - none
      - the runs named in each case
+
+Two-lane review
+---------------
+
+The plan of the two-lane derivative (specification, section Two-lane
+derivative) was worked through the cases below before the derivative was
+laid out for sign-off. The review read the specification and the interface
+document, the RTL for the cases that needed it, and the floorplan and grid
+logs of the outline's first layout. It ran the slice testbench at
+``LANES = 2`` in the simulator (``+test=workload`` and ``+test=overrun``
+passed, refresh 264 cycles). It ran no timing, IR or top-level bench, so
+the cases that need them name the sign-off runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's M7 straps stand at ``6.05 + 18k`` um, so the only pair in
+       the first channel (x 90.480 to 98.496 um) lies at x 96.05 to 97.62,
+       and the keep-out now starts at x 96.0. The pair either crosses the
+       keep-out on M7, which the keep-out forbids below M8, or stops at it
+       and no longer runs the channel's full height. In the four-lane top the
+       pair lies 5.7 um clear of the keep-out.
+     - medium
+     - The grid stops the pair at the keep-out's south edge (y 124.6 um) and
+       starts it again at its north edge (y 165.2 um), so no M7 crosses the
+       keep-out. The channel's rows lie south and north of the strip and are
+       fed by the two halves, and the strip's rows there by the strip's own
+       straps. No setting changes, and the specification says so. The
+       channel's placement blockage first covered the endcaps of the strip
+       rows that the keep-out ends inside the channel, and placement stopped
+       (DPL-0033, 150 endcaps), so the blockage now leaves out their height.
+     - floorplan check (no wire below M8 over the keep-out, and its failing
+       case), sign-off placement, grid and ir of ``bws_top_2lane``, and
+       ``make ir-instances PRODUCT=2lane``
+   * - T2
+     - The specification derived the 84.240 um core from 2,226 um2 of
+       standard cells, which gives 82.38 um and a core of 82.512 um. The
+       floorplan counts 2,296.8 um2, which gives the 84.240 um that was
+       built.
+     - low
+     - The specification gives the floorplan's count from the LEF outlines
+       and says that the synthesis report holds the SRAMs at their Liberty
+       areas.
+     - record r18, sign-off goals (die area) and the floorplan check
+   * - T3
+     - The section on the derivative said that the file's read data passes
+       two multiplexer levels and the forward mux before ``acc_4``. The
+       accumulator within the word is selected by the lane's constant index,
+       so the path holds the file select and the forward mux, as the section
+       Lane pipeline says.
+     - low
+     - The sentence is corrected.
+     - sign-off slack of ``bws_slice_2lane`` at SS
+   * - T4
+     - The specification gave only the four-lane chain lengths. The two-lane
+       slice has four chains of 1,033 flops, and the top's core chains hold
+       about 4,410.
+     - low
+     - The section Scan gives the derivative's lengths from its chain
+       listings (1,033, and 4,410 or 4,411).
+     - scan shift through every chain of both derivative levels
+   * - T5
+     - Cases worked through with no fault. Refresh and interpolator: the
+       last write is at S+264, the take at S+265 and the interpolator's
+       results are held at S+303, 17 cycles before the next ``sc_start`` at
+       S+320, which then finds the holding words loaded (about S+268).
+       ``REFRESH_LEN`` has 9 bits and holds 264. Handover: the burst writes
+       ``SET_MAP`` at edge 55 and ``COMMIT`` at edge 91 after the strobe,
+       long before the take, and a write between S+137 and S+265 reaches
+       the same slot at two lanes, as the interface document says. Strobe to
+       first byte: the six edges do not change. Broadcast: the farthest pin
+       moves 57 to 76 um closer, so the kept budgets hold, and the fence ends
+       38 um west of the keep-out. Bumps: of 48 sites only (125, 125), a VDD
+       site just north of slice 1, meets the keep-out (23 VDD and 24 VSS).
+       Clock: slice 1's clock pin lies 7.3 um east of the keep-out, and
+       slices 1 to 3 are reached round it. Hold: the weight SRAM's write
+       data comes from ``weight`` and ``weight_prev`` straight, and needs no
+       exception. Power: 8.77 to 8.89 mW of own cells a slice, 22.8 mW a
+       slice and 185.1 mW for the block against 23.5 and 192.0.
+     - none
+     - none
+     - ``refresh_cycles`` and the benches of ``bws_slice_2lane``; IR,
+       flat timing, skew and hold from the clean make signoff (record r19)

@@ -104,7 +104,7 @@ Address         Name       Acc  Content
 0x320           CTRL       RW   ``[0]`` RUN
 0x321           ATT_CLR    W    ``[7:0]`` clear the attitude sums of these sets
 0x322           STATUS     RW1C ``[15:0]`` REFRESH_LEN (RO), ``[16]`` OVERRUN (W1C)
-0x323           INFO       RO   ``[3:0]`` LANES
+0x323           INFO       RO   ``[3:0]`` LANES: 4 in ``bws_slice``, 2 in ``bws_slice_2lane``
 =============== ========== ==== ==================================================
 
 Other addresses read 0 and ignore writes. A register read returns 3 cycles
@@ -122,7 +122,11 @@ the SRAM word.
 The next-slot registers (``KNOT``, ``ATT_U``, ``ATT_V``, ``SET_MAP`` and
 ``RESEED``) are shadow registers. ``COMMIT`` marks them complete. The
 interpolator takes them once they are committed and the current sweep has
-ended, which clears the commit and ``RESEED``. A shadow register written in
+ended, which clears the commit and ``RESEED``. The take is at S+137 in the
+four-lane block and at S+265 in the two-lane derivative, with the
+slice's ``sc_start`` input register loaded at S, so a write to these
+registers or to ``ATT_CLR`` between those edges reaches a slot one later
+in the four-lane block. A shadow register written in
 the cycle that it is taken passes its old value to the interpolator and
 keeps the new one for the next take. A second ``COMMIT`` before the take
 has no further effect.

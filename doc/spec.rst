@@ -648,7 +648,8 @@ only an inverting output, so each stage inverts, and the chain listing of
 each level (``scan_chains.txt`` in its build folder) gives every chain's
 length and whether its output is inverted. The slice chains hold 1,232 and
 1,233 flops, the top's core chains 5,207 or 5,208 and the ``ctl_clk`` chain
-169.
+169. In the two-lane derivative the slice chains hold 1,033 flops each and
+the top's core chains 4,410 or 4,411, which at 100 MHz shift in 44.1 us.
 
 Spare gates
 -----------
@@ -743,6 +744,108 @@ activity after the clock tree, against the same stage of a layout of
 release 2.1's function, because before the tree the clock's buffers and
 wires are missing (about 2.2 mW of the slice's 14.6). The routed total is
 confirmed by the sign-off's power check.
+
+Two-lane derivative
+-------------------
+
+The block is built as two products from one tree. The four-lane block is
+``bws_slice`` and ``bws_top`` as described above. The two-lane derivative,
+for a lower-cost terminal, is the same RTL with ``LANES = 2`` in every
+slice. Its design descriptions are ``bws_slice_2lane`` and
+``bws_top_2lane``, which define ``BWS_LANES`` as 2. That define sets the
+default of the ``LANES`` parameter, so the top instantiates the slice
+without an override in both products, as a hardened block must be. Ports,
+registers, SRAMs (seven a slice, 56 in all), clocks, modes, budgets,
+layers, bump pitch and targets are those of the four-lane block. The
+four-lane netlist does not change with the define: the synthesis of this
+tree equals release 2.2's byte for byte (19,036 cells), and the
+equivalence checker proves it equal to release 2.2's RTL.
+
+Refresh and slot
+~~~~~~~~~~~~~~~~
+
+A sweep issues 256 accumulators, two a cycle, so the last weight word is
+written at S+264 and ``STATUS.REFRESH_LEN`` reads 264. The interpolator
+takes the next-slot registers at S+265, once the sweep has ended, and holds
+its results 38 cycles later, at S+303. The next ``sc_start`` is loaded at
+S+320 at the earliest, because the sequencer accepts a strobe only 320
+cycles after the last, so 17 cycles are spare. The frame, the slot latency
+(6 cycles), the preparation burst (edges 39 to 92 after the strobe) and
+the handover at a slot boundary do not change. An ``sc_start`` that
+arrives before about S+268 finds the sweep or the holding registers busy,
+and is ignored with ``OVERRUN`` set, as in the four-lane block after
+S+197.
+
+Software sees one difference in timing. The take moves from S+137 to
+S+265, so a write to a next-slot register or to ``ATT_CLR`` between those
+edges reaches the slot prepared in the same slot at two lanes but the
+following one at four. The interface document gives the take edge of each
+product. Writes timed as the sequencer's own (the preparation burst ends
+at edge 92) reach the same slot in both.
+
+Lane-dependent logic
+~~~~~~~~~~~~~~~~~~~~
+
+At ``LANES = 2`` issue *i* handles word ``i >> 1`` and half ``i & 1``. The
+sweep control's issue index has 8 bits, and the two accumulator files are
+read and written in turns by the half, so each file is accessed every
+other cycle. The lane selects the file by the half (``half_3``), while its
+accumulator within the word is fixed by the lane's index, so the file's
+read data passes the file select and the forward mux before ``acc_4``. At
+four lanes both selects are fixed and only the forward mux remains. The position register ``element_2`` loads in every
+cycle, since each issue is another element, and has no clock gate. The
+weight of the first half waits one cycle in ``weight_prev`` and the
+weight SRAM word is written with the second. These registers, the file
+select and ``weight_prev``, exist only in the derivative, and their hold
+paths at FF are short: they are timed and repaired like every other path.
+Lane *k* serves links ``2h`` and ``2h + 1`` in turn.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The two-lane slice synthesizes at 909 ps to 13,817 cells, 4,132 of them
+registers (record r18). The floorplan counts 2,296.8 um2 of standard cells
+and 2,109.8 um2 of SRAMs from their LEF outlines (the synthesis report's
+4,335.9 um2 holds the SRAMs at their smaller Liberty areas). With the same
+growth of 1.213 to the routed area and the same west column, the core is
+84.240 x 110.160 um and the die 86.400 x 114.480 um (9,891 um2, against a
+limit of 10,700). The macros keep their places relative to the core
+edges: the west column stands where it stands in the four-lane slice, and
+the track SRAM and the weight SRAMs move west with the east edge. Pins
+keep their edges and their shares of each edge, so the clock pin stands
+64.8 um from the slice's west edge and the scan pins within 12 um of it.
+
+The top is four slices wide with the same 8 um channels and 4.05 um
+margins, and the die is 378.000 x 289.440 um (109,408 um2, limit
+117,600). The keep-out's centre is a third of the die width from the west
+edge, at x = 126.0 um, so it covers x 96.0 to 156.0 um, about x 0 to 58 um
+of slices 1 and 5. Their clock pins lie 7 um east of it. The fence for the
+top's logic is 54.000 x 52.000 um, as in the four-lane top, and ends 38 um
+west of the keep-out. The bump grid has 8 columns and 6 rows at the 50 um
+pitch, 23 VDD and 24 VSS bumps, with one VDD site over the keep-out left
+out (x 125, y 125 um, just north of slice 1). The four-lane top left out
+two.
+The straps, their pitches and the M7 pairs over the slices are those of
+the four-lane top. The keep-out reaches 2.5 um into the first channel at
+the strip's height, so the channel's strap pair (x 95.8 to 97.3 um) stops
+at the keep-out's south edge and starts again at its north edge. The
+channel's rows lie south and north of the strip and are fed by the two
+halves, and no M7 crosses the keep-out. The strip's rows that the keep-out
+ends inside the channel keep their endcaps there, so the channel's
+placement blockage leaves out their height. The broadcast's flight to the farthest slice is 70 um
+shorter, and the slice port budgets are kept as derived for the four-lane
+top.
+
+Power
+~~~~~
+
+The goals are 23.5 mW a slice and 192.0 mW for the block. The SRAMs count
+14.0 mW as before. A four-lane slice's lanes drew 1.83 to 1.89 mW each in
+release 2.2, and at two lanes the virus window still has every lane busy,
+so the slice's own cells are expected near 8.8 mW and the slice near
+22.8 mW. The layout tool read 7.9 mW for the own cells on the routed
+trial of this outline. The top's own cells are those of the four-lane top, about
+2.7 mW, which puts the block near 185 mW.
 
 RTL freeze
 ----------
