@@ -18,10 +18,19 @@ fail() {
   exit 1
 }
 
-# the slice bench marks its window in virus_from_ns; the top bench has no such variable yet
+# The slice bench marks its window in virus_from_ns. The top bench only prints it, so its window is taken from a
+# first run on the RTL, and the two-lane top runs the bench copy that make bench-top-2lane patches.
+window_plusarg=""
 case $level in
-  bws_slice | bws_slice_2lane) bench=bws_slice_tb ;;
-  *) fail "no virus window variable in the bench of $level" ;;
+  bws_slice | bws_slice_2lane)
+    bench=bws_slice_tb
+    window_define=""
+    ;;
+  bws_top | bws_top_2lane)
+    bench=bws_top_tb
+    window_define="-D POWER_WINDOW_FROM_PLUSARG"
+    ;;
+  *) fail "no virus window known for the bench of $level" ;;
 esac
 design=designs/$level.json
 for file in "build/$level/$stage.odb" "$design" tools/power_window.sv flow/write_netlist.tcl; do
@@ -30,6 +39,25 @@ done
 command -v "$sim" > /dev/null || fail "simulator $sim not found"
 command -v "$pnr" > /dev/null || fail "layout tool $pnr not found"
 mkdir -p "$work"
+
+bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "no bench files in $design"
+extra_netlists=""
+if [ "$level" = bws_top_2lane ]; then
+  SIM=$sim SIM_WORK=$work/bench tools/top_bench_2lane.sh > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "the patched top bench did not pass on the RTL"; }
+  rtl_log=$work/bench/test-virus.log
+  bench_files=$(echo "$bench_files" | sed "s|^tb/bws_top_tb.sv$|$work/bench/bws_top_tb.sv|")
+elif [ "$level" = bws_top ]; then
+  SIM=$sim tools/sim.sh bws_top +test=virus > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "the top bench did not pass on the RTL"; }
+  rtl_log=build/bws_top/sim/test-virus.log
+fi
+if [ "$bench" = bws_top_tb ]; then
+  from_ns=$(grep -h '^FIGURE virus_from_ns' "$rtl_log" | awk '{ print $3 }')
+  [ -n "$from_ns" ] || fail "no FIGURE virus_from_ns in $rtl_log"
+  window_plusarg="+power_from_ns=$from_ns"
+  extra_netlists=build/${level/top/slice}/final.v
+  [ -f "$extra_netlists" ] || fail "missing file $extra_netlists"
+fi
 
 # netlist of the stage
 netlist=$work/$stage.v
@@ -40,15 +68,14 @@ netlist_seconds=$((SECONDS - start))
 
 # The kit's cell models cover the RVT cells only and their zero-delay flip-flops race behind a clock tree, so
 # the cells are modelled from their Liberty functions, as for the scan and reset checks.
-python3 scripts/scan_cell_models.py --out "$work/$stage.cells.v" --models tb/macro_models/*.sv -- "$netlist" \
+python3 scripts/scan_cell_models.py --out "$work/$stage.cells.v" --models tb/macro_models/*.sv -- "$netlist" $extra_netlists \
   || fail "no cell models"
 
-bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
-  || fail "no bench files in $design"
 {
   echo "$work/$stage.cells.v"
   ls tb/macro_models/*.sv
   echo "$netlist"
+  [ -n "$extra_netlists" ] && echo "$extra_netlists"
   echo "$bench_files"
   echo tools/power_window.sv
 } > "$work/$stage.files.f"
@@ -62,8 +89,8 @@ log=$work/$stage.sim.log
 rm -f "$full" "$vcd"
 threads=${SIM_THREADS:-4}
 timeout "${SIM_TIMEOUT:-600}" "$sim" sim -f "$work/$stage.files.f" --top "$bench" --top power_window \
-  --timescale 1ns/1ps -nospecify -D POWER_BENCH="$bench" --threads "$threads" --build-threads "$threads" \
-  +test=virus +period_ns="$period" +power_vcd="$full" > "$log" 2>&1
+  --timescale 1ns/1ps -nospecify -D POWER_BENCH="$bench" $window_define --threads "$threads" --build-threads "$threads" \
+  +test=virus +period_ns="$period" +power_vcd="$full" $window_plusarg > "$log" 2>&1
 status=$?
 sim_seconds=$((SECONDS - start - netlist_seconds))
 grep -E '^(power window|FIGURE virus|BENCH)' "$log"

@@ -8,11 +8,18 @@ module power_window;
   localparam int WINDOW_CYCLES = 128;
 
   string file;
+  real   from_ns;
 
   initial begin
     if (!$value$plusargs("power_vcd=%s", file))
       $fatal(1, "power window: no +power_vcd file named");
+`ifdef POWER_WINDOW_FROM_PLUSARG
+    if (!$value$plusargs("power_from_ns=%f", from_ns))
+      $fatal(1, "power window: no +power_from_ns given");
+    #(from_ns - $realtime);
+`else
     wait (`POWER_BENCH.virus_from_ns >= 0.0);
+`endif
     $dumpfile(file);
     $dumpvars(0, `POWER_BENCH.dut);
     $display("power window: dump from %0.3f ns", $realtime);

@@ -23,7 +23,10 @@ else
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
-mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
+defines=()
+for define in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' "$design"); do
+  defines+=("-D$define")
+done
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 passed=0

@@ -45,7 +45,10 @@ fi
   [ "$label" = rtl ] && echo "-v $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 } > "$work/files.f"
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
+defines=()
+for define in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' "$design"); do
+  defines+=("-D$define")
+done
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 passed=0
