@@ -22,16 +22,19 @@ switch $stage {
   }
 }
 
-# typical-corner cells, and the SRAM views without internal and leakage power
+# typical-corner cells, and the SRAM views without internal and leakage power; the top reads the slice's view
 foreach lib $lib_files(typical) {
   if {[lsearch -exact $macro_masters [file rootname [file tail $lib]]] < 0} {
     read_liberty $lib
   }
 }
-foreach master $macro_masters {
-  read_liberty build/macro_views/$master.lib
+if {$design eq "bws_slice"} {
+  foreach master $macro_masters {
+    read_liberty build/macro_views/$master.lib
+  }
 }
 
+set macro_masters_sram {fakeram_256x64 fakeregfile_128x64 fakeram7_128x64 fakeram7_64x21}
 read_db $build_dir/$stage.odb
 if {$clock_tree} {
   set ::clock_tree_built 1
@@ -123,6 +126,16 @@ foreach {-> name cell_internal cell_switching cell_leakage cell_total} [regexp -
 if {$cells != [llength [get_cells *]]} {
   error "power: $cells of [llength [get_cells *]] instances read from the instance report"
 }
+# hardened blocks count by their own sign-off, not by what their timing views carry
+set block_power 0.0
+set block_count 0
+foreach {-> name cell_internal cell_switching cell_leakage cell_total} [regexp -all -inline $cell_pattern $json] {
+  set inst [[ord::get_db_block] findInst [string map [list "\\" ""] $name]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters_sram} {
+    set block_power [expr {$block_power + $cell_total}]
+    incr block_count
+  }
+}
 set rows {}
 foreach unit [array names unit_power] {
   lappend rows [list $unit_power($unit) $unit]
@@ -140,5 +153,11 @@ puts $out ""
 set line [format "power: %s total %.3f mW internal %.3f switching %.3f leakage %.3f" $stage \
   [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
 puts $out $line
-close $out
 puts $line
+if {$block_count} {
+  set line [format "power: %s blocks %.3f mW in %d instances, own cells %.3f mW" $stage [expr {$block_power * 1e3}] \
+    $block_count [expr {($total - $block_power) * 1e3}]]
+  puts $out $line
+  puts $line
+}
+close $out

@@ -46,8 +46,18 @@ check_product() {
   {
     run_check "signoff_top$suffix" signoff run "signoff/$top.toml" -j "$jobs" $signoff_args
     run_check "ir_hotspots_slice$suffix" python3 scripts/ir_hotspots.py --level "$slice" "build/signoff/$slice/ir"
-    run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
-    run_check "ir_instances$suffix" make ir-instances PRODUCT="$product"
+    if [ "$product" = 4lane ]; then
+      run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
+      run_check "ir_instances$suffix" make ir-instances PRODUCT="$product"
+    else
+      # The locked top bench stops at two lanes, so sign-off gives the derivative's top no power or drop; the
+      # patched bench's virus window gives them instead.
+      run_check "bench_top_netlist$suffix" make bench-top-2lane-netlist THREADS="$threads"
+      run_check "power_block$suffix" make power-top-2lane THREADS="$threads"
+      run_check "ir_top$suffix" make ir-top-2lane THREADS="$threads"
+      run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/$top/ir"
+      run_check "ir_instances$suffix" make ir-instances-2lane
+    fi
     for mode in func shift; do
       for corner in slow fast; do
         run_check "flat_timing_${mode}_${corner}$suffix" make flat-timing PRODUCT="$product" MODE="$mode" CORNER="$corner" \
