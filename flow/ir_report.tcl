@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] $::env(DESIGN).vars.tcl]
 set_thread_count $threads
 set ir_dir $build_dir/ir
+if {[info exists ::env(BUILD_DIR_IR)]} {
+  set ir_dir $::env(BUILD_DIR_IR)
+}
 file mkdir $ir_dir
 set limit_pct $::env(IR_LIMIT_PCT)
 set load_scale 1.0
