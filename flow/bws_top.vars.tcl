@@ -146,6 +146,8 @@ set balanced_block_clocks {core_clk bws_slice}
 # delay of one BUFx2 on a slice clock pin at SS, measured on the routed top (4 buffers added 94.7 ps)
 set block_clock_delay_buffer BUFx2_ASAP7_75t_L
 set block_clock_delay_step_ps 24
+# routed slice pins more than the tolerance early against the slices' median get delay buffers
+set block_clock_reference median
 # a level of delay in front of the top's register subtrees where they run early against the slices
 set top_clock_delay_buffer BUFx4_ASAP7_75t_L
 set top_clock_delay_step_ps 15

@@ -75,8 +75,9 @@ proc hasten_clock {follower leader estimate} {
 
 # The tree builder balances the hardened blocks' clock pins coarsely against each other: the two slices next to
 # the clock port came 50 ps early against the other six in one routed layout, and estimated wires did not show
-# which. So the pins are judged on the extracted wires after routing: a pin early against the blocks' median by
-# more than the tolerance gets as many delay buffers as its lead takes. The blocks' own trees are equal, so equal
+# which. So the pins are judged on the extracted wires after routing: a pin early against the blocks' median (or
+# their latest pin, as block_clock_reference says) by more than the tolerance gets as many delay buffers as its
+# lead takes. The blocks' own trees are equal, so equal
 # pins give equal registers.
 proc early_block_clock_pins {clock masters} {
   set pins {}
@@ -90,11 +91,14 @@ proc early_block_clock_pins {clock masters} {
   }
   set sorted [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
   set middle [expr {[llength $sorted] / 2}]
-  set median [expr {[llength $sorted] % 2 ? [lindex $sorted $middle]
-                    : ([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+  set reference [expr {[llength $sorted] % 2 ? [lindex $sorted $middle]
+                       : ([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+  if {$::block_clock_reference eq "latest"} {
+    set reference [lindex $sorted end]
+  }
   set early {}
   foreach pin $pins {
-    set lead [expr {$median - [get_property $pin arrival_max_rise]}]
+    set lead [expr {$reference - [get_property $pin arrival_max_rise]}]
     if {$lead > $::clock_match_tolerance_ps} {
       lappend early $pin [expr {max(1, round($lead / $::block_clock_delay_step_ps))}] $lead
     }

@@ -60,7 +60,8 @@ proc delay_early_pins {early_pins} {
       set name block_clock_delay_[string map {. _ / _} [get_full_name $pin]]_$step
       insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins [block_clock_delay_pin $pin] -buffer_name $name -net_name $name
     }
-    puts [format "eco: %s %.1f ps early against the blocks' median, %d delay buffers" [get_full_name $pin] $lead $count]
+    puts [format "eco: %s %.1f ps early against the blocks' %s, %d delay buffers" [get_full_name $pin] $lead \
+      [expr {$::block_clock_reference eq "latest" ? "latest pin" : "median"}] $count]
   }
 }
 delay_early_pins $early_pins
