@@ -84,7 +84,7 @@ bench-top-2lane:
 	SIM=$(SIM) tools/top_bench_2lane.sh
 
 bench-top-2lane-netlist: build/bws_top_2lane/final.v build/bws_slice_2lane/final.v
-	SIM=$(SIM) SIM_WORK=build/bws_top_2lane/bench_patched_netlist tools/top_bench_2lane.sh $^
+	SIM=$(SIM) BENCH_JOBS=$(THREADS) SIM_WORK=build/bws_top_2lane/bench_patched_netlist tools/top_bench_2lane.sh $^
 
 # short names of the four-lane block's checks
 .PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top

@@ -51,13 +51,30 @@ for define in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.
 done
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-passed=0
-failed=0
+# the runs go side by side, at most BENCH_JOBS at once
+jobs=${BENCH_JOBS:-4}
+names=()
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
-  log=$work/$name.log
+  names+=("$name")
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
   # shellcheck disable=SC2086
-  if "$sim" sim -f "$work/files.f" "${defines[@]}" --top bws_top_tb --threads 1 $run +period_ns=$period > "$log" 2>&1 \
+  {
+    "$sim" sim -f "$work/files.f" "${defines[@]}" --top bws_top_tb --threads 1 $run +period_ns=$period > "$work/$name.log" 2>&1
+    echo $? > "$work/$name.status"
+  } &
+done
+wait
+
+passed=0
+failed=0
+for index in "${!runs[@]}"; do
+  run=${runs[$index]}
+  name=${names[$index]}
+  log=$work/$name.log
+  if [ "$(cat "$work/$name.status" 2>/dev/null)" = 0 ] \
      && [ "$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -1)" = "BENCH PASS" ]; then
     echo "PASS $label $run"
     passed=$((passed + 1))
