@@ -9,6 +9,8 @@ mkdir -p "$status_dir"
 jobs=${SIGNOFF_JOBS:-4}
 threads=${THREADS:-4}
 signoff_args=${SIGNOFF_ARGS:-}
+# the derivative's sign-off arguments, as in SIGNOFF_ARGS_2LANE=--record for its first rows of the sign-off record
+signoff_args_2lane=${SIGNOFF_ARGS_2LANE:-$signoff_args}
 
 run_check() {
   local name=$1
@@ -42,9 +44,11 @@ fi
 check_product() {
   local product=$1 suffix=$2
   local slice=bws_slice$suffix top=bws_top$suffix
-  run_check "signoff_slice$suffix" signoff run "signoff/$slice.toml" -j "$jobs" $signoff_args
+  local args=$signoff_args
+  [ "$product" = 2lane ] && args=$signoff_args_2lane
+  run_check "signoff_slice$suffix" signoff run "signoff/$slice.toml" -j "$jobs" $args
   {
-    run_check "signoff_top$suffix" signoff run "signoff/$top.toml" -j "$jobs" $signoff_args
+    run_check "signoff_top$suffix" signoff run "signoff/$top.toml" -j "$jobs" $args
     run_check "ir_hotspots_slice$suffix" python3 scripts/ir_hotspots.py --level "$slice" "build/signoff/$slice/ir"
     if [ "$product" = 4lane ]; then
       run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
