@@ -856,7 +856,8 @@ needs a reason from a report, a review or a failing test, and keeps the
 function that the locked benches check. The power measures change no
 port's cycle, only which registers load and when the accumulator file is
 read, and a lockstep testbench holds every slice output equal to release
-2.1's RTL in every cycle at both ``LANES`` values.
+2.1's RTL in every cycle at both ``LANES`` values. The two-lane derivative changes no RTL
+line but the define that sets the default of ``LANES``.
 
 Releases
 --------
@@ -870,4 +871,6 @@ Release 2.1 is release 2.0 with the gain ceiling of 28, made by metal and
 via masks only on release 2.0's routed slice. Its own commit rebuilds
 release 2.0 and applies that change in one ``make signoff``. Release 2.2
 holds the ceiling in its RTL and draws less power at the same clock, on new
-layouts of both levels.
+layouts of both levels. Release 2.3 adds the two-lane derivative beside release 2.2's
+four-lane block, built and signed off from the same tree, whose four-lane
+netlists and layouts are release 2.2's.
