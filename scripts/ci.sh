@@ -50,6 +50,13 @@ if grep -q '^PASS' "$status_dir/synth_top.status"; then
   run_check early_top signoff run signoff/bws_top.toml --early build/bws_top/synth/bws_top.v -j "$jobs" --out build/signoff/ci_early_top
 fi
 
+# the derivative's slice through placement, its equivalence and floorplan checks
+run_check place_slice_2lane make place-slice-2lane
+if grep -q '^PASS' "$status_dir/place_slice_2lane.status"; then
+  run_check equivalence_slice_2lane make eq-slice-2lane-placed
+  run_check floorplan_slice_2lane make check-floorplan-slice-2lane
+fi
+
 # the derivative's levels from their synthesized netlists
 for level in slice top; do
   run_check "synth_${level}_2lane" make "synth-$level-2lane"
