@@ -134,6 +134,25 @@ to 254.8 ps), and flat timing on the flow's own extraction read 22.4 ps
 from the mean (bound 25), with ``ctl_clk`` 6.1 ps after the top's
 ``core_clk`` registers. The four-lane layouts did not change.
 
+The floorplan check of the routed slice failed on its spare gates::
+
+    check: 165 spare cells in 15 groups, 1.06 % of 15628 cells
+      spare cells are 1.06 % of the cells, not under 1 %
+
+The cover puts a group wherever it reaches the most registers not yet
+served within 18 um, counting registers in 2 um bins. The two-lane slice
+has a third fewer cells, but its interpolator and link serializers are as
+spread as before, so 15 groups served 2,616 registers. A pass that dropped
+any group whose registers the others reach found none to drop in either
+slice. Bins of 1 um put the same 18 um reach closer to the registers:
+13 groups, 143 cells, 0.92% of 15,599 cells, with every such register
+within 18.4 um of a group. Commit d6f825f sets them for the two-lane slice
+alone, so that the four-lane slice keeps its released placement. With the
+new slice the top's tree builder placed the slice pins within 5 ps of each
+other, and the routed eco delayed only ``u_slice_0`` (20.8 ps early against
+the latest pin). Flat timing on sign-off's extraction of those layouts
+read the port registers 21.5 ps (SS) and 16.3 ps (FF) from their mean.
+
 The slice's sign-off on that first layout (``signoff run
 signoff/bws_slice_2lane.toml -j 6``) passed every check but ``record``,
 which has no row before a ``--record`` run: 21.92 mW at the virus load
