@@ -97,6 +97,11 @@ grep -E '^(power window|FIGURE virus|BENCH)' "$log"
 [ "$status" -eq 0 ] || fail "simulator exit $status ($log)"
 [ "$(grep -v '^\s*$' "$log" | tail -1)" = "BENCH PASS" ] || fail "the bench did not pass ($log)"
 grep -q '^power window: dump to' "$log" || fail "the window did not close before the run ended ($log)"
+if [ -n "$window_plusarg" ]; then
+  # the netlist run must find its window where the RTL run did
+  netlist_from=$(grep -h '^FIGURE virus_from_ns' "$log" | awk '{ print $3 }')
+  [ "$netlist_from" = "$from_ns" ] || fail "the netlist run's window starts at ${netlist_from:-no time}, the RTL run's at $from_ns ns"
+fi
 
 # The simulator writes a last time stamp at the end of the run, past the window, and the reading tool would
 # average the activity over that span, so the dump is cut where it was switched off.
