@@ -10,7 +10,11 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-These notes describe release 2.2, which runs ``core_clk`` at 1.1 GHz. Its
+These notes describe the four-lane block of release 2.3, which is release
+2.2, and, in the section Two-lane derivative, the derivative that release
+2.3 adds. Release 2.3's clean make signoff of commit d6f825f laid the
+four-lane block out again, and its layouts and every figure below equal
+those of release 2.2. Release 2.2 runs ``core_clk`` at 1.1 GHz. Its
 RTL holds release 2.1's function, in which the gain code is at most 28, and
 it draws less power at the same clock. The slice reads its accumulator file
 two cycles later, which removes 512 lane registers, and two new clock gates
@@ -422,6 +426,156 @@ Group Slice, x / y     Top, x / y
 ===== ================ ================
 
 The top's groups lie in the fence of its own logic.
+
+Two-lane derivative
+-------------------
+
+Release 2.3 adds a derivative of the block with two phase-update lanes a
+slice, for a lower-cost terminal. It is integrated as one hard block,
+``bws_top`` built from the design description ``bws_top_2lane``, of
+378.000 x 289.440 um, with eight two-lane ``bws_slice`` partitions (design
+description ``bws_slice_2lane``). Its ports, their clocks, budgets and
+loads, its resets, modes, layers and bump pitch, and every register are
+those of the four-lane block, so the sections above hold for it except
+where this section says otherwise. ``INFO`` reads 2 in every slice, and a
+slice refreshes its weights in 264 cycles. Software that writes the
+next-slot registers or ``ATT_CLR`` between edges 137 and 265 of a slot
+must allow for the later take (the lakeside-bws interface, section Slice
+registers and memory windows). The figures below are from the clean make
+signoff of commit d6f825f, which laid out both products from one tree.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+================================ ==========================================
+Item                             Two-lane derivative
+================================ ==========================================
+block die                        378.000 x 289.440 um (109,408 um2)
+slice die                        86.400 x 114.480 um (9,891 um2)
+slices, south row (R0)           ``u_slice_0`` to ``_3`` at x 4.080,
+                                 98.496, 192.864 and 287.280 um, y 4.240 um
+slices, north row (MX)           ``u_slice_4`` to ``_7`` at the same x,
+                                 y 170.720 um
+top logic fence                  54.000 x 52.000 um at the west end of the
+                                 strip
+PLL keep-out                     x 96.000 to 156.000, y 124.720 to
+                                 164.720 um
+================================ ==========================================
+
+The west-edge ports keep their order and layer (M4), within y 118.380 to
+171.084 um, with ``scan_in[8]`` and ``s_axi_awprot[2:1]`` near the south
+end (y 2.028 to 2.220 um) and ``s_axi_awprot[0]`` and ``s_axi_arprot`` near
+the north end (y 286.476 to 287.340 um). ``core_clk`` stands at y 147.084
+and ``ctl_clk`` at y 137.772 um. The links of each slice leave above or
+below it on M5:
+
+=========== ==================== =========== ====================
+South slice Link pins, x         North slice Link pins, x
+=========== ==================== =========== ====================
+0           21.900 to 72.780     4           21.900 to 72.780
+1           118.572 to 167.244   5           118.572 to 167.244
+2           212.940 to 261.612   6           212.940 to 261.612
+3           305.100 to 355.980   7           305.100 to 355.980
+=========== ==================== =========== ====================
+
+Inside the top each slice has its strip-facing pins on M5 along its north
+edge (in the slice's own frame): the scan inputs and outputs at x 2.028 to
+13.068, the broadcast, read-return, reset and ``test_mode`` pins at x
+38.508 to 63.084, ``core_clk`` at x 64.812 (three quarters of the way
+east, 7 um east of the keep-out in front of slices 1 and 5) and
+``scan_en`` at x 84.204. Its link pins stand on M5 along the south edge
+at x 20.076 to 66.444.
+
+Bumps
+~~~~~
+
+The derivative has 23 VDD and 24 VSS bumps on M9 at the same nominal 50 um
+pitch, one VDD site being left out over the keep-out. Centres in um from
+the die's south-west corner, from the top's final DEF:
+
+======= ======= ========================================================
+Net     Bumps   Centres, um
+======= ======= ========================================================
+VDD     23      rows y 25, 125, 225 at x 33.05, 129.05, 231.05, 333.05,
+                and rows y 75, 175, 275 at x 81.05, 183.05, 279.05,
+                369.05 (none at 129.05, 125)
+VSS     24      rows y 75, 175, 275 at x 30.05, 132.05, 228.05, 330.05,
+                and rows y 25, 125, 225 at x 78.05, 180.05, 282.05,
+                372.05
+======= ======= ========================================================
+
+Power and drop at virus load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken from the virus window at the typical corner (0.70 V,
+25 C), and the current is the power over 0.70 V. The slice's figure is
+its sign-off's. The top's sign-off cannot run the locked top testbench at
+two lanes, so the top's own cells and the block come from ``make
+power-top-2lane``: the layout tool's power of the top on the window of the
+patched bench's virus run on the routed netlists, with each slice at its
+sign-off figure. On the four-lane top that run reads 2.811 mW where
+sign-off reads 2.735 mW.
+
+===================== ============ ============ =========================
+Part                  Power        Current      Source
+===================== ============ ============ =========================
+one slice             22.03 mW     31.47 mA     slice sign-off
+eight slices          176.24 mW    251.77 mA    slice sign-off
+top's own cells       2.66 mW      3.80 mA      own run
+block                 178.90 mW    255.57 mA    own run
+===================== ============ ============ =========================
+
+Of a slice's 22.03 mW, 14.08 mW are its seven SRAMs. The slice's sign-off
+read a static drop of 0.429% (VDD) and 0.427% (VSS) against its 0.6%. The
+top's drop comes from ``make ir-top-2lane``, the layout tool's solution of
+the top's grid with the bumps' pins as sources and each slice at its
+sign-off power: 1.219% (VDD) and 0.927% (VSS) against 1.8%, on leaf clock
+buffers in the fence (on the four-lane top that run reads 0.886% and
+0.864% where sign-off reads 0.928% and 0.810%). ``make ir-instances-2lane``
+adds the top's drop over each slice instance to the slice's own and scales
+the sum by 1.25:
+
+=========== ============== ============== ====================================
+Instance    VDD at 1.25x   VSS at 1.25x   Note
+=========== ============== ============== ====================================
+u_slice_0   0.880%         0.986%         worst slice instance
+u_slice_1   0.928%         0.850%         next to the keep-out
+u_slice_2   0.826%         0.862%
+u_slice_3   0.822%         0.832%
+u_slice_4   0.942%         0.843%
+u_slice_5   0.817%         0.807%         next to the keep-out
+u_slice_6   0.796%         0.817%
+u_slice_7   0.828%         0.808%
+top cells   1.523%         1.159%         worst of the block
+=========== ============== ============== ====================================
+
+Every instance lies within the 3% of the specification.
+
+Scan
+~~~~
+
+The chains are those of the four-lane block. The two-lane slice has four
+chains of 1,033 flops (all inverted), and the top's core chains hold 4,410
+flops, chain 1 4,411 (the only one not inverted), and the ``ctl_clk``
+chain 169. One load takes 4,411 shift cycles, 44.1 us at 100 MHz.
+
+Spare gates
+~~~~~~~~~~~
+
+The two-lane slice carries 13 groups (143 cells, 0.92% of its cells) and
+the top 7 groups (77 cells, 0.71%), every unit register within 18.4 and
+17.4 um of a group.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff PRODUCT=2lane`` collects the same files as above into
+``build/handoff_2lane`` from the derivative's layouts and sign-off runs,
+and reads them back in the same way. The derivative's views carry the module names ``bws_top`` and ``bws_slice``,
+as the four-lane block's do, so a chip takes one product or the other. In
+the clean make signoff of commit d6f825f the hand-off held 28 files, its
+read-back passed 16 of 16 checks, and its manifest records the slice's
+sign-off as PASS and the top's as OPEN.
 
 Changes from release 2.0
 ------------------------

@@ -213,8 +213,9 @@ top's own cells at the typical corner. The block adds eight slices at their
 sign-off figure. ``make ir-top-2lane`` solves the top's grid in the layout
 tool with the bumps' pins as sources, each slice instance at its sign-off
 power and the top's cells at the window's activity, and holds each rail to
-1.8%. On the trial layout (commit 0c3530f, slices at the trial sign-off's
-21.920 mW)::
+1.8%. On the first routed top (layout scripts of commit 1d658ed), with the
+scripts of commit 0c3530f and the slices at the trial sign-off's 21.920
+mW::
 
     block power: 8 slices at 21.920 mW (...) and the top's own cells at 2.651 mW make 178.009 mW against 192.0 mW: PASS
     ir: VDD 23 bumps in 63 pin shapes, slices at 21.920 mW each, worst drop 9.760 mV, 1.394 % of 0.70 V against 1.80 %: PASS

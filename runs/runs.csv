@@ -74,3 +74,16 @@ r17,c1ad63e,bws_top,sign-off,func,58.6,0,14.8,0,0,126914,11443,"SIGNOFF PASS; bl
 r17,c1ad63e,bws_top,sign-off,shift,836.8,0,14.8,0,0,126914,11443,
 r17,c1ad63e,both,flat timing,func,65.8,0,14.2,,,,,"port registers 21.6/11.6 ps from mean (SS/FF); ctl_clk +5.5/-1.1 ps"
 r17,c1ad63e,both,flat timing,shift,836.8,0,14.2,,,,,
+r18,1f77443,bws_slice,synthesis,func,-52.1,-968.4,,,,5076,19036,"four-lane synthesis after the LANES define; equal to release 2.2's netlist byte for byte, eqcheck against 8f29b22's RTL passed"
+r18,1f77443,bws_slice_2lane,synthesis,func,-50.3,-445.0,,,,4336,13817,"LANES = 2 from the design description; layout estimate met by 4 ps; SLVT 9.0%"
+r18,1f77443,bws_slice_2lane,sign-off,func,70.4,0,13.9,0,0,9891,15628,"first layout of the outline; every check but record passed; 21.92 mW; floorplan check: 165 spares, 1.06% of the cells"
+r18,1f77443,bws_top_2lane,placement,func,,,,,,109408,,"FAIL: DPL-0033, 150 strip-row endcaps under the first channel's blockage; fixed in 1d658ed"
+r18,1d658ed,both_2lane,flat timing,func,,,,,,,,"FAIL: port registers 36.0 ps from mean at SS; slices 1 and 5 22 ps late behind the keep-out; fixed in 1637ed7"
+r19,d6f825f,bws_slice,sign-off,func,65.8,0,14.2,0,0,11622,21275,"release 2.3 clean make signoff; layout equal to release 2.2's; SIGNOFF PASS, record within 2%; power 26.550 mW"
+r19,d6f825f,bws_top,sign-off,func,58.6,0,14.8,0,0,126914,11443,"SIGNOFF PASS, record within 2%; block power 215.134 mW"
+r19,d6f825f,bws_slice_2lane,sign-off,func,70.5,0,13.7,0,0,9891,15599,"SIGNOFF PASS; power 22.030 mW (goal 23.5); IR 0.429/0.427 %; SLVT 8.2%; 143 spares"
+r19,d6f825f,bws_slice_2lane,sign-off,shift,7723.4,0,13.7,0,0,9891,15599,
+r19,d6f825f,bws_top_2lane,sign-off,func,57.8,0,14.8,0,0,109408,10872,"SIGNOFF OPEN: locked top bench cannot run at LANES = 2; own runs: block 178.900 mW (goal 192.0), IR 1.219/0.927 %; SLVT 9.8%; 77 spares"
+r19,d6f825f,bws_top_2lane,sign-off,shift,841.8,0,14.8,0,0,109408,10872,
+r19,d6f825f,both_2lane,flat timing,func,70.5,0,13.7,,,,,"port registers 21.5/16.3 ps from mean (SS/FF); ctl_clk -9.2/+4.4 ps"
+r19,d6f825f,both_2lane,flat timing,shift,841.8,0,13.7,,,,,
