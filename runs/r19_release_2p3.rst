@@ -232,6 +232,24 @@ scan shift through every chain of both levels and the reset X check pass,
 and the two-lane slice's placed netlist is proved equal to its RTL in
 ``make ci``.
 
+Release runs
+------------
+
+Release 2.3 is commit f0bbb41, which holds these records. ``signoff run
+--release`` ran for each configuration on a clone of it whose build folder
+was the clean run's, so each read that run's layouts
+(``runs/r19_release_*.txt``):
+
+==================== ================================================================
+Configuration        Verdict
+==================== ================================================================
+``bws_slice``        SIGNOFF PASS, 29 passed
+``bws_top``          SIGNOFF PASS, 30 passed
+``bws_slice_2lane``  SIGNOFF PASS, 29 passed
+``bws_top_2lane``    SIGNOFF FAIL, 23 passed; failed: bench, coverage, mutants, gatesim,
+                     power, ir, goals (the release bars admit no open item)
+==================== ================================================================
+
 Hand-off
 --------
 
