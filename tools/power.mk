@@ -6,8 +6,7 @@ power_scope = $(if $(findstring top,$(POWER_DESIGN)),bws_top_tb,bws_slice_tb)/du
 
 # Both steps read the stage's checkpoint as it stands and run again on every call (about 10 s), because a
 # dependency on the checkpoint would have make lay the block out again wherever a flow script is newer.
-# POWER_DESIGN names the level: bws_slice, bws_slice_2lane, or bws_top_2lane, whose bench runs as make
-# bench-top-2lane patches it
+# POWER_DESIGN names the level: bws_slice, bws_top, bws_slice_2lane or bws_top_2lane
 .PHONY: power-vcd-slice power-slice
 power-vcd-slice:
 	SIM=$(SIM) PNR=$(PNR) THREADS=$(THREADS) SIM_THREADS=$(THREADS) tools/power_vcd.sh $(POWER_DESIGN) $(STAGE)

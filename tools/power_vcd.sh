@@ -19,7 +19,7 @@ fail() {
 }
 
 # The slice bench marks its window in virus_from_ns. The top bench only prints it, so its window is taken from a
-# first run on the RTL, and the two-lane top runs the bench copy that make bench-top-2lane patches.
+# first run on the RTL.
 window_plusarg=""
 case $level in
   bws_slice | bws_slice_2lane)
@@ -43,13 +43,9 @@ mkdir -p "$work"
 bench_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
   || fail "no bench files in $design"
 extra_netlists=""
-if [ "$level" = bws_top_2lane ]; then
-  SIM=$sim SIM_WORK=$work/bench tools/top_bench_2lane.sh > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "the patched top bench did not pass on the RTL"; }
-  rtl_log=$work/bench/test-virus.log
-  bench_files=$(echo "$bench_files" | sed "s|^tb/bws_top_tb.sv$|$work/bench/bws_top_tb.sv|")
-elif [ "$level" = bws_top ]; then
-  SIM=$sim tools/sim.sh bws_top +test=virus > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "the top bench did not pass on the RTL"; }
-  rtl_log=build/bws_top/sim/test-virus.log
+if [ "$bench" = bws_top_tb ]; then
+  SIM=$sim tools/sim.sh "$level" +test=virus > "$work/bench.log" 2>&1 || { tail -5 "$work/bench.log"; fail "the top bench did not pass on the RTL"; }
+  rtl_log=build/$level/sim/test-virus.log
 fi
 if [ "$bench" = bws_top_tb ]; then
   from_ns=$(grep -h '^FIGURE virus_from_ns' "$rtl_log" | awk '{ print $3 }')

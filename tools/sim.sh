@@ -1,19 +1,36 @@
 #!/usr/bin/env bash
-# runs every bench run of a level in the simulator, or the runs given after the level
+# Runs every bench run of a level in the simulator, or the runs given after the level. SIM_EXTRA_FILES are
+# compiled after the bench (the probes), and SIM_RTL_PATCH patches a copy of rtl/ for the failing cases.
 set -uo pipefail
 level=$1
 shift
 sim=${SIM:-poppy}
 design=designs/$level.json
-work=build/$level/sim
+work=${SIM_WORK:-build/$level/sim}
+rm -rf "$work"
 mkdir -p "$work"
 
-python3 - "$design" > "$work/files.f" <<'PY'
+rtl=rtl
+if [ -n "${SIM_RTL_PATCH:-}" ]; then
+  rtl=$work/rtl
+  cp -r rtl "$rtl"
+  if ! patch -p1 -d "$work" --no-backup-if-mismatch < "$SIM_RTL_PATCH" > "$work/patch.log" 2>&1; then
+    cat "$work/patch.log"
+    echo "$level: the patch $SIM_RTL_PATCH does not apply"
+    exit 1
+  fi
+fi
+python3 - "$design" "$rtl" > "$work/files.f" <<'PY'
 import json, sys
 design = json.load(open(sys.argv[1]))
-for path in design["files"] + design["bench"]["files"]:
+for path in design["files"]:
+    print(sys.argv[2] + path[len("rtl"):] if path.startswith("rtl/") else path)
+for path in design["bench"]["files"]:
     print(path)
 PY
+for file in ${SIM_EXTRA_FILES:-}; do
+  echo "$file" >> "$work/files.f"
+done
 ls tb/macro_models/*.sv >> "$work/files.f"
 echo "-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$work/files.f"
 

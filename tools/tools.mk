@@ -78,13 +78,11 @@ xcheck-bws_slice xcheck-bws_slice_2lane: xcheck-%: build/%/final.v
 xcheck-bws_top xcheck-bws_top_2lane: xcheck-%: build/%/final.v
 	SIM=$(SIM) tools/reset_xcheck.sh $* build/$*/final.v build/$(call slice_of,$*)/final.v
 
-# the top bench at LANES = 2 on a copy patched where it assumes four lanes, on the RTL and on the routed netlists
-.PHONY: bench-top-2lane bench-top-2lane-netlist
-bench-top-2lane:
-	SIM=$(SIM) tools/top_bench_2lane.sh
-
-bench-top-2lane-netlist: build/bws_top_2lane/final.v build/bws_slice_2lane/final.v
-	SIM=$(SIM) BENCH_JOBS=$(THREADS) SIM_WORK=build/bws_top_2lane/bench_patched_netlist tools/top_bench_2lane.sh $^
+# the slice testbench with the probes bound inside the design, on the RTL
+.PHONY: probe-slice probe-slice-2lane
+probe-slice probe-slice-2lane: probe-%:
+	SIM=$(SIM) SIM_EXTRA_FILES=tb/bws_slice_probes.sv SIM_WORK=build/$(subst -2lane,_2lane,bws_$*)/probe \
+	  tools/sim.sh $(subst -2lane,_2lane,bws_$*)
 
 # short names of the four-lane block's checks
 .PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top
