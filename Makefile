@@ -91,28 +91,6 @@ IR_TOP ?= $(SIGNOFF_TOP)/ir
 ir-instances:
 	python3 scripts/ir_instances.py --top $(IR_TOP) --slice $(SIGNOFF_SLICE)/ir --def $(TOP_DEF) --lef $(SLICE_LEF)
 
-# The derivative's top can't run the locked top bench (its first INFO read is compared with a four-lane model),
-# so sign-off gives it no power or IR. These stand in: the top's own power from the layout tool on the patched
-# bench's virus window, the block's power with each slice at its sign-off figure, the top's static drop from
-# its bumps with the slices at that figure, and each slice instance's drop at 1.25 times the load.
-TOP_2LANE_LIMIT_MW ?= 192.0
-TOP_IR_LIMIT_PCT ?= 1.8
-.PHONY: power-top-2lane ir-top-2lane ir-instances-2lane
-power-top-2lane:
-	$(MAKE) power-slice POWER_DESIGN=bws_top_2lane STAGE=final
-	python3 scripts/block_power.py --slice-report build/signoff/bws_slice_2lane/report.json \
-	  --top-log build/bws_top_2lane/power/final.log --limit $(TOP_2LANE_LIMIT_MW)
-
-ir-top-2lane:
-	test -f build/bws_top_2lane/power/final.vcd || { echo "ir-top-2lane: run make power-top-2lane first"; exit 1; }
-	DESIGN=bws_top_2lane THREADS=$(THREADS) IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) SLICE_REPORT=build/signoff/bws_slice_2lane/report.json \
-	  VCD=build/bws_top_2lane/power/final.vcd VCD_SCOPE=bws_top_tb/dut \
-	  $(PNR) -exit flow/ir_report.tcl > build/bws_top_2lane/ir_report.log 2>&1; status=$$?; \
-	  grep "^ir:\|ERROR\|Error" build/bws_top_2lane/ir_report.log; exit $$status
-
-ir-instances-2lane:
-	$(MAKE) ir-instances PRODUCT=2lane IR_TOP=build/bws_top_2lane/ir TOP_DEF=build/bws_top_2lane/final.def
-
 # hold buffers of each level classed by the min path they mend, at FF with the func constraints
 HOLD_WORK ?= build/hold_buffers$(product_suffix)
 HOLD_VIEWS ?= build/$(SLICE_DESIGN)/views

@@ -29,9 +29,15 @@ for design in bws_slice bws_top bws_slice_2lane bws_top_2lane; do
     --out "build/signoff/ci_function_${design#bws_}" &
 done
 
-# the derivative's top bench on a copy patched where it assumes four lanes, and that copy failing on the four-lane clear
-run_check bench_top_2lane make bench-top-2lane
-run_check bench_top_2lane_check_fails bash tests/cases/top_bench_2lane_four_lane_clear.sh
+# the top bench failing when its lane count or its attitude clear's edge disagrees with the RTL's
+run_check bench_lanes_check_fails bash tests/cases/bench_lane_mismatch.sh
+run_check top_bench_clear_check_fails bash tests/cases/top_bench_2lane_four_lane_clear.sh
+
+# the slice testbench with the probes inside the design at both lane counts, and the probes catching the
+# slice's two surviving mutants
+run_check probe_slice make probe-slice
+run_check probe_slice_2lane make probe-slice-2lane
+run_check probe_check_fails bash tests/cases/probe_mutants.sh
 
 # the slice RTL against release 2.1's in lockstep, and its check on a held gate
 run_check lockstep_slice make lockstep-slice

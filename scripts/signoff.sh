@@ -50,18 +50,8 @@ check_product() {
   {
     run_check "signoff_top$suffix" signoff run "signoff/$top.toml" -j "$jobs" $args
     run_check "ir_hotspots_slice$suffix" python3 scripts/ir_hotspots.py --level "$slice" "build/signoff/$slice/ir"
-    if [ "$product" = 4lane ]; then
-      run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
-      run_check "ir_instances$suffix" make ir-instances PRODUCT="$product"
-    else
-      # The locked top bench stops at two lanes, so sign-off gives the derivative's top no power or drop; the
-      # patched bench's virus window gives them instead.
-      run_check "bench_top_netlist$suffix" make bench-top-2lane-netlist THREADS="$threads"
-      run_check "power_block$suffix" make power-top-2lane THREADS="$threads"
-      run_check "ir_top$suffix" make ir-top-2lane THREADS="$threads"
-      run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/$top/ir"
-      run_check "ir_instances$suffix" make ir-instances-2lane
-    fi
+    run_check "ir_hotspots_top$suffix" python3 scripts/ir_hotspots.py --level "$top" "build/signoff/$top/ir"
+    run_check "ir_instances$suffix" make ir-instances PRODUCT="$product"
     for mode in func shift; do
       for corner in slow fast; do
         run_check "flat_timing_${mode}_${corner}$suffix" make flat-timing PRODUCT="$product" MODE="$mode" CORNER="$corner" \
@@ -75,6 +65,7 @@ check_product() {
   run_check "floorplan_slice$suffix" env DESIGN="$slice" DEF="build/$slice/final.def" openroad -exit scripts/check_floorplan.tcl
   run_check "floorplan_top$suffix" env DESIGN="$top" DEF="build/$top/final.def" openroad -exit scripts/check_floorplan.tcl
   run_check "slvt$suffix" make check-slvt PRODUCT="$product"
+  run_check "probe_slice$suffix" make "probe-slice${suffix/_/-}"
   run_check "reset_xcheck_slice$suffix" make "xcheck-$slice" THREADS="$threads"
   run_check "reset_xcheck_top$suffix" make "xcheck-$top" THREADS="$threads"
   run_check "scan_shift_slice$suffix" make "scan-shift-$slice" THREADS="$threads"

@@ -61,6 +61,13 @@ module bws_slice_tb;
   check_mode_t    mode = CHECK_OFF;
   bws_slice_model model;
   int             lanes = 4;
+
+  // lane count of the build under test
+`ifdef BWS_LANES
+  localparam int BUILD_LANES = `BWS_LANES;
+`else
+  localparam int BUILD_LANES = 4;
+`endif
   int             sweep_len = 136;
   int             errors = 0;
 
@@ -1369,6 +1376,8 @@ module bws_slice_tb;
       fail($sformatf("INFO reads %08h, expected LANES 2 or 4", info));
       info = 32'd4;
     end
+    if (info != 32'(BUILD_LANES))
+      fail($sformatf("INFO reads %08h, built for LANES %0d", info, BUILD_LANES));
     lanes       = int'(info);
     model.lanes = lanes;
     sweep_len   = model.refresh_cycles();

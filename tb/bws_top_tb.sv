@@ -83,7 +83,14 @@ module bws_top_tb;
 
   // models
   chip_model chip = new();
-  int        lanes = 4;
+
+  // lane count of the build under test, never taken from INFO
+`ifdef BWS_LANES
+  localparam int BUILD_LANES = `BWS_LANES;
+`else
+  localparam int BUILD_LANES = 4;
+`endif
+  int        lanes = BUILD_LANES;
 
   // bookkeeping
   string  test = "workload";
@@ -718,9 +725,6 @@ module bws_top_tb;
       rd(slice_addr(0, ADDR_INFO), data);
       if (data[3:0] != 4'd2 && data[3:0] != 4'd4)
         fail($sformatf("INFO.LANES is %0d", data[3:0]));
-      else
-        lanes = int'(data[3:0]);
-      chip.set_lanes(lanes);
 
       // tracks for every slice, then per-slice knots of set s in slice s
       for (int i = 0; i < 256; i++) begin
@@ -779,6 +783,12 @@ module bws_top_tb;
         chip.slices[s].result_sweep_enable = chip.slices[s].run &&
             (chip.slices[s].result_reseed == 8'hFF || chip.slices[s].enable_memory);
   endtask
+
+  // The slices take the next-slot registers once the sweep has ended, 512/LANES + 9 edges after their
+  // sc_start input register, which loads 3 edges after the strobe's port register.
+  function automatic longint take_edge();
+    return longint'(3 + 512 / lanes + 9);
+  endfunction
 
   // regular slots from edge start, one every SLOT_CYCLES
   task automatic run_slots(longint start, int first, int count);
@@ -988,6 +998,7 @@ module bws_top_tb;
         end
         // attitude clears land after this slot's take and restart the sums at the next one
         15: begin
+          wait_cycle(start + SLOT_CYCLES * n + take_edge() + 10);
           wr(all_addr(ADDR_ATT_CLR), 32'h0000_00A5);
           wr(slice_addr(4, ADDR_ATT_CLR), 32'hFFFF_FF18);
         end
@@ -1161,8 +1172,8 @@ module bws_top_tb;
     rd_check(slice_addr(6, ADDR_STATUS));
     rd_check(slice_addr(1, ADDR_CTRL));
     rd(slice_addr(0, ADDR_INFO), data);
-    lanes = int'(data[3:0]);
-    chip.set_lanes(lanes);
+    if (data[3:0] != 4'd2 && data[3:0] != 4'd4)
+      fail($sformatf("INFO.LANES is %0d", data[3:0]));
     rd_check(slice_addr(7, ADDR_INFO));
 
     // read-write registers keep only their fields
@@ -1656,6 +1667,9 @@ module bws_top_tb;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     first_slot = $urandom_range(32'h7FFF_0000);
+    if (BUILD_LANES != 2 && BUILD_LANES != 4)
+      fail($sformatf("built for %0d lanes", BUILD_LANES));
+    chip.set_lanes(lanes);
 
     fork
       begin

@@ -1,26 +1,19 @@
 #!/usr/bin/env bash
-# The patched top bench at LANES = 2 must fail when its attitude clear keeps the four-lane timing, which lands
-# before the two-lane take and restarts the sums one slot early.
+# The top bench's handover run at LANES = 2 must fail when its attitude clear keeps the four-lane edge, which
+# lands before the two-lane take and restarts the sums one slot early. The same copy passes at four lanes.
 set -u
 work=build/cases/top_bench_2lane_four_lane_clear
 rm -rf "$work"
 mkdir -p "$work"
-python3 - tests/cases/top_bench_2lane.patch "$work/info_only.patch" <<'PY'
-import re, sys
-text = open(sys.argv[1]).read()
-head, *hunks = re.split(r"(?m)^(?=@@ )", text)
-kept = [hunk for hunk in hunks if "ADDR_ATT_CLR" not in hunk]
-if len(kept) != len(hunks) - 1:
-    sys.exit("the clear's hunk was not found")
-open(sys.argv[2], "w").write(head + "".join(kept))
-PY
-[ $? -eq 0 ] || { echo "FAIL: no patch without the clear's hunk, so the case shows nothing"; exit 1; }
-PATCH_FILE=$work/info_only.patch SIM_WORK=$work/run tools/top_bench_2lane.sh > "$work/run.log" 2>&1
-result=$?
-grep -h "^FAIL\|^top bench" "$work/run.log" | head -4
-if [ "$result" -ne 0 ] && grep -q "^FAIL rtl +test=handover.*link" "$work/run.log" && [ "$(grep -c '^PASS rtl' "$work/run.log")" -eq 6 ]; then
-  echo "PASS: the check failed on the handover run alone, with the four-lane clear"
+BENCH_PATCH=tests/cases/top_bench_four_lane_clear.patch tools/bench_case.sh bws_top_2lane "$work/two_lane" +test=handover \
+  > "$work/two_lane.log" 2>&1
+BENCH_PATCH=tests/cases/top_bench_four_lane_clear.patch tools/bench_case.sh bws_top "$work/four_lane" +test=handover \
+  > "$work/four_lane.log" 2>&1
+cat "$work/two_lane.log" "$work/four_lane.log"
+if grep -q "^FAIL bws_top_2lane +test=handover.*ERROR cycle [0-9]*: link [0-9]* byte" "$work/two_lane.log" \
+   && grep -q "^PASS bws_top +test=handover" "$work/four_lane.log"; then
+  echo "PASS: the two-lane handover run failed on the link compare with the four-lane clear"
   exit 0
 fi
-echo "FAIL: the check did not fail on the handover run alone with the four-lane clear"
+echo "FAIL: the two-lane handover run did not fail on the link compare with the four-lane clear"
 exit 1
