@@ -78,11 +78,11 @@ xcheck-bws_slice xcheck-bws_slice_2lane: xcheck-%: build/%/final.v
 xcheck-bws_top xcheck-bws_top_2lane: xcheck-%: build/%/final.v
 	SIM=$(SIM) tools/reset_xcheck.sh $* build/$*/final.v build/$(call slice_of,$*)/final.v
 
-# the slice testbench with the probes bound inside the design, on the RTL
-.PHONY: probe-slice probe-slice-2lane
-probe-slice probe-slice-2lane: probe-%:
-	SIM=$(SIM) SIM_EXTRA_FILES=tb/bws_slice_probes.sv SIM_WORK=build/$(subst -2lane,_2lane,bws_$*)/probe \
-	  tools/sim.sh $(subst -2lane,_2lane,bws_$*)
+# each testbench with the probes bound inside the design, on the RTL
+.PHONY: probe-slice probe-top probe-slice-2lane probe-top-2lane
+probe-slice probe-top probe-slice-2lane probe-top-2lane: probe-%:
+	SIM=$(SIM) SIM_EXTRA_FILES="tb/bws_probes.sv $(if $(findstring top,$*),tb/bws_top_probes.sv)" \
+	  SIM_WORK=build/$(subst -2lane,_2lane,bws_$*)/probe tools/sim.sh $(subst -2lane,_2lane,bws_$*)
 
 # short names of the four-lane block's checks
 .PHONY: scan-shift-slice scan-shift-top xcheck-slice xcheck-top
