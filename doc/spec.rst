@@ -154,6 +154,13 @@ Every SRAM input is driven by a register placed near the macro, and every
 SRAM output reaches a register through at most one level of multiplexing.
 The SRAMs are never reset.
 
+An SRAM is enabled only in a cycle in which it is read or written, and in
+no cycle while the slice's reset acts. The position and calibration SRAMs
+are read four times for each element group of a sweep (64 reads a sweep)
+and four times after a reset, and enabled once for each table access to
+their windows. Once a frame has streamed, the weight SRAMs are read exactly
+twice before the next swap, for the holding words 0 and 1.
+
 The kit's behavioural models cannot serve, because each ORs a write into
 the old word and the register file's model has single-port pins. The
 project's own models of the four macros, with the LEF's pin names, are used
@@ -303,7 +310,8 @@ Top units
 ``bws_bcast``
     Arbitrates the sequencer, the attitude unit and the loader onto the
     broadcast bus, at most one request every two core cycles. The
-    sequencer and attitude bursts come first.
+    sequencer and attitude bursts come first. The bus's launch
+    registers reset to 0 and load only with a request.
 ``bws_rb_collect``
     Registers the eight read-return buses and merges them.
 

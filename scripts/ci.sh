@@ -33,10 +33,11 @@ done
 run_check bench_lanes_check_fails bash tests/cases/bench_lane_mismatch.sh
 run_check top_bench_clear_check_fails bash tests/cases/top_bench_2lane_four_lane_clear.sh
 
-# the slice testbench with the probes inside the design at both lane counts, and the probes catching the
-# slice's two surviving mutants
-run_check probe_slice make probe-slice
-run_check probe_slice_2lane make probe-slice-2lane
+# both testbenches with the probes inside the design at both lane counts, and the probes catching the
+# surviving mutants of sign-off's draws
+for level in slice top slice-2lane top-2lane; do
+  run_check "probe_${level/-/_}" make "probe-$level"
+done
 run_check probe_check_fails bash tests/cases/probe_mutants.sh
 
 # the slice RTL against release 2.1's in lockstep, and its check on a held gate

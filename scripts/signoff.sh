@@ -66,6 +66,7 @@ check_product() {
   run_check "floorplan_top$suffix" env DESIGN="$top" DEF="build/$top/final.def" openroad -exit scripts/check_floorplan.tcl
   run_check "slvt$suffix" make check-slvt PRODUCT="$product"
   run_check "probe_slice$suffix" make "probe-slice${suffix/_/-}"
+  run_check "probe_top$suffix" make "probe-top${suffix/_/-}"
   run_check "reset_xcheck_slice$suffix" make "xcheck-$slice" THREADS="$threads"
   run_check "reset_xcheck_top$suffix" make "xcheck-$top" THREADS="$threads"
   run_check "scan_shift_slice$suffix" make "scan-shift-$slice" THREADS="$threads"
