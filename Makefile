@@ -17,6 +17,7 @@ help:
 	@echo "  eq-slice-release    prove this tree's four-lane netlist equal to a release's RTL (REF_COMMIT=...)"
 	@echo "  layout targets (floorplan-slice, place-slice and so on) are defined in flow/flow.mk"
 	@echo "  sim-slice, sim-top  every bench run of a level in the simulator"
+	@echo "  probe-slice, probe-top  the same with the probes bound inside the design (build/LEVEL/probe)"
 	@echo "  ci                  every landing check, one line each and the totals"
 	@echo "  signoff             both products' levels to GDS, the sign-off of each level and the own checks"
 	@echo "  handoff             signed-off GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
