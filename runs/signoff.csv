@@ -49,6 +49,11 @@ bws_top,setup_slack_ns,0.05864
 bws_top,synth_cells,6974
 bws_top,timed_endpoints,11222
 bws_top,wire_length_um,148055
+bws_top_2lane,bench_link_cycles,192
+bws_top_2lane,bench_refresh_cycles,264
+bws_top_2lane,bench_slot_latency_cycles,6
+bws_top_2lane,bench_virus_from_ns,7629
+bws_top_2lane,bench_virus_to_ns,7746
 bws_top_2lane,cell_area_um2,1756.89
 bws_top_2lane,core_area_um2,106664
 bws_top_2lane,die_area_um2,109408
@@ -57,6 +62,7 @@ bws_top_2lane,exceptions,8
 bws_top_2lane,hold_slack_ns,0.014792
 bws_top_2lane,max_delays_ns,0.909
 bws_top_2lane,period_ns,0.909
+bws_top_2lane,power_mw,178.822
 bws_top_2lane,setup_slack_ns,0.057839
 bws_top_2lane,synth_cells,6974
 bws_top_2lane,timed_endpoints,11222
