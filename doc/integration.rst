@@ -10,9 +10,11 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-These notes describe the four-lane block of release 2.3, which is release
-2.2, and, in the section Two-lane derivative, the derivative that release
-2.3 adds. Release 2.3's clean make signoff of commit d6f825f laid the
+These notes describe the four-lane block of release 2.3.1, which is
+release 2.2, and, in the section Two-lane derivative, the derivative that
+release 2.3 added and release 2.3.1 signs off. Release 2.3.1 changes only
+the testbenches and the project's checks. The clean make signoffs of
+commits d6f825f (release 2.3) and 9f9cdf7 (release 2.3.1) laid the
 four-lane block out again, and its layouts and every figure below equal
 those of release 2.2. Release 2.2 runs ``core_clk`` at 1.1 GHz. Its
 RTL holds release 2.1's function, in which the gain code is at most 28, and
@@ -442,7 +444,10 @@ slice refreshes its weights in 264 cycles. Software that writes the
 next-slot registers or ``ATT_CLR`` between edges 137 and 265 of a slot
 must allow for the later take (the lakeside-bws interface, section Slice
 registers and memory windows). The figures below are from the clean make
-signoff of commit d6f825f, which laid out both products from one tree.
+signoff of commit d6f825f (release 2.3), which laid out both products from
+one tree, and the power and drop from that of commit 9f9cdf7 (release
+2.3.1), whose layouts equal it byte for byte. Both levels of the derivative
+are signed off in release 2.3.1.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -508,45 +513,38 @@ Power and drop at virus load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power is taken from the virus window at the typical corner (0.70 V,
-25 C), and the current is the power over 0.70 V. The slice's figure is
-its sign-off's. The top's sign-off cannot run the locked top testbench at
-two lanes, so the top's own cells and the block come from ``make
-power-top-2lane``: the layout tool's power of the top on the window of the
-patched bench's virus run on the routed netlists, with each slice at its
-sign-off figure. On the four-lane top that run reads 2.811 mW where
-sign-off reads 2.735 mW.
+25 C), and the current is the power over 0.70 V. Every figure is
+sign-off's, from the clean make signoff of commit 9f9cdf7 (release 2.3.1),
+in which the top's sign-off ran the top testbench at two lanes.
 
 ===================== ============ ============ =========================
 Part                  Power        Current      Source
 ===================== ============ ============ =========================
 one slice             22.03 mW     31.47 mA     slice sign-off
 eight slices          176.24 mW    251.77 mA    slice sign-off
-top's own cells       2.66 mW      3.80 mA      own run
-block                 178.90 mW    255.57 mA    own run
+top's own cells       2.58 mW      3.69 mA      top sign-off
+block                 178.82 mW    255.46 mA    top sign-off
 ===================== ============ ============ =========================
 
 Of a slice's 22.03 mW, 14.08 mW are its seven SRAMs. The slice's sign-off
-read a static drop of 0.429% (VDD) and 0.427% (VSS) against its 0.6%. The
-top's drop comes from ``make ir-top-2lane``, the layout tool's solution of
-the top's grid with the bumps' pins as sources and each slice at its
-sign-off power: 1.219% (VDD) and 0.927% (VSS) against 1.8%, on leaf clock
-buffers in the fence (on the four-lane top that run reads 0.886% and
-0.864% where sign-off reads 0.928% and 0.810%). ``make ir-instances-2lane``
-adds the top's drop over each slice instance to the slice's own and scales
-the sum by 1.25:
+read a static drop of 0.429% (VDD) and 0.427% (VSS) against its 0.6%, and
+the top's 1.055% (VDD) and 0.781% (VSS) against 1.8%, on leaf clock
+buffers in the fence. ``make ir-instances PRODUCT=2lane`` adds the top's
+drop over each slice instance to the slice's own and scales the sum by
+1.25:
 
 =========== ============== ============== ====================================
 Instance    VDD at 1.25x   VSS at 1.25x   Note
 =========== ============== ============== ====================================
-u_slice_0   0.880%         0.986%         worst slice instance
-u_slice_1   0.928%         0.850%         next to the keep-out
-u_slice_2   0.826%         0.862%
-u_slice_3   0.822%         0.832%
-u_slice_4   0.942%         0.843%
-u_slice_5   0.817%         0.807%         next to the keep-out
-u_slice_6   0.796%         0.817%
-u_slice_7   0.828%         0.808%
-top cells   1.523%         1.159%         worst of the block
+u_slice_0   1.320%         1.406%         worst of the block
+u_slice_1   1.404%         1.326%         next to the keep-out
+u_slice_2   1.151%         1.316%
+u_slice_3   1.000%         1.112%
+u_slice_4   1.333%         1.379%
+u_slice_5   1.344%         1.284%         next to the keep-out
+u_slice_6   1.191%         1.261%
+u_slice_7   1.054%         1.049%
+top cells   1.318%         0.976%
 =========== ============== ============== ====================================
 
 Every instance lies within the 3% of the specification.
@@ -573,9 +571,9 @@ Hand-off views
 ``build/handoff_2lane`` from the derivative's layouts and sign-off runs,
 and reads them back in the same way. The derivative's views carry the module names ``bws_top`` and ``bws_slice``,
 as the four-lane block's do, so a chip takes one product or the other. In
-the clean make signoff of commit d6f825f the hand-off held 28 files, its
-read-back passed 16 of 16 checks, and its manifest records the slice's
-sign-off as PASS and the top's as OPEN.
+the clean make signoff of commit 9f9cdf7 the hand-off held 28 files, its
+read-back passed 16 of 16 checks, and its manifest records both levels'
+sign-off as PASS.
 
 Changes from release 2.0
 ------------------------

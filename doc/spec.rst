@@ -881,4 +881,6 @@ release 2.0 and applies that change in one ``make signoff``. Release 2.2
 holds the ceiling in its RTL and draws less power at the same clock, on new
 layouts of both levels. Release 2.3 adds the two-lane derivative beside release 2.2's
 four-lane block, built and signed off from the same tree, whose four-lane
-netlists and layouts are release 2.2's.
+netlists and layouts are release 2.2's. Release 2.3.1 signs off the
+derivative's top with release 2.3's layouts, after the top testbench was
+made to take its lane count from the build.

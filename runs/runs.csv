@@ -87,3 +87,9 @@ r19,d6f825f,bws_top_2lane,sign-off,func,57.8,0,14.8,0,0,109408,10872,"SIGNOFF OP
 r19,d6f825f,bws_top_2lane,sign-off,shift,841.8,0,14.8,0,0,109408,10872,
 r19,d6f825f,both_2lane,flat timing,func,70.5,0,13.7,,,,,"port registers 21.5/16.3 ps from mean (SS/FF); ctl_clk -9.2/+4.4 ps"
 r19,d6f825f,both_2lane,flat timing,shift,841.8,0,13.7,,,,,
+r20,2f64c8e,bws_top_2lane,sign-off,func,57.8,0,14.8,0,0,109408,10872,"top testbench at LANES = 2; signoff --record on release 2.3's layouts: SIGNOFF PASS, 29 checks; block 178.822 mW (goal 192.0), IR 1.055/0.781 %"
+r20,9f9cdf7,bws_slice,sign-off,func,65.8,0,14.2,0,0,11622,21275,"release 2.3.1 clean make signoff; layouts equal to release 2.3's; SIGNOFF PASS, 29 checks, record within 2%"
+r20,9f9cdf7,bws_top,sign-off,func,58.6,0,14.8,0,0,126914,11443,"SIGNOFF PASS, 30 checks, record within 2%; block power 215.134 mW"
+r20,9f9cdf7,bws_slice_2lane,sign-off,func,70.5,0,13.7,0,0,9891,15599,"SIGNOFF PASS, 29 checks, record within 2%; power 22.030 mW"
+r20,9f9cdf7,bws_top_2lane,sign-off,func,57.8,0,14.8,0,0,109408,10872,"SIGNOFF PASS, 30 checks, record within 2%; block 178.822 mW (goal 192.0); IR 1.055/0.781 %; worst instance 1.406 % at 1.25x"
+r20,9f9cdf7,bws_top_2lane,sign-off,shift,841.8,0,14.8,0,0,109408,10872,
