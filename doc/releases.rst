@@ -16,7 +16,7 @@ Release Commit   core_clk Change                               Builds
                           most 28
 2.3     f0bbb41  1.1 GHz  two-lane derivative beside the       ``make signoff`` in its commit
                           four-lane block of 2.2
-2.3.1   (r20)    1.1 GHz  top testbench at either lane count,  ``make signoff`` in this tree
+2.3.1   5c81ff0  1.1 GHz  top testbench at either lane count,  ``make signoff`` in this tree
                           two-lane top signed off
 ======= ======== ======== ==================================== ===================================
 
@@ -42,8 +42,9 @@ sign-off itself judges the two-lane top's bench, gate-level simulation,
 coverage, mutants, power and IR drop. The patched bench and the stand-ins
 for its power and drop are gone. Probes bound inside the design catch the
 surviving mutants of sign-off's draws. Its clean make signoff (record r20)
-laid out release 2.3's layouts again, byte for byte, and signed off all
-four configurations.
+rebuilt release 2.3's layouts byte for byte and signed off all
+four configurations, and ``signoff run --release`` on commit 5c81ff0
+passed for all four.
 
 Make targets
 ------------

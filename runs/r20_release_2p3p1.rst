@@ -176,10 +176,19 @@ two table reads that wait for a prefetch (``track_pending`` and
 Release runs
 ------------
 
-Release 2.3.1 is the commit that adds this record. ``signoff run
---release`` runs for each configuration on a clone of it whose build folder
-is the clean run's, so each reads that run's layouts. Its verdicts follow
-in the commit after it, with excerpts in ``runs/r20_release_*.txt``.
+Release 2.3.1 is commit 5c81ff0, which added this record. ``signoff run
+--release`` ran for each configuration on a clone of it whose build folder
+was the clean run's, so each read that run's layouts
+(``runs/r20_release_*.txt``):
+
+==================== ================================================================
+Configuration        Verdict
+==================== ================================================================
+``bws_slice``        SIGNOFF PASS, 29 passed
+``bws_top``          SIGNOFF PASS, 30 passed
+``bws_slice_2lane``  SIGNOFF PASS, 29 passed
+``bws_top_2lane``    SIGNOFF PASS, 30 passed
+==================== ================================================================
 
 ``make ci`` on a clean clone of commit 9f9cdf7 with an empty HOME passed
 27 of 27 checks in 510 s (8 min 30 s), both tops' mutant runs included.
