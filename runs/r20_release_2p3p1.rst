@@ -14,8 +14,8 @@ layouts equal release 2.3's byte for byte.
 Every figure below is from one clean ``make signoff`` of commit 9f9cdf7: a
 fresh clone with an empty build folder under ``/var/cache``, the lock
 beside it, ``THREADS=8 SIGNOFF_JOBS=6``, 72 min 10 s wall on an otherwise
-idle machine, ending ``signoff: signoff: 41 passed, 0 failed``. ``runs/r20_make_signoff.txt``
-holds its result lines, and ``runs/r20_signoff_bws_*.txt`` the four
+idle machine, ending ``signoff: 41 passed, 0 failed``.
+``runs/r20_make_signoff.txt`` holds its result lines, and ``runs/r20_signoff_bws_*.txt`` the four
 sign-off runs' logs.
 
 ==================== ============== ==========================================
@@ -43,13 +43,14 @@ The top testbench takes the lane count from the build's ``BWS_LANES``
 define (4 where it is not set), as the RTL does, and sets its model to it
 before the first register read. Every ``INFO`` read, in the workload's
 bring-up and in the register run, goes through the model compare and the
-response check, and the check that ``INFO.LANES`` is 2 or 4 stays in both.
+response check. The check that ``INFO.LANES`` is 2 or 4 stays in the
+bring-up and is added to the register run.
 The handover run waits for the take edge of the lane count before its
 attitude clears: the slice's ``sc_start`` input register loads 3 edges
 after the strobe's port register, and the take follows ``512/LANES + 9``
 edges later, so the clears start at edge 150 at four lanes, as before, and
 at 278 at two. Against release 2.3's bench the diff holds these three
-places and an added ``INFO`` range check in the register run. Every
+places and that added check. Every
 four-lane run prints the same lines as in release 2.3, figures and pass
 lines included, in the simulator. The slice testbench adds one check: an
 ``INFO`` that disagrees with the build's lane count fails.
@@ -115,11 +116,13 @@ Probes for the surviving mutants
 --------------------------------
 
 Sign-off's mutant draws leave two survivors in each slice configuration
-and four in each top. None shows at a port. Each changes a clock gate's
-clock pin, an SRAM enable or a register's value in cycles whose data no
-output uses, and the specification leaves the one visible effect of the
-first free (a calibration write in the last cycle before the group's use
-may reach the sweep or not). Checks bound into the design caught the two
+and four in each top, and no run shows them at a port. Each changes a
+clock gate's clock pin, an SRAM enable or a register's value in cycles
+whose data no output uses. By reading the RTL, the one effect of the first
+that could reach a port is one that the specification leaves free: a
+calibration write in the last cycle before its group is used may reach
+the sweep or not (the interface document, section Collisions in a slice).
+Checks bound into the design caught the two
 slice survivors in the simulator in every run, but sign-off's design check
 refuses a bench that reaches inside the design (``bench/inside: 2 places
 where the bench reaches inside the design``), so the checks stand in
