@@ -121,7 +121,7 @@ clock gate's clock pin, an SRAM enable or a register's value in cycles
 whose data no output uses. By reading the RTL, the one effect of the first
 that could reach a port is one that the specification leaves free: a
 calibration write in the last cycle before its group is used may reach
-the sweep or not (the interface document, section Collisions in a slice).
+the sweep or not (the lakeside-bws interface, section Collisions in a slice).
 Checks bound into the design caught the two
 slice survivors in the simulator in every run, but sign-off's design check
 refuses a bench that reaches inside the design (``bench/inside: 2 places
