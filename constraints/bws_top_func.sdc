@@ -37,7 +37,7 @@ set outside [at_mean_arrival core_clk]
 set control [at_mean_arrival ctl_clk]
 
 # resets
-# Both resets are asynchronous and enter reset synchronizers. A one-cycle bound keeps every synchronizer of a reset within the same core cycle, and the synchronizers own the release, so the hold side is cut.
+# Both resets are asynchronous and each enters the first stage of its own synchronizer. The bound keeps that wire within one core cycle, and the hold side is cut because the synchronizer takes either edge of the input on its clock.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 

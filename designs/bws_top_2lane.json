@@ -3,7 +3,6 @@
   "files": [
     "rtl/bws_clock_gate.sv",
     "rtl/bws_reset_sync.sv",
-    "rtl/bws_sync.sv",
     "rtl/bws_sram_256x64.sv",
     "rtl/bws_rf_128x64.sv",
     "rtl/bws_sram_128x64.sv",

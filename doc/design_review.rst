@@ -32,8 +32,8 @@ First review
        every later write. A read answer can also be returned for the next
        read after a short control reset.
      - high
-     - The AXI ready outputs are registers that go low while the control
-       side sees either reset. An access cut by the core reset is answered
+     - The AXI ready outputs are registers that go low before either
+       reset reaches the logic behind them. An access cut by the core reset is answered
        SLVERR, and the core side drops the answer of an access whose
        control side was reset.
      - top bench ``+test=reset_axi`` (each reset in every cycle of a write
@@ -152,11 +152,13 @@ Second review
      - An asynchronous core reset changes the AXI ready outputs near a
        ``ctl_clk`` edge, so master and slave disagree on a handshake.
      - high
-     - The control side sees the core reset through a two-flop
-       synchronizer, and the ready outputs are register outputs that
-       change only at ``ctl_clk`` edges.
+     - The core reset synchronizer takes the input on ``core_clk``. The
+       control side reads its second stage, two edges before the core
+       registers are reset, and the ready outputs are register outputs
+       that change only at ``ctl_clk`` edges and rise only once the core
+       logic has left the reset.
      - top bench ``+test=reset_axi``, and the top's sign-off crossings
-       check with the four reset synchronizers listed
+       check with both reset synchronizers listed
    * - S4
      - Hold between ``ctl_clk`` and ``core_clk`` assumes no skew between
        the two clock ports.

@@ -118,19 +118,19 @@ Resets
 ------
 
 ``core_rst_n`` and ``ctl_rst_n`` are active low and may be asserted and
-released asynchronously. Each enters a reset synchronizer, which releases
-on the second edge of its clock. Both clocks must run while either reset
-is asserted.
+released asynchronously. Each enters one reset synchronizer on its own
+clock, which takes both the assertion and the release on that clock. Both
+clocks must run while either reset is asserted.
 
 =============== ========== ============================ ============================
-Port            Clock      Minimum assertion            Bound to its synchronizers
+Port            Clock      Minimum assertion            Bound to its synchronizer
 =============== ========== ============================ ============================
 ``core_rst_n``  core_clk   8 ``core_clk`` cycles        0.909 ns
 ``ctl_rst_n``   ctl_clk    4 ``ctl_clk`` cycles         0.909 ns
 =============== ========== ============================ ============================
 
-The bound is a ``set_max_delay`` without clock latency, so that every
-synchronizer of a reset is reached within one core cycle. The edge counts
+The bound is a ``set_max_delay`` without clock latency on the wire from
+the port to the synchronizer's first stage. The edge counts
 after which each reset takes effect at the ports are given in the
 lakeside-bws specification, section Resets. The SRAMs are not cleared by a
 reset, so after a core reset every link sends zero weights, and every

@@ -246,18 +246,21 @@ Reset outcomes at the ports
 ========================================== ==========================================
 Case                                       Outcome
 ========================================== ==========================================
-``ctl_rst_n`` asserted                     AXI ready and valid outputs low after
-                                           the next ``ctl_clk`` edge; the core side
-                                           drops the answer of the access in flight
-``core_rst_n`` asserted                    AXI ready outputs low within three
-                                           ``ctl_clk`` edges; an access accepted and
-                                           not answered, or an address or data beat
-                                           held alone, is answered SLVERR once the
-                                           control side no longer sees the reset;
-                                           a BVALID or RVALID already high stays
-                                           high until its handshake; every
-                                           ``link_valid`` low after the 4th
-                                           ``core_clk`` edge; strobes ignored
+``ctl_rst_n`` asserted                     AXI ready outputs low after the 3rd
+                                           ``ctl_clk`` edge, valid outputs after the
+                                           4th; the core side drops the answer of
+                                           the access in flight
+``core_rst_n`` asserted                    AXI ready outputs low after the 2nd
+                                           ``ctl_clk`` edge and held low until the
+                                           core logic has left the reset; an access
+                                           accepted and not answered, or an address
+                                           or data beat held alone, is answered
+                                           SLVERR once the control side no longer
+                                           sees the reset; a BVALID or RVALID
+                                           already high stays high until its
+                                           handshake; every ``link_valid`` low after
+                                           the 8th ``core_clk`` edge; strobes
+                                           sampled from the 4th edge ignored
 first cycle after a reset ends             an AXI access may be presented; it is
                                            accepted once ready is high and is
                                            performed normally

@@ -183,9 +183,10 @@ Slice units
     Takes the next-slot registers once they are committed and the current
     sweep has ended, reads 16 knots (at most one read every two cycles),
     and holds ``D``, ``U`` and the reseed flags of every set, with the set
-    map and ``sweep_enable``, for the next sweep.
+    map, for the next sweep.
 ``bws_sweep_ctrl``
-    From the cycle after ``sc_start`` issues one accumulator per lane per
+    Decides ``sweep_enable`` as the sweep starts. From the cycle after
+    ``sc_start`` issues one accumulator per lane per
     cycle in frame order, prefetches positions and calibration words, and
     writes weight words into the back bank.
 ``bws_phase_lane``
@@ -272,7 +273,9 @@ and either every set is reseeded in that sweep or an earlier sweep since the
 reset had ``sweep_enable`` 1. Writing ``CTRL.RUN`` to 0 clears that memory,
 so after a reset or a stop every element sends the all-zero weight until
 software sets ``RUN`` and a sweep that reseeds all eight sets has filled
-the bank.
+the bank. A sweep takes ``RUN`` and that memory at S+1, as they stand after
+edge S. A ``CTRL`` write whose broadcast is registered at the slice's pins
+by S-1 therefore governs that sweep, and a later one the next sweep.
 
 An ``sc_start`` that arrives while the previous frame is still streaming, a
 sweep is still running or the holding registers are still loading (until
@@ -291,10 +294,8 @@ Top units
 ``bws_ctl_bridge``
     Carries requests and responses between ``ctl_clk`` and ``core_clk``
     with toggle handshakes and no synchronizer, because the clocks are
-    synchronous. It drives ``irq`` from a ``ctl_clk`` register. It also
-    holds the two-flop synchronizer that brings the core reset into
-    ``ctl_clk`` and the one that brings the control reset into
-    ``core_clk``.
+    synchronous. It drives ``irq`` from a ``ctl_clk`` register, and tells
+    the AXI slave when the core reset stops the link.
 ``bws_table_loader``
     Core side of every access. Decodes the address, turns slice-window
     accesses into broadcast requests, waits for the read return and answers.
@@ -433,32 +434,61 @@ Resets
 ------
 
 Each top reset is active low and asynchronous to its clock. Each enters
-``bws_reset_sync``, whose output asserts at once and releases on the second
-clock edge after the input releases. All other flip-flops have synchronous
-resets, because no ASAP7 scan flip-flop has an asynchronous reset. Both
-clocks must run during a reset.
+``bws_reset_sync``, a chain of flip-flops without reset that takes both
+edges of the input on its clock. Its last stage drives the synchronous
+reset of every other flip-flop of the domain, so all of them take the reset
+at one timed edge. All other flip-flops have synchronous resets, because no
+ASAP7 scan flip-flop has an asynchronous reset. Both clocks must run during
+a reset.
+
+The core chain has four stages on ``core_clk``. The control side reads its
+second stage, two edges ahead of the core registers, so the AXI ready
+outputs are low before the core logic behind them is reset, and it reads
+the last stage too, so they rise only after that logic has left the reset.
+The control chain has three stages on ``ctl_clk``, and the ready outputs
+follow its second stage, so they are low at the edge at which the control
+registers are reset. The clocks are synchronous, so each side reads the
+other's chain without a synchronizer.
+
+Edges are counted from the first edge of the named clock after the reset
+input falls (edge 1). An input that falls within the setup window of an edge
+may be taken one edge later, and every event below then moves with it.
 
 ======================= ====================================================
 Event                   Edges after assertion of ``core_rst_n``
 ======================= ====================================================
-top core registers      reset at the 1st ``core_clk`` edge
-slice ``rst_n`` pin     low after the 2nd edge (two strip registers)
-slice registers         reset at the 4th edge, ``link_valid`` low after it
-AXI ready outputs       low after the 3rd ``ctl_clk`` edge
-``slot_strobe``         ignored from the 1st edge
+AXI ready outputs       low after the 2nd ``ctl_clk`` edge
+top core registers      reset at the 5th ``core_clk`` edge
+``slot_strobe``         ignored when sampled at the 4th edge or later
+``irq``                 low after the 4th ``ctl_clk`` edge
+slice ``rst_n`` pin     low after the 6th ``core_clk`` edge
+slice registers         reset at the 8th edge, ``link_valid`` low after it
 ======================= ====================================================
 
-A core reset clears every core-domain register of the top and the slices,
-but not the SRAMs. An AXI access that was accepted and is cut by the core
-reset is answered with SLVERR. No AXI handshake completes while the control
-side sees the core reset. The minimum length of ``core_rst_n`` is 8
-``core_clk`` cycles.
+The chain releases with the same latency, so the top core registers leave
+the reset at the 5th ``core_clk`` edge after ``core_rst_n`` rises and the
+ready outputs rise at a later ``ctl_clk`` edge. A core reset clears every
+core-domain register of the top and the slices, but not the SRAMs. An AXI
+access that was accepted and is cut by the core reset is answered with
+SLVERR. No AXI handshake completes from the edge at which the control side
+sees the core reset until the core logic has left it. The minimum length of
+``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays the reset without
+shortening it, so this length reaches every register of the domain, the
+slices included, and covers the bridge handshake below.
+
+======================= ====================================================
+Event                   ``ctl_clk`` edges after assertion of ``ctl_rst_n``
+======================= ====================================================
+AXI ready outputs       low after the 3rd edge
+control registers       reset at the 4th edge, AXI valid outputs and
+                        ``irq`` low after it
+======================= ====================================================
 
 A control reset clears the AXI slave and the control side of the bridge.
-Every AXI valid and ready output is low after the 1st ``ctl_clk`` edge. The
-core side learns of it within three ``core_clk`` edges and drops the answer
-of an access that was in flight. The minimum length of ``ctl_rst_n`` is 4
-``ctl_clk`` cycles.
+The core side reads the control side's ``ctl_up`` register, so it sees the
+control reset from the ``core_clk`` edge after the 4th ``ctl_clk`` edge and
+drops the answer of an access that was in flight. The minimum length of
+``ctl_rst_n`` is 4 ``ctl_clk`` cycles.
 
 The slice's ``rst_n`` is synchronous to ``core_clk``. It is registered at
 the pin, and the slice's registers are reset at the second edge at which
@@ -626,14 +656,13 @@ the links at 60% of their load.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop except those of the reset synchronizers
-and the first stage of each two-flop synchronizer. A slice has four
+Every flip-flop is a scan flip-flop except those of the two reset
+synchronizers. A slice has four
 balanced chains (``scan_in[3:0]`` and ``scan_out[3:0]``). The top has nine
 chains. Chain *c* (0 to 7) runs through slice *c*'s chains 0 to 3 in
 order and then through the top's own ``core_clk`` registers of its share,
 so that the slices' scan inputs are wired as the RTL has them. Chain 8 holds
-the ``ctl_clk`` registers. No chain crosses a clock domain or ends on a
-synchronizer's first stage. In the RTL the scan outputs of both levels are
+the ``ctl_clk`` registers. No chain crosses a clock domain. In the RTL the scan outputs of both levels are
 tied low, and scan is inserted after synthesis: the flip-flops are swapped
 for SDFH scan flops after the floorplan and stitched by location after
 global placement, in rows of 5.4 um taken in turn east and west, so that

@@ -99,7 +99,7 @@ set bump_strap_reach 2.0
 
 # scan
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
-set scan_keep_patterns {{sync[^./]*[./]stage(\$|$|_reg)}}
+set scan_keep_patterns {{_rst_sync[./]stage_n}}
 set scan_enable_port scan_en
 set tie_low_cell TIELOx1_ASAP7_75t_R
 # until the chains are stitched after placement, a scan output may have no timed path

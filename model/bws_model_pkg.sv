@@ -153,7 +153,7 @@ package bws_model_pkg;
     interp_t   result [8];
     bit [7:0]  result_reseed;
     bit [23:0] result_set_map;
-    bit        result_sweep_enable;
+    bit        result_full_reseed;
     bit [39:0] sum_u [8];
     bit [39:0] sum_v [8];
     bit        enable_memory;
@@ -210,7 +210,7 @@ package bws_model_pkg;
       results_valid       = 1'b0;
       result_reseed       = '0;
       result_set_map      = IDENTITY_SET_MAP;
-      result_sweep_enable = 1'b0;
+      result_full_reseed  = 1'b0;
       enable_memory       = 1'b0;
       foreach (acc_known[e, s]) acc_known[e][s] = 1'b0;
       bank_valid[0] = 1'b0;
@@ -291,7 +291,7 @@ package bws_model_pkg;
       att_clear_pending   = '0;
       result_reseed       = reseed;
       result_set_map      = set_map;
-      result_sweep_enable = run && (reseed == 8'hFF || enable_memory);
+      result_full_reseed  = (reseed == 8'hFF);
       results_valid       = 1'b1;
       committed           = 1'b0;
       reseed              = '0;
@@ -323,7 +323,7 @@ package bws_model_pkg;
       swept              = result;
       swept_reseed       = result_reseed;
       swept_set_map      = result_set_map;
-      swept_sweep_enable = result_sweep_enable;
+      swept_sweep_enable = run && (result_full_reseed || enable_memory);   // RUN as it stands at the start
       swept_bank         = front ^ 1;
       present = '0;
       for (int p = 0; p < 8; p++)
@@ -342,7 +342,7 @@ package bws_model_pkg;
           fill_weight(link, w);
       bank_valid[swept_bank] = 1'b1;
       refresh_len = 16'(refresh_cycles());
-      if (result_sweep_enable) enable_memory = 1'b1;
+      if (swept_sweep_enable) enable_memory = 1'b1;
     endfunction
 
     function bit [31:0] update_acc(int e, int s, bit [31:0] old_acc, bit [20:0] position);

@@ -1,6 +1,7 @@
 module bws_axi_slave (
   input  logic        ctl_clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,
   input  logic        link_up,
   input  logic        test_mode,
 
@@ -67,6 +68,11 @@ module bws_axi_slave (
   assign write_done = (done && done_write) || write_refuse;
   assign read_done = (done && !done_write) || read_refuse;
 
+  // the ready outputs fall one edge ahead of this side's own reset
+  logic accepting;
+
+  assign accepting = link_up && rst_early_n;
+
   // channel holding state
   assign aw_held_next = aw_held ? !b_done : aw_take;
   assign w_held_next = w_held ? !b_done : w_take;
@@ -84,9 +90,9 @@ module bws_axi_slave (
       aw_held       <= aw_held_next;
       w_held        <= w_held_next;
       ar_held       <= ar_held_next;
-      s_axi_awready <= link_up && !aw_held_next;
-      s_axi_wready  <= link_up && !w_held_next;
-      s_axi_arready <= link_up && !ar_held_next;
+      s_axi_awready <= accepting && !aw_held_next;
+      s_axi_wready  <= accepting && !w_held_next;
+      s_axi_arready <= accepting && !ar_held_next;
     end
   end
 

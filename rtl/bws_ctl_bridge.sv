@@ -3,8 +3,7 @@ module bws_ctl_bridge (
   input  logic        core_clk,
   input  logic        ctl_rst_n,
   input  logic        core_rst_n,
-  input  logic        ctl_rst_raw_n,
-  input  logic        core_rst_raw_n,
+  input  logic        core_rst_early_n,
   input  logic        test_mode,
 
   // control side
@@ -35,20 +34,11 @@ module bws_ctl_bridge (
   input  logic        irq_level
 );
 
-  // reset crossings
-  logic ctl_seen_n;
-
-  bws_sync u_sync_core_rst (
-    .clk      (ctl_clk),
-    .data_in  (core_rst_raw_n),
-    .data_out (link_up)
-  );
-
-  bws_sync u_sync_ctl_rst (
-    .clk      (core_clk),
-    .data_in  (ctl_rst_raw_n),
-    .data_out (ctl_seen_n)
-  );
+  // The clocks are synchronous, so each side reads the other's synchronized
+  // reset directly. The control side stops at the core reset's early stage,
+  // two core_clk edges before the core registers are reset, and resumes only
+  // once they have left it.
+  assign link_up = core_rst_early_n && core_rst_n;
 
   // control side registers
   logic ctl_up;
@@ -68,8 +58,7 @@ module bws_ctl_bridge (
   assign write_take = issue && write_pending;
   assign read_take = issue && !write_pending;
 
-  // an answer counts only while the core side is up, because its toggle is
-  // cleared by a core reset before this side can see that reset
+  // an answer counts only while the link is up and the core side has left reset
   assign answered = busy && !cut && link_up && core_up && (ack_toggle == req_toggle);
   assign released = busy && cut && link_up;
 
@@ -87,8 +76,10 @@ module bws_ctl_bridge (
     end else begin
       ctl_up <= 1'b1;
       if (!link_up) begin
-        req_toggle <= 1'b0;
-        cut        <= busy;
+        cut <= busy;
+        // cleared with the core's toggle, so no request stands between the two
+        if (!core_rst_n)
+          req_toggle <= 1'b0;
       end else if (issue) begin
         req_toggle <= !req_toggle;
         busy       <= 1'b1;
@@ -136,7 +127,7 @@ module bws_ctl_bridge (
   logic owed;
   logic answer;
 
-  assign ctl_ok = ctl_seen_n && ctl_up;
+  assign ctl_ok = ctl_up;
   assign req_valid = ctl_ok && !outstanding && (req_toggle != ack_toggle);
   assign answer = resp_valid && owed && ctl_ok;
 

@@ -1,20 +1,22 @@
-module bws_reset_sync (
+module bws_reset_sync #(
+  parameter int STAGES = 3
+) (
   input  logic clk,
   input  logic rst_in_n,
+  output logic rst_early_n,
   output logic rst_out_n
 );
 
-  logic stage_n;
+  logic [STAGES-1:0] stage_n;
 
-  // asserts at once, releases on the second edge
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage_n   <= 1'b0;
-      rst_out_n <= 1'b0;
-    end else begin
-      stage_n   <= 1'b1;
-      rst_out_n <= stage_n;
-    end
+  // Both edges of the input are taken on the clock, so every register behind
+  // rst_out_n sees the reset at one timed edge. rst_early_n is the output of
+  // the two-flop synchronizer and leads rst_out_n by STAGES - 2 edges.
+  always_ff @(posedge clk) begin
+    stage_n <= {stage_n[STAGES-2:0], rst_in_n};
   end
+
+  assign rst_early_n = stage_n[1];
+  assign rst_out_n   = stage_n[STAGES-1];
 
 endmodule

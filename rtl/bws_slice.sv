@@ -165,7 +165,8 @@ module bws_slice #(
   logic         have_results;
   logic [23:0]  result_map;
   logic [7:0]   result_reseed;
-  logic         result_enable;
+  logic         result_full_reseed;
+  logic         sweep_enable;
   logic [255:0] operand_u_table;
   logic [255:0] operand_v_table;
 
@@ -180,8 +181,6 @@ module bws_slice #(
     .set_map            (set_map),
     .reseed             (reseed),
     .att_clear          (att_clear),
-    .run                (run),
-    .enable_memory      (enable_memory),
     .take               (take),
     .sweep_busy         (sweep_busy),
     .start_pending      (sc_start_q),
@@ -192,7 +191,7 @@ module bws_slice #(
     .have_results       (have_results),
     .result_map         (result_map),
     .result_reseed      (result_reseed),
-    .result_enable      (result_enable),
+    .result_full_reseed (result_full_reseed),
     .operand_u          (operand_u_table),
     .operand_v          (operand_v_table)
   );
@@ -231,17 +230,19 @@ module bws_slice #(
     .start           (sc_start_q),
     .link_ready      (link_ready),
     .run             (run),
+    .enable_memory   (enable_memory),
     .swap            (swap),
     .run_sweep       (run_sweep),
     .overrun_set     (overrun_set),
     .enable_set      (enable_set),
+    .sweep_enable    (sweep_enable),
     .sweep_busy      (sweep_busy),
     .sweep_done      (sweep_done),
     .refresh_count   (refresh_count),
     .have_results    (have_results),
     .result_map      (result_map),
     .result_reseed   (result_reseed),
-    .result_enable   (result_enable),
+    .result_full_reseed (result_full_reseed),
     .operand_u_table (operand_u_table),
     .operand_v_table (operand_v_table),
     .acc_raddr       (acc_raddr),
@@ -332,7 +333,7 @@ module bws_slice #(
       .half_6          (half_6),
       .phase           (phase),
       .enable_gain     (enable_gain),
-      .sweep_enable    (result_enable),
+      .sweep_enable    (sweep_enable),
       .sum             (lane_sum[k]),
       .weight          (lane_weight[k]),
       .weight_prev     (lane_weight_prev[k])

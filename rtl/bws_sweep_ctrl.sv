@@ -9,10 +9,12 @@ module bws_sweep_ctrl #(
   input  logic         start,
   input  logic         link_ready,
   input  logic         run,
+  input  logic         enable_memory,
   output logic         swap,
   output logic         run_sweep,
   output logic         overrun_set,
   output logic         enable_set,
+  output logic         sweep_enable,
   output logic         sweep_busy,
   output logic         sweep_done,
   output logic [8:0]   refresh_count,
@@ -21,7 +23,7 @@ module bws_sweep_ctrl #(
   input  logic         have_results,
   input  logic [23:0]  result_map,
   input  logic [7:0]   result_reseed,
-  input  logic         result_enable,
+  input  logic         result_full_reseed,
   input  logic [255:0] operand_u_table,
   input  logic [255:0] operand_v_table,
 
@@ -73,7 +75,11 @@ module bws_sweep_ctrl #(
   assign swap        = start & link_ready;
   assign run_sweep   = swap & have_results;
   assign overrun_set = start & (~link_ready | (~have_results & run));
-  assign enable_set  = run_sweep & result_enable;
+  // RUN is taken as it stands when the sweep starts
+  logic start_enable;
+
+  assign start_enable = run & (result_full_reseed | enable_memory);
+  assign enable_set   = run_sweep & start_enable;
 
   // issue register
   logic                  issuing;
@@ -211,8 +217,12 @@ module bws_sweep_ctrl #(
       write_word    <= '0;
       last_write    <= 1'b0;
       sweep_busy    <= 1'b0;
+      sweep_enable  <= 1'b0;
       refresh_count <= '0;
     end else begin
+      if (run_sweep)
+        sweep_enable <= start_enable;
+
       if (run_sweep)
         write_word <= '0;
       else if (write_request)

@@ -39,19 +39,29 @@ module bws_top (
 );
 
   // resets
+  logic core_rst_early_n;
   logic core_rst_sync_n;
+  logic ctl_rst_early_n;
   logic ctl_rst_sync_n;
 
-  bws_reset_sync u_core_rst_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (core_rst_sync_n)
+  // The core registers take the reset two edges after the control side can
+  // see it, so the AXI ready outputs are low before the core logic is reset.
+  bws_reset_sync #(
+    .STAGES (4)
+  ) u_core_rst_sync (
+    .clk         (core_clk),
+    .rst_in_n    (core_rst_n),
+    .rst_early_n (core_rst_early_n),
+    .rst_out_n   (core_rst_sync_n)
   );
 
-  bws_reset_sync u_ctl_rst_sync (
-    .clk       (ctl_clk),
-    .rst_in_n  (ctl_rst_n),
-    .rst_out_n (ctl_rst_sync_n)
+  bws_reset_sync #(
+    .STAGES (3)
+  ) u_ctl_rst_sync (
+    .clk         (ctl_clk),
+    .rst_in_n    (ctl_rst_n),
+    .rst_early_n (ctl_rst_early_n),
+    .rst_out_n   (ctl_rst_sync_n)
   );
 
   // two strip registers ahead of the slices
@@ -81,6 +91,7 @@ module bws_top (
   bws_axi_slave u_axi_slave (
     .ctl_clk       (ctl_clk),
     .rst_n         (ctl_rst_sync_n),
+    .rst_early_n   (ctl_rst_early_n),
     .link_up       (link_up),
     .test_mode     (test_mode),
     .s_axi_awvalid (s_axi_awvalid),
@@ -130,8 +141,7 @@ module bws_top (
     .core_clk       (core_clk),
     .ctl_rst_n      (ctl_rst_sync_n),
     .core_rst_n     (core_rst_sync_n),
-    .ctl_rst_raw_n  (ctl_rst_n),
-    .core_rst_raw_n (core_rst_n),
+    .core_rst_early_n (core_rst_early_n),
     .test_mode      (test_mode),
     .link_up        (link_up),
     .write_pending  (write_pending),

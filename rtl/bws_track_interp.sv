@@ -11,8 +11,6 @@ module bws_track_interp (
   input  logic [23:0]  set_map,
   input  logic [7:0]   reseed,
   input  logic [7:0]   att_clear,
-  input  logic         run,
-  input  logic         enable_memory,
   output logic         take,
 
   // sweep handshake
@@ -29,7 +27,7 @@ module bws_track_interp (
   output logic         have_results,
   output logic [23:0]  result_map,
   output logic [7:0]   result_reseed,
-  output logic         result_enable,
+  output logic         result_full_reseed,
   output logic [255:0] operand_u,
   output logic [255:0] operand_v
 );
@@ -84,12 +82,12 @@ module bws_track_interp (
       clear_copy    <= '0;
       result_map    <= 24'hFAC688;
       result_reseed <= '0;
-      result_enable <= 1'b0;
+      result_full_reseed <= 1'b0;
     end else begin
       clear_copy    <= att_clear;
       result_map    <= set_map;
       result_reseed <= reseed;
-      result_enable <= run & ((reseed == 8'hFF) | enable_memory);
+      result_full_reseed <= reseed == 8'hFF;
     end
   end
 

@@ -46,26 +46,14 @@ reason = "every access is served alike, so the protection attributes are not rea
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_rst_sync.rst_out_n", "u_core_rst_sync.stage_n"]
-reason = "core reset synchronizer, asserts at once and releases on the second core_clk edge"
+to = ["u_core_rst_sync.stage_n[0]"]
+reason = "core reset synchronizer on core_clk, which takes assertion and release on the clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["ctl_rst_n"]
-to = ["u_ctl_rst_sync.rst_out_n", "u_ctl_rst_sync.stage_n"]
-reason = "control reset synchronizer, asserts at once and releases on the second ctl_clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_ctl_bridge.u_sync_core_rst.stage"]
-reason = "the control side learns the core reset through a two-flop synchronizer on ctl_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["ctl_rst_n"]
-to = ["u_ctl_bridge.u_sync_ctl_rst.stage"]
-reason = "the core side learns the control reset through a two-flop synchronizer on core_clk"
+to = ["u_ctl_rst_sync.stage_n[0]"]
+reason = "control reset synchronizer on ctl_clk, which takes assertion and release on the clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
