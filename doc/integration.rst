@@ -764,8 +764,10 @@ Software bring-up
 After both resets, software loads the tracks, positions and calibration
 words of every slice (the all-slices window writes all eight at once),
 writes each set's ``TRACK_T0`` and ``TRACK_P``, the set directions and the
-vehicle rates, sets ``CTRL.SEQ_EN``, writes ``RESEED_REQ`` with all ones and
-sets ``CTRL.RUN`` in every slice. Enabled weights appear once a sweep that
-reseeds every set has filled a bank, two to three slots after these
-writes. A handover is written at least two slots ahead of the slot
-in which it must take effect.
+vehicle rates, sets ``CTRL.SEQ_EN``, sets ``CTRL.RUN`` in every slice and
+then writes ``RESEED_REQ`` with all ones. Enabled weights appear once a
+sweep that reseeds every set has filled a bank, two to three slots after the
+``RESEED_REQ`` write. Software then clears ``STATUS.OVERRUN`` in the slices
+and the top, which the first ``sc_start`` after the reset can set. A
+handover is written at least two slots ahead of the slot in which it must
+take effect.

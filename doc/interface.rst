@@ -107,17 +107,19 @@ Address         Name       Acc  Content
 0x323           INFO       RO   ``[3:0]`` LANES: 4 in ``bws_slice``, 2 in ``bws_slice_2lane``
 =============== ========== ==== ==================================================
 
-Other addresses read 0 and ignore writes. A register read returns 3 cycles
-after the edge that loads the slice's input register, and an SRAM read 3 or
-4 cycles after it, so two returns never collide. ``REFRESH_LEN`` is a 9-bit
-count read as 16 bits. When OVERRUN is set and cleared in one cycle it
-stays set, and a write of ``CTRL.RUN`` to 0 wins over a sweep that would
-set the enable memory in the same cycle.
+Other addresses read 0 and ignore writes, and bits outside the listed fields
+read 0. A register read returns 3 cycles after the edge that loads the
+slice's input register, and an SRAM read 3 or 4 cycles after it, so two
+returns never collide. ``REFRESH_LEN`` is a 9-bit count read as 16 bits.
+When OVERRUN is set and cleared in one cycle it stays set, and a write of
+``CTRL.RUN`` to 0 wins over a sweep that would set the enable memory in the
+same cycle.
 
 A track word is written in two halves. A write of the low half is held in a
 staging register, and a write of the high half writes
-``{high, staged low}`` into the SRAM. A read returns the addressed half of
-the SRAM word.
+``{high, staged low}`` into the SRAM. The staging register keeps its value
+until the next low-half write or a core reset. A read returns the addressed
+half of the SRAM word.
 
 The next-slot registers (``KNOT``, ``ATT_U``, ``ATT_V``, ``SET_MAP`` and
 ``RESEED``) are shadow registers. ``COMMIT`` marks them complete. The
@@ -126,10 +128,12 @@ ended, which clears the commit and ``RESEED``. The take is at S+137 in the
 four-lane block and at S+265 in the two-lane derivative, with the
 slice's ``sc_start`` input register loaded at S, so a write to these
 registers or to ``ATT_CLR`` between those edges reaches a slot one later
-in the four-lane block. A shadow register written in
-the cycle that it is taken passes its old value to the interpolator and
-keeps the new one for the next take. A second ``COMMIT`` before the take
-has no further effect.
+in the four-lane block. A shadow register or ``ATT_CLR`` written in the
+cycle that it is taken passes its old value to the interpolator and keeps
+the new one for the next take. A second ``COMMIT`` before the take has no
+further effect. A ``COMMIT`` that lands after a take makes another take
+once the interpolator is free, and every take adds its corrections to the
+attitude sums. ``ATT_CLR`` writes before one take add their sets.
 
 Collisions in a slice
 ~~~~~~~~~~~~~~~~~~~~~
@@ -192,8 +196,10 @@ Reset values are 0, except ``SET_MAP``, whose reset value is the identity
 map 0xFAC688 (position p holds set p). The initial map is also the map of
 each slice's shadow ``SET_MAP``. An access to any other address, or a write
 whose ``wstrb`` is not 4'b1111, is answered with SLVERR, performs nothing
-and reads 0. STATUS.OVERRUN is set in any cycle in which a slice's
-``st_overrun`` is high.
+and reads 0. Bits outside the listed fields read 0. STATUS.OVERRUN is set
+two ``core_clk`` cycles after each cycle in which a slice's ``st_overrun``
+is high. ``irq`` follows ``STATUS`` and ``IRQ_EN`` within three ``core_clk``
+cycles.
 
 Top registers take only word-aligned addresses (``addr[1:0]`` 0), and any
 other address in the top's range is answered with SLVERR. The slice windows
@@ -203,6 +209,31 @@ clearing of ``RESEED_REQ``, fall in one cycle, the set or the write wins. A
 write of ``HO_MAP`` arms the handover even in the cycle in which the
 sequencer checks it. ``TRACK_P`` above 16 shifts the fraction as
 ``({delta, 16'b0} >> q) mod 2^16``.
+
+Preparation reads
+~~~~~~~~~~~~~~~~~
+
+A preparation reads the registers below at fixed ``core_clk`` edges, counted
+from the edge at which the strobe port register samples the accepted strobe
+(edge 0 of the slot table in the lakeside-bws specification, section Slot
+sequencing). A write that has loaded its register before the edge of a read
+reaches this preparation in that read, and a later write reaches the next
+preparation. A write between two reads of one register therefore reaches
+the sets read after it, and the other sets in the next preparation.
+
+======================= ===================================================
+Register                Read at edge
+======================= ===================================================
+``TRACK_T0[s]``         3 + s
+``TRACK_P[s]``          3 + s
+``DIR_UV[s]``           3 + 4s (v) and 6 + 4s (u)
+``DIR_W[s]``            4 + 4s and 5 + 4s
+``RATE_Z``              3 + 4s and 6 + 4s, for each set s
+``RATE_Y``              4 + 4s, for each set s
+``RATE_X``              5 + 4s, for each set s
+``RESEED_REQ``          57, or 58 when a loader broadcast was launched at
+                        edge 38; it clears at that edge
+======================= ===================================================
 
 Strobe events
 ~~~~~~~~~~~~~
@@ -214,15 +245,18 @@ strobe under 320 cycles after the last  ignored, STROBE_EARLY set
 accepted one
 strobe after 320 cycles or more         accepted
 no strobe accepted for 640 cycles       STROBE_MISSING set exactly 640 cycles after
-                                        the last accepted strobe, once for each gap,
-                                        and only after a strobe has been accepted
-                                        while SEQ_EN is 1; no ``sc_start`` until a
-                                        strobe comes
+                                        the last accepted strobe if SEQ_EN is 1 in
+                                        that cycle, once for each gap, and only
+                                        after a strobe has been accepted while
+                                        SEQ_EN is 1; a strobe in that cycle is
+                                        accepted and sets it too; no ``sc_start``
+                                        until a strobe comes
 ``slot_time`` not last + 1              accepted, RESYNC set, every set reseeded
                                         in its preparation
 first strobe after a core reset         compared with ``SLOT_NOW`` = 0, so RESYNC
                                         is set unless ``slot_time`` is 1
 strobe while ``CTRL.SEQ_EN`` is 0       ignored, no flag
+strobe that meets a write of SEQ_EN     accepted or ignored
 handover for the slot being prepared    applied, HO_DONE set
 handover for a slot already prepared    dropped, HO_LATE set
 ======================================= =========================================
@@ -230,15 +264,15 @@ handover for a slot already prepared    dropped, HO_LATE set
 AXI ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave holds one write and one read. AW and W are taken independently,
-in either order, and the write is performed once both are held. The ready
+The slave holds one write and one read. AW and W are taken independently, in
+either order, and the write is performed once both are held. The ready
 outputs are register outputs. A write and a read that are both ready to be
 performed in the same ``ctl_clk`` cycle are performed write first, so a read
-of the address being written returns the new value. Accesses to the slices
-and to the top's registers are performed in the order in which they are
-performed on the core side, and a response is returned only after the
-access has been performed. ``BVALID`` and ``RVALID`` stay high until their
-handshake.
+of the address being written returns the new value. Otherwise the order is
+free. Accesses to the slices and to the top's registers are performed in the
+order in which they are performed on the core side, and a response is
+returned only after the access has been performed. ``BVALID`` and ``RVALID``
+stay high until their handshake.
 
 Reset outcomes at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,10 +287,12 @@ Case                                       Outcome
 ``core_rst_n`` asserted                    AXI ready outputs low after the 2nd
                                            ``ctl_clk`` edge and held low until the
                                            core logic has left the reset; an access
-                                           accepted and not answered, or an address
-                                           or data beat held alone, is answered
+                                           accepted and not answered is answered
                                            SLVERR once the control side no longer
-                                           sees the reset; a BVALID or RVALID
+                                           sees the reset, and an address or data
+                                           beat held alone once its other beat has
+                                           been taken and the control side no
+                                           longer sees the reset; a BVALID or RVALID
                                            already high stays high until its
                                            handshake; every ``link_valid`` low after
                                            the 8th ``core_clk`` edge; strobes

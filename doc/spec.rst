@@ -92,7 +92,9 @@ Each lane handles one accumulator a cycle. For element *e* with position
 ``RESEED`` bit was set in the next-slot registers that the sweep uses. Each
 accumulator is updated once a sweep. When ``SET_MAP`` names one set at
 several positions, the first position in frame order updates it and the
-later positions send weights of the updated value.
+later positions send weights of the updated value. A set that no position
+names is neither advanced nor reseeded in that sweep, so software reseeds it
+in the preparation whose map names it again.
 
 Weight quantization
 ~~~~~~~~~~~~~~~~~~~
@@ -279,11 +281,12 @@ by S-1 therefore governs that sweep, and a later one the next sweep.
 
 An ``sc_start`` that arrives while the previous frame is still streaming, a
 sweep is still running or the holding registers are still loading (until
-about S+197) is ignored, and ``STATUS.OVERRUN`` is set. An
-``sc_start`` that arrives before the interpolator has finished swaps the
-banks and streams the frame, but runs no sweep, and the new back bank is
-marked not valid. ``OVERRUN`` is set in that case only while ``CTRL.RUN``
-is 1. ``st_overrun`` follows ``STATUS.OVERRUN``.
+about S+197) is ignored, and ``STATUS.OVERRUN`` is set. An ``sc_start`` that
+arrives before the interpolator has finished swaps the banks and streams the
+frame, but runs no sweep, and the new back bank is marked not valid. The
+first ``sc_start`` after a reset is such a case. ``OVERRUN`` is set in that
+case only while ``CTRL.RUN`` is 1. ``st_overrun`` follows
+``STATUS.OVERRUN``.
 
 Top units
 ---------
@@ -320,7 +323,8 @@ Slot sequencing
 ~~~~~~~~~~~~~~~
 
 The strobe port register samples ``slot_strobe`` and ``slot_time`` at every
-edge. A strobe is accepted when it is high and was low in the previous
+edge, and ``slot_time`` is read at the edge that first samples the strobe
+high. A strobe is accepted when it is high and was low in the previous
 cycle, ``CTRL.SEQ_EN`` is 1, and at least 320 cycles have passed since the
 last accepted strobe (the first after reset is always accepted). An
 accepted strobe launches ``sc_start`` to all slices and starts the
@@ -349,7 +353,8 @@ For each set *s*, with ``delta = P - TRACK_T0[s]`` (32 bits) and
 The preparation broadcasts to all slices, in this order, ``KNOT[0..7]``,
 ``SET_MAP``, ``RESEED``, ``ATT_U[0..7]``, ``ATT_V[0..7]`` and ``COMMIT``,
 27 writes in 54 cycles. ``RESEED`` holds ``RESEED_REQ`` (which then
-clears) or all ones after a resynchronization.
+clears) or all ones after a resynchronization. ``RESEED_REQ`` clears in
+every preparation, a resynchronizing one too.
 
 A strobe whose ``slot_time`` is not the last accepted ``slot_time + 1``
 sets ``STATUS.RESYNC`` and makes its preparation reseed every set.
@@ -361,8 +366,10 @@ Writing ``HO_MAP`` arms a handover to the slot given in ``HO_SLOT``. When a
 preparation's ``P`` equals ``HO_SLOT``, ``SET_MAP`` takes ``HO_MAP`` in that
 preparation, ``STATUS.HO_DONE`` is set and the handover is disarmed. When a
 preparation finds ``HO_SLOT - P`` negative (as a 32-bit signed value) it
-disarms the handover and sets ``STATUS.HO_LATE``. A handover written less
-than two slots ahead is therefore late.
+disarms the handover and sets ``STATUS.HO_LATE``. The check is made at
+edge 2 of the slot table, with ``HO_SLOT``, ``HO_MAP`` and the armed state
+as they stand before that edge. A handover written less than two slots
+ahead is therefore late.
 
 Attitude correction
 ~~~~~~~~~~~~~~~~~~~
@@ -470,11 +477,12 @@ the reset at the 5th ``core_clk`` edge after ``core_rst_n`` rises and the
 ready outputs rise at a later ``ctl_clk`` edge. A core reset clears every
 core-domain register of the top and the slices, but not the SRAMs. An AXI
 access that was accepted and is cut by the core reset is answered with
-SLVERR. No AXI handshake completes from the edge at which the control side
-sees the core reset until the core logic has left it. The minimum length of
-``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays the reset without
-shortening it, so this length reaches every register of the domain, the
-slices included, and covers the bridge handshake below.
+SLVERR and may or may not have been performed. No AXI handshake completes
+from the edge at which the control side sees the core reset until the core
+logic has left it. The minimum length of ``core_rst_n`` is 8 ``core_clk``
+cycles. The chain delays the reset without shortening it, so this length
+reaches every register of the domain, the slices included, and covers the
+bridge handshake below.
 
 ======================= ====================================================
 Event                   ``ctl_clk`` edges after assertion of ``ctl_rst_n``
@@ -657,16 +665,16 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop except those of the two reset
-synchronizers. A slice has four
-balanced chains (``scan_in[3:0]`` and ``scan_out[3:0]``). The top has nine
-chains. Chain *c* (0 to 7) runs through slice *c*'s chains 0 to 3 in
-order and then through the top's own ``core_clk`` registers of its share,
-so that the slices' scan inputs are wired as the RTL has them. Chain 8 holds
-the ``ctl_clk`` registers. No chain crosses a clock domain. In the RTL the scan outputs of both levels are
-tied low, and scan is inserted after synthesis: the flip-flops are swapped
-for SDFH scan flops after the floorplan and stitched by location after
-global placement, in rows of 5.4 um taken in turn east and west, so that
-placement sees every scan path. Once the clock tree is built the chains are
+synchronizers. A slice has four balanced chains (``scan_in[3:0]`` and
+``scan_out[3:0]``). The top has nine chains. Chain *c* (0 to 7) runs through
+slice *c*'s chains 0 to 3 in order and then through the top's own
+``core_clk`` registers of its share, so that the slices' scan inputs are
+wired as the RTL has them. Chain 8 holds the ``ctl_clk`` registers. No chain
+crosses a clock domain. In the RTL the scan outputs of both levels are tied
+low, and scan is inserted after synthesis: the flip-flops are swapped for
+SDFH scan flops after the floorplan and stitched by location after global
+placement, in rows of 5.4 um taken in turn east and west, so that placement
+sees every scan path. Once the clock tree is built the chains are
 stitched again along the tree: the flops of a clock are ordered by a walk of
 its tree from the root, each node's subtrees taken whole and the nearest
 first, and the flops under one leaf nearest neighbour first, so that
