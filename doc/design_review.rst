@@ -37,8 +37,10 @@ First review
        SLVERR, and the core side drops the answer of an access whose
        control side was reset.
      - top bench ``+test=reset_axi`` (each reset in every cycle of a write
-       and of a read) and ``+test=resets`` (each reset in mid-traffic, both
+       and of a read), ``+test=resets`` (each reset in mid-traffic, both
        at their minimum lengths, an access in the first cycle after each)
+       and ``+test=reset_ports`` (each reset alone at six phases, with
+       requests presented from every ``ctl_clk`` edge of it)
    * - R2
      - A clock-gated bank whose enable is 0 in reset never sees an edge, so
        ``irq``, the next-slot registers and the set map stay unknown.
@@ -157,8 +159,10 @@ Second review
        registers are reset, and the ready outputs are register outputs
        that change only at ``ctl_clk`` edges and rise only once the core
        logic has left the reset.
-     - top bench ``+test=reset_axi``, and the top's sign-off crossings
-       check with both reset synchronizers listed
+     - top bench ``+test=reset_axi`` and ``+test=reset_ports``, the reset
+       probe of ``make probe-top`` (synchronizer outputs change only at a
+       rising clock edge), and the top's sign-off crossings check with both
+       reset synchronizers listed
    * - S4
      - Hold between ``ctl_clk`` and ``core_clk`` assumes no skew between
        the two clock ports.
@@ -174,8 +178,9 @@ Second review
      - A bank that no sweep has filled is sent as zeros, and every enable
        is 0 until ``CTRL.RUN`` is set and a sweep that reseeds every set
        has filled the bank.
-     - slice bench ``+test=startup``, top bench ``+test=workload`` and
-       ``+test=resets``
+     - slice bench ``+test=startup`` and ``+test=run_edges`` (``RUN``
+       taken at S+1), top bench ``+test=workload``, ``+test=resets``,
+       ``+test=run_stop``, ``+test=run_restart`` and ``+test=run_bring_up``
 
 Eco 1 review
 ------------

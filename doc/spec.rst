@@ -467,22 +467,23 @@ Event                   Edges after assertion of ``core_rst_n``
 AXI ready outputs       low after the 2nd ``ctl_clk`` edge
 top core registers      reset at the 5th ``core_clk`` edge
 ``slot_strobe``         ignored when sampled at the 4th edge or later
-``irq``                 low after the 4th ``ctl_clk`` edge
+``irq``                 low after the first ``ctl_clk`` edge after the 5th
+                        ``core_clk`` edge (the 3rd or 4th)
 slice ``rst_n`` pin     low after the 6th ``core_clk`` edge
 slice registers         reset at the 8th edge, ``link_valid`` low after it
 ======================= ====================================================
 
 The chain releases with the same latency, so the top core registers leave
-the reset at the 5th ``core_clk`` edge after ``core_rst_n`` rises and the
-ready outputs rise at a later ``ctl_clk`` edge. A core reset clears every
-core-domain register of the top and the slices, but not the SRAMs. An AXI
-access that was accepted and is cut by the core reset is answered with
-SLVERR and may or may not have been performed. No AXI handshake completes
-from the edge at which the control side sees the core reset until the core
-logic has left it. The minimum length of ``core_rst_n`` is 8 ``core_clk``
-cycles. The chain delays the reset without shortening it, so this length
-reaches every register of the domain, the slices included, and covers the
-bridge handshake below.
+the reset at the 5th ``core_clk`` edge after ``core_rst_n`` rises, and the
+ready outputs rise at that edge at the earliest, so the first handshake
+follows it. A core reset clears every core-domain register of the top and
+the slices, but not the SRAMs. An AXI access that was accepted and is cut by
+the core reset is answered with SLVERR and may or may not have been
+performed. No AW, W or AR handshake completes from the edge at which the
+control side sees the core reset until the core logic has left it. The
+minimum length of ``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays
+the reset without shortening it, so this length reaches every register of
+the domain, the slices included, and covers the bridge handshake below.
 
 ======================= ====================================================
 Event                   ``ctl_clk`` edges after assertion of ``ctl_rst_n``
