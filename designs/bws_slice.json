@@ -45,6 +45,7 @@
       "+test=maps",
       "+test=overrun",
       "+test=startup",
+      "+test=run_edges",
       "+test=reset_mid",
       "+test=reset_random"
     ]

@@ -48,6 +48,7 @@
       "+test=maps",
       "+test=overrun",
       "+test=startup",
+      "+test=run_edges",
       "+test=reset_mid",
       "+test=reset_random"
     ]

@@ -69,7 +69,11 @@
       "+test=axi",
       "+test=strobes",
       "+test=resets",
-      "+test=reset_axi"
+      "+test=reset_axi",
+      "+test=run_stop",
+      "+test=run_restart",
+      "+test=run_bring_up",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

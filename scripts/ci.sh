@@ -40,6 +40,12 @@ for level in slice top slice-2lane top-2lane; do
 done
 run_check probe_check_fails bash tests/cases/probe_mutants.sh
 
+# release 2.3.1's take-time RUN and reset path as RTL patches, each failing the runs and the probe written for it
+for case in slice_run_at_take slice_run_one_edge_late top_run_at_take top_ready_in_core_reset top_reset_assert_async \
+  probe_reset_assert_async; do
+  run_check "${case}_fails" bash "tests/cases/$case.sh"
+done
+
 # the slice RTL against release 2.1's in lockstep, and its check on a held gate
 run_check lockstep_slice make lockstep-slice
 run_check lockstep_check_fails bash tests/cases/lockstep_bad_gate.sh

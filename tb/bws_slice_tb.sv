@@ -113,6 +113,20 @@ module bws_slice_tb;
   int       window_disabled = 0;
   int       window_over_ceiling = 0;
 
+  // start conditions of each bank's last sweep, for the frame checks of run_edges
+  bit       judge_frames = 1'b0;
+  int       bank_sweep_edge [2];
+  bit       bank_sweep_run [2];
+  bit       bank_sweep_full [2];
+  bit       bank_sweep_memory [2];
+  bit [7:0] bank_sweep_reseed [2];
+  int       bank_enabled_elements [2];
+  int       judged_bank = -1;
+  int       judged_enabled_weights = 0;
+  int       judged_off_run = 0;
+  int       judged_off_memory = 0;
+  int       judged_on = 0;
+
   // read return
   bit        read_pending = 1'b0;
   bit        read_done = 1'b0;
@@ -161,7 +175,39 @@ module bws_slice_tb;
                          exp_bytes[k][index], exp_care[k][index]));
         if (expect_valid && link_valid[k])
           count_weight(k, index);
+        if (expect_valid && link_valid[k] && judged_bank >= 0)
+          judged_enabled_weights += int'(index % 3 == 0 && data[7]) + int'(index % 3 == 1 && data[3]);
       end
+    end
+    if (mode == CHECK_FULL && judged_bank >= 0 && expect_valid && index == FRAME_BYTES - 1)
+      judge_frame();
+  endfunction
+
+  // the whole frame of one sweep is enabled or all zero
+  function automatic void judge_frame();
+    int  bank;
+    int  expected;
+    bit  enabled;
+    bank     = judged_bank;
+    expected = 8 * bank_enabled_elements[bank];
+    enabled  = bank_sweep_run[bank] && (bank_sweep_full[bank] || bank_sweep_memory[bank]);
+    judged_bank = -1;
+    if (!enabled && !bank_sweep_run[bank]) begin
+      judged_off_run++;
+      if (judged_enabled_weights != 0)
+        fail($sformatf("sweep started at edge %0d sent %0d enabled weights with RUN 0 after that edge, expected none",
+                       bank_sweep_edge[bank], judged_enabled_weights));
+    end else if (!enabled) begin
+      judged_off_memory++;
+      if (judged_enabled_weights != 0)
+        fail($sformatf("sweep started at edge %0d sent %0d enabled weights with RUN 1, reseed %02h and no enable memory, expected none",
+                       bank_sweep_edge[bank], judged_enabled_weights, bank_sweep_reseed[bank]));
+    end else begin
+      judged_on++;
+      if (judged_enabled_weights != expected)
+        fail($sformatf("sweep started at edge %0d sent %0d enabled weights with RUN 1 after that edge and %s, expected %0d",
+                       bank_sweep_edge[bank], judged_enabled_weights,
+                       bank_sweep_full[bank] ? "a full reseed" : "the enable memory set", expected));
     end
   endfunction
 
@@ -297,21 +343,34 @@ module bws_slice_tb;
   function automatic void start_event(int s);
     bit [7:0] bytes [FRAME_BYTES];
     bit [7:0] care [FRAME_BYTES];
+    bit       memory_before;
     overrun_free_until = s + 4;
     if (s <= last_start + FRAME_BYTES + 1 || s <= sweep_until) begin
       model.ignored_start();
       starts_ignored++;
       return;
     end
-    slot_swept   = model.take_start();
-    sweep_until  = slot_swept ? s + sweep_len : s;
-    if (slot_swept)
+    memory_before = model.enable_memory;
+    slot_swept    = model.take_start();
+    sweep_until   = slot_swept ? s + sweep_len : s;
+    if (slot_swept) begin
       note_sweep();
+      bank_sweep_edge[model.swept_bank]       = s;
+      bank_sweep_run[model.swept_bank]        = model.run;
+      bank_sweep_full[model.swept_bank]       = model.swept_reseed == 8'hFF;
+      bank_sweep_memory[model.swept_bank]     = memory_before;
+      bank_sweep_reseed[model.swept_bank]     = model.swept_reseed;
+      bank_enabled_elements[model.swept_bank] = 0;
+      foreach (model.pos[e])
+        bank_enabled_elements[model.swept_bank] += int'(model.pos[e][20]);
+    end
     last_start   = s;
     stream_start = s + 2;
     stream_cut   = FAR;
     frames++;
     frame_swept = model.bank_valid[model.front];
+    judged_bank = (judge_frames && frame_swept) ? model.front : -1;
+    judged_enabled_weights = 0;
     for (int k = 0; k < 4; k++) begin
       model.frame(k, bytes, care);
       for (int i = 0; i < FRAME_BYTES; i++) begin
@@ -390,6 +449,10 @@ module bws_slice_tb;
     bit [7:0] att_clear;
     int       run_before;
     int       run_after;
+    int       start_run;
+    int       start_run_edge;
+    bit       take_probe;
+    int       pos_enable;
     int       track_knots;
     int       pos_cal_writes;
     int       checks;
@@ -496,6 +559,10 @@ module bws_slice_tb;
       cfg.att_clear      = '0;
       cfg.run_before     = -1;
       cfg.run_after      = -1;
+      cfg.start_run      = -1;
+      cfg.start_run_edge = 0;
+      cfg.take_probe     = 1'b0;
+      cfg.pos_enable     = -1;
       cfg.track_knots    = 2;
       cfg.pos_cal_writes = 6;
       cfg.checks         = 2;
@@ -1063,6 +1130,91 @@ module bws_slice_tb;
       put_slot(idle_slot());
     endfunction
 
+    // CTRL.RUN is taken as the sweep starts. Each part starts from a state that RUN taken at the
+    // interpolator's take would also reach, so a fault of the timing shows in the part that it breaks.
+    function void build_run_edges();
+      slot_t cfg;
+      int    long_slot;
+      long_slot = (512 / lanes + 8 + 170 > SLOT_CYCLES) ? 512 / lanes + 8 + 170 : SLOT_CYCLES;
+      init_memories(1'b0);
+      put_write(ADDR_CTRL, 32'd1);
+      prime(full_reseed());
+      put_slot(plain_slot());
+
+      // stop after the take: the sweep of the next start sends zeros
+      cfg = plain_slot();
+      cfg.reseed     = pick(1, 254);
+      cfg.run_after  = 0;
+      cfg.take_probe = 1'b1;
+      put_slot(cfg);
+      put_slot(plain_slot());
+
+      // Restart. A stop after the take while every position is disabled leaves only the enable memory to
+      // tell the two timings apart. RUN is then set during a sweep, and the frames stay zero until a full
+      // reseed.
+      cfg = full_reseed();
+      cfg.run_before = 1;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.reseed         = pick(1, 254);
+      cfg.run_after      = 0;
+      cfg.take_probe     = 1'b1;
+      cfg.pos_enable     = 0;
+      cfg.pos_cal_writes = 0;
+      cfg.length         = long_slot;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.pos_enable     = 1;
+      cfg.pos_cal_writes = 0;
+      cfg.length         = long_slot;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.run_before = 1;
+      cfg.reseed     = 8'h7F;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.reseed = pick(0, 254);
+      put_slot(cfg);
+      put_slot(full_reseed());
+      put_slot(plain_slot());
+      put_slot(plain_slot());
+
+      // bring-up with sc_start running: RUN set after the take of a full reseed
+      cfg = idle_slot();
+      cfg.reset_at = pick(2, FRAME_BYTES);
+      put_slot(cfg);
+      put(OP_RESET, ADDR_CTRL, 32'd1, 2);
+      put_check(ADDR_CTRL);
+      cfg = full_reseed();
+      cfg.run_after  = 1;
+      cfg.take_probe = 1'b1;
+      cfg.checks     = 0;
+      put_slot(cfg);
+      put_slot(full_reseed());
+      put_slot(plain_slot());
+
+      // boundary: a write at the pins at S-1 governs the sweep of S, one at S the next sweep
+      cfg = full_reseed();
+      cfg.start_run      = 0;
+      cfg.start_run_edge = -1;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.start_run      = 1;
+      cfg.start_run_edge = -1;
+      put_slot(cfg);
+      cfg = full_reseed();
+      cfg.start_run      = 0;
+      cfg.start_run_edge = 0;
+      put_slot(cfg);
+      cfg = plain_slot();
+      cfg.start_run      = 1;
+      cfg.start_run_edge = 0;
+      put_slot(cfg);
+      put_slot(full_reseed());
+      put_slot(plain_slot());
+      put_slot(idle_slot());
+    endfunction
+
     function void build_reset_mid();
       slot_t cfg;
       init_memories(1'b0);
@@ -1146,6 +1298,19 @@ module bws_slice_tb;
       do_op(gen.items.pop_front());
   endtask
 
+  // A CTRL write that reaches the pins at the given edge. The start thread takes the model's sweep at the
+  // falling edge before the start, so the model sees the write on the same side of it as the slice.
+  task automatic run_at(int pin_edge, bit value, int start);
+    wait_until(pin_edge - 1);
+    if (pin_edge < start)
+      model.write(ADDR_CTRL, {31'd0, value});
+    request(1'b1, ADDR_CTRL, {31'($urandom), value});
+    if (last_request != pin_edge)
+      fail($sformatf("bench schedule: CTRL write reached the pins at %0d, planned for %0d", last_request, pin_edge));
+    if (pin_edge >= start)
+      model.write(ADDR_CTRL, {31'd0, value});
+  endtask
+
   task automatic run_slot(slot_t cfg);
     int s, sweep_end;
     s         = next_start;
@@ -1154,6 +1319,8 @@ module bws_slice_tb;
     if (cfg.extra_start != NO_OFFSET)
       start_plan.push_back(s + cfg.extra_start);
     next_start = s + cfg.length;
+    if (cfg.start_run >= 0)
+      run_at(s + cfg.start_run_edge, cfg.start_run[0], s);
     wait_until(s + 2);
 
     if (cfg.reset_at != NO_OFFSET) begin
@@ -1266,8 +1433,15 @@ module bws_slice_tb;
     gen.put(OP_STATUS);
     if (cfg.clear_overrun)
       gen.put_write(ADDR_STATUS, 32'h0001_0000 | (32'($urandom) & 32'hFFFE_FFFF));
+
+    // RESEED reads 0 once the take has cleared it
+    if (cfg.take_probe)
+      gen.put_check(ADDR_RESEED);
     if (cfg.run_after >= 0)
       gen.put_write(ADDR_CTRL, 32'(cfg.run_after));
+    if (cfg.pos_enable >= 0)
+      for (int e = 0; e < 64; e++)
+        gen.put_write(10'(ADDR_POS + e), {11'($urandom), cfg.pos_enable[0], model.pos[e][19:0]});
     if (!cfg.virus) begin
       for (int i = 0; i < cfg.pos_cal_writes; i++) begin
         int e;
@@ -1404,6 +1578,7 @@ module bws_slice_tb;
     model = new(4);
     power_on();
     gen = new(lanes);
+    judge_frames = (test == "run_edges");
     case (test)
       "workload":     gen.build_workload();
       "virus":        gen.build_virus();
@@ -1412,6 +1587,7 @@ module bws_slice_tb;
       "maps":         gen.build_maps();
       "overrun":      gen.build_overrun();
       "startup":      gen.build_startup();
+      "run_edges":    gen.build_run_edges();
       "reset_mid":    gen.build_reset_mid();
       "reset_random": gen.build_reset_random();
       default:        fail($sformatf("unknown test %s", test));
@@ -1447,6 +1623,12 @@ module bws_slice_tb;
       fail($sformatf("longest link_valid run %0d cycles, expected %0d", run_max, FRAME_BYTES));
     if (status_reads != 0 && refresh_max != sweep_len)
       fail($sformatf("largest REFRESH_LEN %0d, expected %0d", refresh_max, sweep_len));
+    if (test == "run_edges") begin
+      $display("frames judged by their sweep's start: RUN 0 %0d, RUN 1 without full reseed or memory %0d, enabled %0d",
+               judged_off_run, judged_off_memory, judged_on);
+      if (judged_off_run == 0 || judged_off_memory == 0 || judged_on == 0)
+        fail("a sweep enable case of run_edges was not judged on the links");
+    end
     if (test == "overrun" && starts_ignored != 2)
       fail($sformatf("%0d sc_start pulses ignored, expected 2", starts_ignored));
     if (test == "regs") begin

@@ -39,3 +39,74 @@ bind bws_bcast bws_bcast_probe u_probe (
   .bc_addr  (bc_addr),
   .bc_wdata (bc_wdata)
 );
+
+// Both edges of a reset input are taken on the clock, so the synchronizer's outputs change only in the time
+// step of a rising clock edge. The top bench drops its resets at falling core_clk edges, which lie between
+// the rising edges of both clocks.
+module bws_reset_sync_probe (
+  input wire clk,
+  input wire rst_in_n,
+  input wire rst_early_n,
+  input wire rst_out_n
+);
+
+  // Each change is judged 1 ps later, once any rising edge of its time step has been seen, so the order of
+  // processes within the step does not matter.
+  localparam realtime SETTLE = 0.001;
+
+  realtime last_rise = -1.0;
+  int falls_between = 0;
+  int out_falls = 0;
+  int early_falls = 0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(negedge rst_in_n) begin
+    realtime fell;
+    fell = $realtime;
+    #SETTLE;
+    if (fell > 0.0 && rst_in_n === 1'b0 && last_rise != fell)
+      falls_between++;
+  end
+
+  always @(rst_out_n) begin
+    realtime changed;
+    logic value;
+    changed = $realtime;
+    value   = rst_out_n;
+    if (value === 1'b0)
+      out_falls++;
+    #SETTLE;
+    if (last_rise != changed)
+      $error("%m: rst_out_n changed to %b at %0.4f ns, not at a rising edge of clk", value, changed);
+  end
+
+  always @(rst_early_n) begin
+    realtime changed;
+    logic value;
+    changed = $realtime;
+    value   = rst_early_n;
+    if (value === 1'b0)
+      early_falls++;
+    #SETTLE;
+    if (last_rise != changed)
+      $error("%m: rst_early_n changed to %b at %0.4f ns, not at a rising edge of clk", value, changed);
+  end
+
+  final begin
+    if (falls_between == 0)
+      $error("%m: the reset input never fell between clock edges, so its synchronous assertion was not checked");
+    if (out_falls == 0 || early_falls == 0)
+      $error("%m: rst_out_n fell %0d times and rst_early_n %0d times, so an output's assertion was not checked",
+             out_falls, early_falls);
+  end
+
+endmodule
+
+bind bws_reset_sync bws_reset_sync_probe u_probe (
+  .clk         (clk),
+  .rst_in_n    (rst_in_n),
+  .rst_early_n (rst_early_n),
+  .rst_out_n   (rst_out_n)
+);

@@ -100,9 +100,10 @@ module bws_top_tb;
   longint cycle = 0;
   longint ctl_cycle = 0;
 
-  function automatic void fail(string message);
+  // a frame rule is shown past the limit, because the byte compares of the same frame come first
+  function automatic void fail(string message, bit past_limit = 1'b0);
     errors++;
-    if (errors <= 40)
+    if (errors <= 40 || past_limit)
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
@@ -123,6 +124,16 @@ module bws_top_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
   always @(posedge ctl_clk) ctl_cycle <= ctl_cycle + 1;
+
+  // core_clk edge n is a ctl_clk edge when n is odd; the period as simulated, after rounding to the precision
+  realtime core_period = 0.0;
+  initial begin
+    realtime first_rise;
+    @(posedge core_clk);
+    first_rise = $realtime;
+    @(posedge core_clk);
+    core_period = $realtime - first_rise;
+  end
 
   // clock relation
   longint last_ctl_rise = -1;
@@ -149,6 +160,10 @@ module bws_top_tb;
   longint   bytes_nonzero = 0;
   int       writes_done = 0;
   int       reads_done = 0;
+
+  // non-zero bytes of each slice's links in the frame of the last accepted strobe
+  int       frames_started = 0;
+  int       slice_bytes_set [8] = '{default: 0};
 
   // weights of disabled elements by cause, and of those whose gain or phase code is compared non-zero
   localparam bit [1:0] ON = 2'd0, OFF_POSITION = 2'd1, OFF_SWEEP = 2'd2;
@@ -212,6 +227,8 @@ module bws_top_tb;
       end
     end
     for (int l = 0; l < 32; l++) begin
+      if (link_valid[l] === 1'b1 && link_data[8*l +: 8] !== 8'd0)
+        slice_bytes_set[l / 4]++;
       if (link_valid[l] === 1'b1) begin
         run_length[l]++;
       end else begin
@@ -311,15 +328,48 @@ module bws_top_tb;
 
   int  aw_count, w_count, b_count, ar_count, r_count;
   int  core_reset_ctl_edges = 0;
-  int  core_release_ctl_edges = 100;
   int  ctl_reset_ctl_edges = 0;
+  int  ctl_release_ctl_edges = 100;
+  longint last_ctl_edge = 0;
   bit  prev_bwait, prev_rwait;
   bit [1:0]  prev_bresp, prev_rresp;
   bit [31:0] prev_rdata;
   bit  stall_hold_free = 1'b0;
 
+  // Edges of a core reset are core_clk numbers, edge 1 being the first after core_rst_n moves. The
+  // model takes the reset at its release, because strobes sampled before the 4th edge still launch
+  // a frame from the state before it, and no access is answered from the 2nd ctl_clk edge on.
+  longint core_fall_edge = -100;
+  longint core_rise_edge = -100;
+
+  always @(posedge core_rst_n) begin
+    core_rise_edge = cycle + 1;
+    if (xcheck_on)
+      chip.reset();
+  end
+
+  // first ctl_clk edge after the control reset is released
+  longint ctl_rise_edge = -100;
+
+  always @(posedge ctl_rst_n) ctl_rise_edge = next_ctl_edge(cycle + 1);
+
   // the protocol is judged from the power-up reset on, since the state before it is arbitrary
   always @(posedge ctl_clk) begin
+    longint edge_number;
+    bit     request_handshake, response_handshake;
+    edge_number = cycle + 1;
+    request_handshake  = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
+                         (s_axi_arvalid && s_axi_arready === 1'b1);
+    response_handshake = (s_axi_bvalid === 1'b1 && s_axi_bready) || (s_axi_rvalid === 1'b1 && s_axi_rready);
+
+    // a response still valid at the 4th edge of a control reset completes at that edge
+    if (xcheck_on) begin
+      if ((request_handshake || response_handshake) &&
+          ((!core_rst_n && core_reset_ctl_edges >= 2) || (core_rst_n && edge_number <= core_rise_edge + 4)))
+        fail("core reset: AXI handshake at ctl_clk edge 3 or later, before the core registers are out of it");
+      if (request_handshake && ((!ctl_rst_n && ctl_reset_ctl_edges >= 3) || (ctl_rst_n && ctl_release_ctl_edges < 4)))
+        fail("control reset: AW, W or AR handshake at ctl_clk edge 4 or later, before its registers are out of it");
+    end
     if (!ctl_rst_n || !xcheck_on) begin
       aw_count = 0;
       w_count  = 0;
@@ -329,16 +379,9 @@ module bws_top_tb;
       prev_bwait = 1'b0;
       prev_rwait = 1'b0;
     end else begin
-      // the control side sees the core reset through two flops after its release
-      if ((core_reset_ctl_edges >= 3 && !core_rst_n) || (core_rst_n && core_release_ctl_edges < 2)) begin
-        if ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
-            (s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_bvalid === 1'b1 && s_axi_bready) ||
-            (s_axi_rvalid === 1'b1 && s_axi_rready))
-          fail("AXI handshake while the control side sees the core reset");
-      end
-      if (prev_bwait && !stall_hold_free && core_rst_n && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== prev_bresp))
+      if (prev_bwait && !stall_hold_free && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== prev_bresp))
         fail("bvalid or bresp changed before the handshake");
-      if (prev_rwait && !stall_hold_free && core_rst_n &&
+      if (prev_rwait && !stall_hold_free &&
           (s_axi_rvalid !== 1'b1 || s_axi_rresp !== prev_rresp || s_axi_rdata !== prev_rdata))
         fail("rvalid, rresp or rdata changed before the handshake");
       if (s_axi_awvalid && s_axi_awready === 1'b1) aw_count++;
@@ -360,21 +403,27 @@ module bws_top_tb;
       prev_rresp = s_axi_rresp;
       prev_rdata = s_axi_rdata;
     end
-    core_release_ctl_edges = !core_rst_n ? 0 : core_release_ctl_edges + 1;
-    core_reset_ctl_edges   = core_rst_n ? 0 : core_reset_ctl_edges + 1;
-    ctl_reset_ctl_edges  = ctl_rst_n ? 0 : ctl_reset_ctl_edges + 1;
+    core_reset_ctl_edges  = core_rst_n ? 0 : core_reset_ctl_edges + 1;
+    ctl_reset_ctl_edges   = ctl_rst_n ? 0 : ctl_reset_ctl_edges + 1;
+    ctl_release_ctl_edges = !ctl_rst_n ? 0 : (ctl_release_ctl_edges < 100) ? ctl_release_ctl_edges + 1 : 100;
+    last_ctl_edge         = edge_number;
   end
 
+  // ready, valid and irq outputs after the edges of the Resets tables
   always @(negedge ctl_clk) begin
-    if (!ctl_rst_n && ctl_reset_ctl_edges >= 1 &&
-        {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
-      fail("AXI valid or ready output high after the first ctl_clk edge of the control reset");
-    if (!core_rst_n && core_reset_ctl_edges >= 3 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'd0)
-      fail("AXI ready output high after the third ctl_clk edge of the core reset");
-    if (!ctl_rst_n && ctl_reset_ctl_edges >= 1 && irq !== 1'b0)
-      fail("irq high after the first ctl_clk edge of the control reset");
-    if (!core_rst_n && core_reset_ctl_edges >= 3 && irq !== 1'b0)
-      fail("irq high after the third ctl_clk edge of the core reset");
+    if (xcheck_on) begin
+      if (((!core_rst_n && core_reset_ctl_edges >= 2) || (core_rst_n && last_ctl_edge < core_rise_edge + 4)) &&
+          {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'd0)
+        fail("core reset: AXI ready output high after ctl_clk edge 2, before the core registers are out of it");
+      if (!core_rst_n && core_reset_ctl_edges >= 4 && irq !== 1'b0)
+        fail("core reset: irq high after ctl_clk edge 4");
+      if (((!ctl_rst_n && ctl_reset_ctl_edges >= 3) || (ctl_rst_n && ctl_release_ctl_edges < 4)) &&
+          {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'd0)
+        fail("control reset: AXI ready output high after ctl_clk edge 3, before its registers are out of it");
+      if (((!ctl_rst_n && ctl_reset_ctl_edges >= 4) || (ctl_rst_n && ctl_release_ctl_edges < 4)) &&
+          {s_axi_bvalid, s_axi_rvalid, irq} !== 3'd0)
+        fail("control reset: AXI valid output or irq high after ctl_clk edge 4, before its registers are out of it");
+    end
   end
 
   // AXI master on the falling edges of ctl_clk
@@ -616,7 +665,7 @@ module bws_top_tb;
     slot_strobe = 1'b1;
     slot_time   = strobe_slot;
     last_strobe_cycle = cycle;
-    strobe_accepted = core_rst_n && chip.strobe(cycle + 1, strobe_slot);
+    strobe_accepted = !strobe_cut(cycle + 1) && chip.strobe(cycle + 1, strobe_slot);
     if (verbose)
       $display("cycle %0d: strobe slot %0d for edge %0d %s", cycle, strobe_slot, cycle + 1,
                strobe_accepted ? "accepted" : "ignored");
@@ -624,6 +673,10 @@ module bws_top_tb;
       note_launch();
       frame_first = cycle + 1 + latency_offset;
       frame_last  = frame_first + FRAME_BYTES - 1;
+      if (!core_rst_n && frame_last > core_fall_edge + 6)
+        frame_last = core_fall_edge + 6;
+      frames_started++;
+      foreach (slice_bytes_set[s]) slice_bytes_set[s] = 0;
       if (first_strobe_edge < 0)
         first_strobe_edge = cycle + 1;
     end
@@ -656,12 +709,20 @@ module bws_top_tb;
 
   // resets
 
+  // link_valid is low after the 8th edge, at which the slice registers take the reset
   task automatic assert_core_reset();
-    core_rst_n = 1'b0;
-    if (frame_last > cycle + 3)
-      frame_last = cycle + 3;
-    chip.reset();
+    core_rst_n     = 1'b0;
+    core_fall_edge = cycle + 1;
+    if (frame_last > core_fall_edge + 6)
+      frame_last = core_fall_edge + 6;
   endtask
+
+  // strobes sampled from the 4th edge of a core reset to the 4th edge after its release are ignored; a
+  // release edge older than the fall is one not noted yet in this time step
+  function automatic bit strobe_cut(longint edge_number);
+    return edge_number >= core_fall_edge + 3 &&
+           (!core_rst_n || core_rise_edge < core_fall_edge || edge_number <= core_rise_edge + 3);
+  endfunction
 
   task automatic assert_ctl_reset();
     ctl_rst_n     = 1'b0;
@@ -670,17 +731,51 @@ module bws_top_tb;
     s_axi_arvalid = 1'b0;
   endtask
 
-  task automatic core_reset(int cycles = 8);
-    @(negedge core_clk);
+  // Phases of a reset input after a ctl_clk edge, which is an odd core_clk edge: just after it, between
+  // edges, just before and just after the core_clk edge between, and just before the next ctl_clk edge
+  localparam int RESET_PHASES = 6;
+
+  function automatic realtime phase_offset(int phase);
+    case (phase)
+      0:       return 0.001;
+      1:       return core_period / 2.0;
+      2:       return core_period - 0.001;
+      3:       return core_period + 0.001;
+      4:       return core_period * 1.5;
+      default: return 2.0 * core_period - 0.001;
+    endcase
+  endfunction
+
+  function automatic longint next_ctl_edge(longint from);
+    return from[0] ? from : from + 1;
+  endfunction
+
+  task automatic wait_phase(longint ctl_edge, int phase);
+    if (cycle >= ctl_edge)
+      fail($sformatf("bench schedule: ctl_clk edge %0d has passed", ctl_edge));
+    while (cycle < ctl_edge - 1) @(negedge core_clk);
+    @(posedge ctl_clk);
+    #(phase_offset(phase));
+  endtask
+
+  // without a phase the reset is asserted at a falling edge of core_clk
+  task automatic core_reset(int cycles = 8, int phase = -1);
+    if (phase < 0)
+      @(negedge core_clk);
+    else
+      wait_phase(next_ctl_edge(cycle + 1), phase);
     assert_core_reset();
-    repeat (cycles) @(negedge core_clk);
+    #(cycles * core_period);
     core_rst_n = 1'b1;
   endtask
 
-  task automatic ctl_reset(int ctl_cycles = 4);
-    @(negedge core_clk);
+  task automatic ctl_reset(int ctl_cycles = 4, int phase = -1);
+    if (phase < 0)
+      @(negedge core_clk);
+    else
+      wait_phase(next_ctl_edge(cycle + 1), phase);
     assert_ctl_reset();
-    repeat (2 * ctl_cycles) @(negedge core_clk);
+    #(2 * ctl_cycles * core_period);
     ctl_rst_n = 1'b1;
   endtask
 
@@ -699,7 +794,7 @@ module bws_top_tb;
   bit [4:0]  spacing [8] = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd16, 5'd4, 5'd1, 5'd2};
 
   // a repeated bring-up keeps the memories and the track timing of the first
-  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0);
+  task automatic bring_up(int slots, bit alternating = 1'b0, bit reuse = 1'b0, bit tables_only = 1'b0);
     bit        needed [256];
     bit [31:0] data;
     bit [63:0] knot;
@@ -769,19 +864,11 @@ module bws_top_tb;
     end
     for (int i = 0; i < 3; i++)
       wr(TOP_RATE_X + 16'(4 * i), {8'd0, 24'($urandom)});
+    if (tables_only)
+      return;
     wr(TOP_RESEED_REQ, 32'hFF);
     wr(all_addr(ADDR_CTRL), 32'd1);
     wr(TOP_CTRL, 32'd1);
-  endtask
-
-  // The model takes the next-slot registers at the strobe, the slices after their sweep.
-  // A RUN write that lands in between is seen by the slices' take, so the model's is redone.
-  task automatic write_run(bit value);
-    wr(all_addr(ADDR_CTRL), {31'd0, value});
-    foreach (chip.slices[s])
-      if (chip.slices[s].results_valid)
-        chip.slices[s].result_sweep_enable = chip.slices[s].run &&
-            (chip.slices[s].result_reseed == 8'hFF || chip.slices[s].enable_memory);
   endtask
 
   // The slices take the next-slot registers once the sweep has ended, 512/LANES + 9 edges after their
@@ -1145,8 +1232,8 @@ module bws_top_tb;
       last += 320;
       wait_cycle(last + 20);
       case (n)
-        0: write_run(1'b0);
-        2: write_run(1'b1);
+        0: wr(all_addr(ADDR_CTRL), 32'd0);
+        2: wr(all_addr(ADDR_CTRL), 32'd1);
         3: begin
           wait_cycle(last + 200);
           wr(TOP_RESEED_REQ, 32'hFF);
@@ -1156,6 +1243,144 @@ module bws_top_tb;
     end
     strobe_expect(last + 320, first_slot + 23, 1'b1);
     wait_cycle(last + 550);
+  endtask
+
+  // Frame checks of one slice, once the frame of the last accepted strobe has streamed. Frames are
+  // numbered from 1 by the strobes accepted in the run.
+  task automatic expect_frame(int s, bit weights_on, string rule);
+    if (cycle <= frame_last)
+      fail($sformatf("bench schedule: frame %0d checked before its end", frames_started));
+    if (weights_on && slice_bytes_set[s] == 0)
+      fail($sformatf("frame %0d of slice %0d is all zero, but %s", frames_started, s, rule), 1'b1);
+    if (!weights_on && slice_bytes_set[s] != 0)
+      fail($sformatf("frame %0d of slice %0d has %0d non-zero bytes, but %s", frames_started, s,
+                     slice_bytes_set[s], rule), 1'b1);
+  endtask
+
+  // a CTRL write issued after the take of the slot at edge0 must return before the next strobe
+  task automatic write_after_take(longint edge0, bit [15:0] addr, bit [31:0] data);
+    wait_cycle(edge0 + take_edge() + 10);
+    wr(addr, data);
+    if (cycle + 1 >= edge0 + SLOT_CYCLES)
+      fail($sformatf("bench schedule: the write to %h after the take returned at %0d, past the next strobe", addr,
+                     cycle));
+  endtask
+
+  // position words of one slice with their enables cleared, or back as they were
+  task automatic write_positions(int s, bit [20:0] words [64]);
+    for (int e = 0; e < 64; e++)
+      wr(slice_addr(s, ADDR_POS + 10'(e)), {11'd0, words[e]});
+  endtask
+
+  // a stop that lands after the take: the sweep that follows starts with RUN 0
+  task automatic test_run_stop();
+    longint start;
+    int slots = 6;
+    bring_up(slots);
+    start = cycle + 20;
+    for (int n = 0; n < slots; n++) begin
+      strobe_expect(start + SLOT_CYCLES * n, first_slot + 32'(n), 1'b1);
+      if (n == 2)
+        write_after_take(start + SLOT_CYCLES * n, slice_addr(5, ADDR_CTRL), 32'd0);
+      wait_cycle(start + SLOT_CYCLES * n + 250);
+      case (frames_started)
+        3: expect_frame(5, 1'b1, "its sweep reseeded all eight sets with CTRL.RUN 1");
+        4: expect_frame(5, 1'b1, "CTRL.RUN was cleared only after its sweep had started");
+        5, 6: expect_frame(5, 1'b0, "CTRL.RUN was 0 when its sweep started");
+        default: ;
+      endcase
+    end
+  endtask
+
+  // A restart after a stop that lands after the take. The positions of slice 5 are disabled for the
+  // sweep that the stop follows, so its frames are zero whatever that sweep's enable, and only the
+  // enable memory decides what the slice sends once RUN is set again.
+  task automatic test_run_restart();
+    longint    last;
+    bit [20:0] saved [64];
+    bit [20:0] disabled [64];
+    int        slots = 11;
+    bring_up(slots);
+    foreach (saved[e]) begin
+      saved[e]    = chip.slices[5].pos[e];
+      disabled[e] = {1'b0, saved[e][19:0]};
+    end
+    last = cycle + 20;
+    for (int n = 0; n < slots; n++) begin
+      strobe_expect(last, first_slot + 32'(n), 1'b1);
+      case (n)
+        3: write_after_take(last, slice_addr(5, ADDR_CTRL), 32'd0);
+        5: begin
+          wait_cycle(last + 40);
+          wr(slice_addr(5, ADDR_CTRL), 32'd1);
+        end
+        7: begin
+          wait_cycle(last + 150);
+          wr(TOP_RESEED_REQ, 32'hFF);
+        end
+        default: ;
+      endcase
+      wait_cycle(last + 250);
+      case (frames_started)
+        3: expect_frame(5, 1'b1, "its sweep reseeded all eight sets with CTRL.RUN 1");
+        4: expect_frame(5, 1'b1, "its sweep ran with CTRL.RUN 1 and the enable memory set");
+        5, 6, 7: expect_frame(5, 1'b0, "slice 5 had its positions disabled or CTRL.RUN 0 for the sweep");
+        8, 9, 10: expect_frame(5, 1'b0, "no sweep has reseeded all eight sets since CTRL.RUN was cleared");
+        11: expect_frame(5, 1'b1, "its sweep reseeded all eight sets with CTRL.RUN 1");
+        default: ;
+      endcase
+
+      // no strobe while the positions are rewritten, so that no sweep reads them meanwhile
+      if (n == 2)
+        write_positions(5, disabled);
+      else if (n == 4)
+        write_positions(5, saved);
+      last = (cycle + 20 > last + SLOT_CYCLES) ? cycle + 20 : last + SLOT_CYCLES;
+    end
+  endtask
+
+  // Bring-up while the strobes run: the tables are written under ignored strobes, SEQ_EN and a full
+  // reseed are set, and RUN reaches the slices after the first accepted strobe's take.
+  task automatic test_run_bring_up();
+    longint last;
+    bit     tables_done, accepted;
+    int     slots = 6;
+    tables_done = 1'b0;
+    last = cycle + 20;
+    fork
+      begin
+        bring_up(slots, 1'b0, 1'b0, 1'b1);
+        tables_done = 1'b1;
+      end
+      while (!tables_done) begin
+        strobe_at(last, first_slot - 32'd100, 1, accepted);
+        if (accepted)
+          fail("bench schedule: strobe accepted with SEQ_EN 0");
+        last += SLOT_CYCLES;
+      end
+    join
+    wait_cycle(last - SLOT_CYCLES + 20);
+    wr(TOP_RESEED_REQ, 32'hFF);
+    wr(TOP_CTRL, 32'd1);
+    if (cycle + 1 >= last)
+      fail("bench schedule: SEQ_EN set after the strobe meant to be the first accepted");
+    for (int n = 0; n < slots; n++) begin
+      strobe_expect(last, first_slot + 32'(n), 1'b1);
+      if (n == 0) begin
+        wait_cycle(last + 150);
+        wr(all_addr(ADDR_CTRL), 32'd1);
+        if (cycle + 1 >= last + SLOT_CYCLES)
+          fail("bench schedule: RUN set after the second strobe");
+      end
+      wait_cycle(last + 250);
+      for (int s = 0; s < 8; s++) begin
+        if (frames_started <= 2)
+          expect_frame(s, 1'b0, "no sweep had run since the reset");
+        else
+          expect_frame(s, 1'b1, "CTRL.RUN was 1 when the sweep that reseeded all eight sets started");
+      end
+      last += SLOT_CYCLES;
+    end
   endtask
 
   task automatic test_axi();
@@ -1516,6 +1741,340 @@ module bws_top_tb;
     end
   endtask
 
+  // Reset outcomes at the ports, one reset alone at every phase against ctl_clk. The ctl_clk edges
+  // of a reset are counted from the first after its assertion (edge 1), and a request presented
+  // after edge 'present' meets its first possible handshake at the next.
+
+  string reset_name [2] = '{"core reset", "control reset"};
+
+  task automatic assert_reset(bit control);
+    if (control)
+      ctl_rst_n = 1'b0;
+    else
+      assert_core_reset();
+  endtask
+
+  // the release edge is noted here as well, so that no caller depends on the order of the processes
+  task automatic release_reset(bit control, int cycles);
+    #(cycles * core_period);
+    if (control) begin
+      ctl_rst_n     = 1'b1;
+      ctl_rise_edge = next_ctl_edge(cycle + 1);
+    end else begin
+      core_rst_n     = 1'b1;
+      core_rise_edge = cycle + 1;
+    end
+  endtask
+
+  // A write and a read presented together from ctl_clk edge 'present' of the reset. Once the ready
+  // outputs are low the request is held, and it must be performed normally after the reset.
+  task automatic reset_access_trial(bit control, int phase, int cycles, int present);
+    bit [15:0] write_word, read_word;
+    bit [31:0] value, old_value, expected, read_value, back;
+    bit [1:0]  write_resp, read_resp, resp;
+    bit        write_answered, read_answered, held, lost;
+    longint    ctl_edge, first_edge, aw_edge, w_edge, ar_edge;
+    int        element;
+    string     trial;
+
+    element    = (7 * present + 11 * phase + cycles) % 64;
+    write_word = slice_addr(2, ADDR_POS + 10'(element));
+    read_word  = slice_addr(6, ADDR_CAL + 10'(element));
+    old_value  = {11'd0, chip.slices[2].pos[element]};
+    value      = {11'd0, 21'($urandom)};
+    expected   = {11'd0, chip.slices[6].cal[element]};
+    held       = present >= (control ? 3 : 2);
+    trial      = $sformatf("%s at phase %0d for %0d cycles, request from ctl_clk edge %0d", reset_name[control],
+                           phase, cycles, present);
+    write_answered = 1'b0;
+    read_answered  = 1'b0;
+    lost           = 1'b0;
+    aw_edge        = -1;
+    w_edge         = -1;
+    ar_edge        = -1;
+
+    // port idle
+    repeat (3) @(negedge ctl_clk);
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+      fail($sformatf("bench schedule: %s: a ready output is low before the reset", trial));
+    ctl_edge = next_ctl_edge(cycle + 2);
+    wait_phase(ctl_edge, phase);
+    assert_reset(control);
+    first_edge = ctl_edge + 2;
+    fork
+      release_reset(control, cycles);
+
+      // ready outputs still high before the edge of the table
+      begin
+        wait_cycle(first_edge);
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          fail($sformatf("%s: AXI ready output low after ctl_clk edge 1, the Resets table drops it after edge %0d",
+                         trial, control ? 3 : 2));
+        if (control && present >= 2) begin
+          wait_cycle(first_edge + 2);
+          if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+            fail($sformatf("%s: AXI ready output low after ctl_clk edge 2, the Resets table drops it after edge 3",
+                           trial));
+        end
+      end
+
+      // master
+      begin
+        wait_cycle(first_edge + 2 * (present - 1));
+        s_axi_awaddr  = write_word;
+        s_axi_wdata   = value;
+        s_axi_wstrb   = 4'hF;
+        s_axi_araddr  = read_word;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+        s_axi_arvalid = 1'b1;
+        s_axi_bready  = 1'b1;
+        s_axi_rready  = 1'b1;
+        for (int n = 0; !(write_answered && read_answered) && !lost; n++) begin
+          @(posedge ctl_clk);
+          if (s_axi_awvalid && s_axi_awready === 1'b1) aw_edge = cycle + 1;
+          if (s_axi_wvalid && s_axi_wready === 1'b1) w_edge = cycle + 1;
+          if (s_axi_arvalid && s_axi_arready === 1'b1) ar_edge = cycle + 1;
+          if (s_axi_bvalid === 1'b1 && !write_answered && aw_edge >= 0 && w_edge >= 0) begin
+            write_answered = 1'b1;
+            write_resp     = s_axi_bresp;
+          end
+          if (s_axi_rvalid === 1'b1 && !read_answered && ar_edge >= 0) begin
+            read_answered = 1'b1;
+            read_resp     = s_axi_rresp;
+            read_value    = s_axi_rdata;
+          end
+          @(negedge core_clk);
+          if (aw_edge >= 0) s_axi_awvalid = 1'b0;
+          if (w_edge >= 0) s_axi_wvalid = 1'b0;
+          if (ar_edge >= 0) s_axi_arvalid = 1'b0;
+
+          // taken before the 4th edge of a control reset, the access goes with the control registers
+          if (control && aw_edge >= 0 && aw_edge <= first_edge + 4 && ctl_rst_n && ctl_release_ctl_edges > 30)
+            lost = 1'b1;
+          if (n > AXI_TIMEOUT) begin
+            fail($sformatf("%s: the access hangs", trial));
+            break;
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    join
+
+    // held requests are taken once the registers behind the port have left the reset, and are
+    // performed normally; earlier ones may be cut
+    if (held) begin
+      longint left_edge, taken_edge;
+      left_edge  = control ? ctl_rise_edge + 6 : core_rise_edge + 4;
+      taken_edge = aw_edge;
+      if (w_edge >= 0 && (taken_edge < 0 || w_edge < taken_edge)) taken_edge = w_edge;
+      if (ar_edge >= 0 && (taken_edge < 0 || ar_edge < taken_edge)) taken_edge = ar_edge;
+      if (taken_edge >= 0 && taken_edge <= left_edge)
+        fail($sformatf("%s: a held request was taken at core_clk edge %0d, before the %s registers left the reset",
+                       trial, taken_edge, control ? "control" : "core"), 1'b1);
+    end
+    if (held && (!write_answered || !read_answered || write_resp !== OKAY || read_resp !== OKAY))
+      fail($sformatf("%s: the held write and read answered %b and %b, but a held request is performed normally",
+                     trial, write_answered ? write_resp : 2'bxx, read_answered ? read_resp : 2'bxx));
+    if (!held && !lost && ((write_answered && write_resp !== OKAY && write_resp !== SLVERR) ||
+                           (read_answered && read_resp !== OKAY && read_resp !== SLVERR)))
+      fail($sformatf("%s: the write and read answered %b and %b", trial, write_resp, read_resp));
+    if (read_answered && read_resp === OKAY && read_value !== expected)
+      fail($sformatf("%s: the read answered OKAY with %h, the word holds %h", trial, read_value, expected));
+    axi_read(write_word, back, resp);
+    if (resp !== OKAY)
+      fail($sformatf("%s: the read-back answered %b", trial, resp));
+    if (write_answered && write_resp === OKAY && back !== value)
+      fail($sformatf("%s: the write answered OKAY, but the word holds %h, not %h", trial, back, value));
+    if (back !== value && back !== old_value)
+      fail($sformatf("%s: the word holds %h after a write of %h over %h", trial, back, value, old_value));
+    chip.slices[2].pos[element] = back[20:0];
+  endtask
+
+  // A write and a read answered but not taken by the master when the reset is asserted, with irq high
+  task automatic reset_response_trial(bit control, int phase, int cycles);
+    bit [15:0] write_word, read_word;
+    bit [31:0] value, expected, read_value;
+    bit [1:0]  write_resp, read_resp;
+    longint    ctl_edge, first_edge, edge0;
+    int        element;
+    string     trial;
+
+    // STROBE_EARLY raises irq, again after each core reset
+    if (irq !== 1'b1) begin
+      wr(TOP_CTRL, 32'd1);
+      edge0 = cycle + 10;
+      strobe_expect(edge0, 32'h40, 1'b1);
+      strobe_expect(edge0 + 8, 32'h41, 1'b0);
+      wr(TOP_IRQ_EN, 32'h01);
+      repeat (8) @(negedge ctl_clk);
+    end
+    element    = (5 * phase + cycles) % 64;
+    write_word = slice_addr(2, ADDR_POS + 10'(element));
+    read_word  = slice_addr(6, ADDR_CAL + 10'(element));
+    value      = {11'd0, 21'($urandom)};
+    expected   = {11'd0, chip.slices[6].cal[element]};
+    trial      = $sformatf("%s at phase %0d for %0d cycles, with BVALID and RVALID waiting", reset_name[control],
+                           phase, cycles);
+
+    @(negedge ctl_clk);
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+    s_axi_awaddr  = write_word;
+    s_axi_wdata   = value;
+    s_axi_wstrb   = 4'hF;
+    s_axi_araddr  = read_word;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_arvalid = 1'b1;
+    @(posedge ctl_clk);
+    @(negedge ctl_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    for (int n = 0; s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1; n++) begin
+      @(negedge ctl_clk);
+      if (n > AXI_TIMEOUT) begin
+        fail($sformatf("%s: no response", trial), 1'b1);
+        break;
+      end
+    end
+    chip.write(write_word, value, cycle);
+    if (irq !== 1'b1)
+      fail($sformatf("bench schedule: %s: irq low before the reset", trial));
+
+    ctl_edge = next_ctl_edge(cycle + 2);
+    wait_phase(ctl_edge, phase);
+    assert_reset(control);
+    first_edge = ctl_edge + 2;
+    fork
+      release_reset(control, cycles);
+      for (int i = 1; i <= 5; i++) begin
+        longint edge_number;
+        edge_number = first_edge + 2 * (i - 1);
+        wait_cycle(edge_number);
+        if (control && i <= 3 && {s_axi_bvalid, s_axi_rvalid, irq} !== 3'b111)
+          fail($sformatf("%s: AXI valid output or irq low after ctl_clk edge %0d, before edge 4 resets them",
+                         trial, i), 1'b1);
+        if (!control && {s_axi_bvalid, s_axi_rvalid} !== 2'b11)
+          fail($sformatf("%s: BVALID or RVALID low after ctl_clk edge %0d, before its handshake", trial, i), 1'b1);
+        if (!control && edge_number <= core_fall_edge + 4 && irq !== 1'b1)
+          fail($sformatf("%s: irq low after ctl_clk edge %0d, before the 5th core_clk edge resets the top registers",
+                         trial, i), 1'b1);
+        if (!control && edge_number >= core_fall_edge + 5 && irq !== 1'b0)
+          fail($sformatf("%s: irq high after ctl_clk edge %0d, after the 5th core_clk edge reset the top registers",
+                         trial, i), 1'b1);
+      end
+    join
+
+    // the responses are taken once the core logic has left the reset, or are gone with the control registers
+    wait_cycle(core_rise_edge + 8);
+    @(negedge ctl_clk);
+    if (!control) begin
+      if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1)
+        fail($sformatf("%s: a response was dropped by the core reset", trial), 1'b1);
+      write_resp = s_axi_bresp;
+      read_resp  = s_axi_rresp;
+      read_value = s_axi_rdata;
+      if (write_resp !== OKAY || read_resp !== OKAY || read_value !== expected)
+        fail($sformatf("%s: answered %b and %b with %h, the word holds %h", trial, write_resp, read_resp, read_value,
+                       expected), 1'b1);
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (2) @(negedge ctl_clk);
+    rd_check(write_word);
+  endtask
+
+  // link_valid and strobes at a core reset: 'strobe_at_edge' 0 asserts the reset in mid-frame,
+  // otherwise a strobe is sampled at that core_clk edge of the reset
+  task automatic reset_frame_trial(int phase, int cycles, int strobe_at_edge);
+    longint ctl_edge, edge0, fall_edge;
+    string  trial;
+    trial = $sformatf("core reset at phase %0d for %0d cycles", phase, cycles);
+    wr(TOP_CTRL, 32'd1);
+    if (strobe_at_edge == 0) begin
+      edge0 = cycle + 10;
+      strobe_expect(edge0, 32'h80, 1'b1);
+      ctl_edge = next_ctl_edge(edge0 + 5 + $urandom_range(10, 170));
+      wait_phase(ctl_edge, phase);
+      assert_core_reset();
+      fall_edge = core_fall_edge;
+      fork
+        release_reset(1'b0, cycles);
+        begin
+          wait_cycle(fall_edge + 6);
+          if (link_valid !== '1)
+            fail($sformatf("%s in mid-frame: link_valid low after core_clk edge 7, before the slices take the reset",
+                           trial), 1'b1);
+          wait_cycle(fall_edge + 7);
+          if (link_valid !== '0)
+            fail($sformatf("%s in mid-frame: link_valid high after core_clk edge 8", trial), 1'b1);
+        end
+      join
+    end else begin
+      ctl_edge  = next_ctl_edge(cycle + 4);
+      fall_edge = ctl_edge + ((phase < 3) ? 1 : 2);
+      edge0     = fall_edge + strobe_at_edge - 1;
+      fork
+        strobe_expect(edge0, 32'h80, strobe_at_edge <= 3);
+        begin
+          wait_phase(ctl_edge, phase);
+          assert_core_reset();
+          if (core_fall_edge != fall_edge)
+            fail($sformatf("bench schedule: %s took edge %0d, not %0d", trial, core_fall_edge, fall_edge));
+          release_reset(1'b0, cycles);
+        end
+        begin
+          wait_cycle(fall_edge + 6);
+          if (strobe_at_edge <= 2 && link_valid !== '1)
+            fail($sformatf("%s: no frame from a strobe sampled at core_clk edge %0d, strobes are ignored from edge 4",
+                           trial, strobe_at_edge), 1'b1);
+          if (strobe_at_edge >= 3 && link_valid !== '0)
+            fail($sformatf("%s: link_valid high after core_clk edge 7 from a strobe sampled at edge %0d", trial,
+                           strobe_at_edge), 1'b1);
+          wait_cycle(fall_edge + 7);
+          if (link_valid !== '0)
+            fail($sformatf("%s: link_valid high after core_clk edge 8", trial), 1'b1);
+        end
+      join
+    end
+    repeat (4) @(negedge ctl_clk);
+  endtask
+
+  // lengths in core_clk cycles: the minimum of each reset and a longer one
+  task automatic test_reset_ports();
+    int lengths [2][2] = '{'{8, 13}, '{8, 14}};
+    int trials = 0;
+    for (int e = 0; e < 64; e++) begin
+      wr(all_addr(ADDR_POS + 10'(e)), {11'd0, 21'($urandom)});
+      wr(all_addr(ADDR_CAL + 10'(e)), {11'd0, 21'($urandom)});
+    end
+    for (int control = 0; control < 2; control++)
+      for (int phase = 0; phase < RESET_PHASES; phase++)
+        for (int l = 0; l < 2; l++)
+          for (int present = 1; present <= lengths[control][l] / 2 + 3; present++) begin
+            reset_access_trial(control, phase, lengths[control][l], present);
+            trials++;
+          end
+    for (int control = 0; control < 2; control++)
+      for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        reset_response_trial(control, phase, lengths[control][phase % 2]);
+        trials++;
+      end
+
+    // every frame trial starts after a core reset, so its first strobe is accepted
+    core_reset();
+    for (int phase = 0; phase < RESET_PHASES; phase++)
+      for (int strobe_at_edge = 0; strobe_at_edge <= 5; strobe_at_edge++) begin
+        reset_frame_trial(phase, (strobe_at_edge % 2 == 0) ? 8 : 13, strobe_at_edge);
+        trials++;
+      end
+    $display("reset trials: %0d, core_clk period as simulated %0.3f ns", trials, core_period);
+  endtask
+
   // The first strobe after a core reset runs no sweep, so two loader commits that follow it
   // are taken one after the other: the first at once, the second when the interpolator is
   // free again, which falls in the preparation burst between its ATT_U and ATT_V writes.
@@ -1563,7 +2122,7 @@ module bws_top_tb;
     run_slots(start, 0, 5);
     wait_cycle(start + SLOT_CYCLES * 4 + 60);
     fork
-      core_reset(8 + $urandom_range(5));
+      core_reset(8 + $urandom_range(5), $urandom_range(RESET_PHASES - 1));
       strobe_expect(cycle + 3, first_slot + 5, 1'b0);
     join
     axi_read(TOP_ID, data, resp);
@@ -1600,7 +2159,7 @@ module bws_top_tb;
 
     // control reset in mid-frame: the links do not notice
     wait_cycle(start + SLOT_CYCLES * 3 + 50);
-    ctl_reset(4 + $urandom_range(3));
+    ctl_reset(4 + $urandom_range(3), $urandom_range(RESET_PHASES - 1));
     wr(TOP_HO_SLOT, 32'h1234);
     rd_check(TOP_SLOT_NOW);
     rd_check(TOP_HO_SLOT);
@@ -1625,10 +2184,10 @@ module bws_top_tb;
         end
         begin
           wait_cycle(hit);
-          @(negedge core_clk);
+          wait_phase(next_ctl_edge(cycle + 1), 2 * trial + 1);
           assert_core_reset();
           assert_ctl_reset();
-          repeat (8) @(negedge core_clk);
+          #(8 * core_period);
           core_rst_n = 1'b1;
           ctl_rst_n  = 1'b1;
         end
@@ -1683,9 +2242,9 @@ module bws_top_tb;
     @(negedge core_clk);
     assert_core_reset();
     assert_ctl_reset();
-    repeat (4) @(negedge core_clk);
-    xcheck_on = 1'b1;
     repeat (8) @(negedge core_clk);
+    xcheck_on = 1'b1;
+    repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
     ctl_rst_n  = 1'b1;
     link_check_on = 1'b1;
@@ -1699,6 +2258,10 @@ module bws_top_tb;
       "strobes":   test_strobes();
       "resets":    test_resets();
       "reset_axi": test_reset_axi();
+      "run_stop":  test_run_stop();
+      "run_restart": test_run_restart();
+      "run_bring_up": test_run_bring_up();
+      "reset_ports": test_reset_ports();
       default:     fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
