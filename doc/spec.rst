@@ -228,15 +228,17 @@ t+7   weight registered
 t+8   weight SRAM write
 ===== ==========================================================
 
-The file is read at t+3, one edge before the word is needed, so an issue
-can find the accumulators of the three issues before it not yet written.
-Their sums are forwarded: that of the issue before from ``sum`` at the sum
-stage, that of two before from ``sum`` into the accumulator register, and
-that of three before from the lane's ``history`` register. These matches
-occur only where the set map names a set twice within three positions at
-``LANES = 4``, or in adjacent positions at ``LANES = 2``, where issues of
-one word's two halves never match. The file's word reaches ``acc_4``
-through the lane's word select and the forward mux, two levels of
+The first product stage holds partial products of slices of x and y, which
+sum to the full 42-bit products of the position and operand registers of
+t+2. The file is read at t+3, one edge before the word is needed, so an
+issue can find the accumulators of the three issues before it not yet
+written. Their sums are forwarded: that of the issue before from ``sum`` at
+the sum stage, that of two before from ``sum`` into the accumulator
+register, and that of three before from the lane's ``history`` register.
+These matches occur only where the set map names a set twice within three
+positions at ``LANES = 4``, or in adjacent positions at ``LANES = 2``, where
+issues of one word's two halves never match. The file's word reaches
+``acc_4`` through the lane's word select and the forward mux, two levels of
 multiplexing at ``LANES = 2``, a path that a register between them would
 only lengthen by a cycle.
 
@@ -357,7 +359,9 @@ clears) or all ones after a resynchronization. ``RESEED_REQ`` clears in
 every preparation, a resynchronizing one too.
 
 A strobe whose ``slot_time`` is not the last accepted ``slot_time + 1``
-sets ``STATUS.RESYNC`` and makes its preparation reseed every set.
+sets ``STATUS.RESYNC`` and makes its preparation reseed every set. A core
+reset stops a running preparation, and none runs until the next accepted
+strobe.
 
 Handover
 ~~~~~~~~
@@ -476,14 +480,16 @@ slice registers         reset at the 8th edge, ``link_valid`` low after it
 The chain releases with the same latency, so the top core registers leave
 the reset at the 5th ``core_clk`` edge after ``core_rst_n`` rises, and the
 ready outputs rise at that edge at the earliest, so the first handshake
-follows it. A core reset clears every core-domain register of the top and
-the slices, but not the SRAMs. An AXI access that was accepted and is cut by
-the core reset is answered with SLVERR and may or may not have been
-performed. No AW, W or AR handshake completes from the edge at which the
-control side sees the core reset until the core logic has left it. The
-minimum length of ``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays
-the reset without shortening it, so this length reaches every register of
-the domain, the slices included, and covers the bridge handshake below.
+follows it. A core reset clears every control and status register of the top
+and the slices. Pipeline data registers that are loaded before they are used
+(positions and operands in the lanes, for example) have no reset, and the
+SRAMs are not cleared. An AXI access that was accepted and is cut by the
+core reset is answered with SLVERR and may or may not have been performed.
+No AW, W or AR handshake completes from the edge at which the control side
+sees the core reset until the core logic has left it. The minimum length of
+``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays the reset without
+shortening it, so this length reaches every register of the domain, the
+slices included, and covers the bridge handshake below.
 
 ======================= ====================================================
 Event                   ``ctl_clk`` edges after assertion of ``ctl_rst_n``
