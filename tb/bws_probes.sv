@@ -127,6 +127,51 @@ module bws_slice_probe #(
 
 endmodule
 
+// The first product stage's registers form u_product and v_product, which must equal x * operand_u and
+// y * operand_v of the position and operand registers as they stood one edge before. A run that enables no
+// sweep (the top's axi, reset_axi and reset_ports runs) leaves the operands unknown, so nothing is judged there.
+module bws_lane_product_probe (
+  input wire        clk,
+  input wire [19:0] element,
+  input wire [31:0] operand_u,
+  input wire [31:0] operand_v,
+  input wire [41:0] u_product,
+  input wire [41:0] v_product,
+  input wire        sweep_enable
+);
+
+  bit known = 1'b0;
+  logic signed [41:0] expected_u;
+  logic signed [41:0] expected_v;
+  int nonzero_checks = 0;
+  bit enabled = 1'b0;
+
+  always @(posedge clk)
+    if (sweep_enable === 1'b1)
+      enabled = 1'b1;
+
+  // Each value is taken at the falling edge, half a cycle from the rising edges at which it can change, so
+  // the gated position clock and the order of processes in the edge's time step do not matter.
+  always @(negedge clk) begin
+    if (known) begin
+      if (u_product !== expected_u || v_product !== expected_v)
+        $error("%m: products %h %h of the first product stage, expected x * operand_u %h and y * operand_v %h of the edge before",
+               u_product, v_product, expected_u, expected_v);
+      if (expected_u != 0 || expected_v != 0)
+        nonzero_checks++;
+    end
+
+    known = !$isunknown({element, operand_u, operand_v});
+    expected_u = $signed(element[19:10]) * $signed(operand_u);
+    expected_v = $signed(element[9:0]) * $signed(operand_v);
+  end
+
+  final
+    if (enabled && nonzero_checks == 0)
+      $error("%m: a sweep was enabled, but no non-zero lane product was compared");
+
+endmodule
+
 bind bws_clock_gate bws_clock_gate_probe u_probe (
   .clk       (clk),
   .gated_clk (gated_clk)
@@ -148,4 +193,14 @@ bind bws_slice bws_slice_probe #(.LANES(LANES)) u_probe (
   .acc_wen      ({u_acc_rf_1.u_macro.wen_in, u_acc_rf_0.u_macro.wen_in}),
   .fetch_read_1 (u_sweep.fetch_read_1),
   .fetch_read_2 (u_sweep.fetch_read_2)
+);
+
+bind bws_phase_lane bws_lane_product_probe u_probe (
+  .clk          (clk),
+  .element      (element_2),
+  .operand_u    (operand_u),
+  .operand_v    (operand_v),
+  .u_product    (u_product),
+  .v_product    (v_product),
+  .sweep_enable (sweep_enable)
 );

@@ -110,3 +110,56 @@ bind bws_reset_sync bws_reset_sync_probe u_probe (
   .rst_early_n (rst_early_n),
   .rst_out_n   (rst_out_n)
 );
+
+// No preparation runs from a core reset until the first slot event after it. A reset whose first edge finds
+// a preparation running is counted and printed, to show which runs test the rule.
+module bws_prep_reset_probe (
+  input wire       core_clk,
+  input wire       rst_n,
+  input wire       slot_event,
+  input wire [1:0] prep_state,
+  input wire       bus_valid,
+  input wire       bus_hold
+);
+
+  localparam logic [1:0] IDLE = 2'd0;
+
+  bit quiet = 1'b0;
+  bit reset_before = 1'b0;
+  int quiet_checks = 0;
+  int running_resets = 0;
+
+  always @(posedge core_clk) begin
+    if (quiet) begin
+      quiet_checks++;
+      if (prep_state !== IDLE || bus_valid !== 1'b0 || bus_hold !== 1'b0)
+        $error("%m: preparation running between a core reset and the first accepted strobe (state %b, bus %b%b)",
+               prep_state, bus_valid, bus_hold);
+    end
+
+    if (!rst_n) begin
+      if (!reset_before && !$isunknown(prep_state) && prep_state != IDLE) begin
+        running_resets++;
+        $display("%m: core reset %0d hits a running preparation (state %b)", running_resets, prep_state);
+      end
+      quiet = 1'b1;
+    end else if (slot_event === 1'b1) begin
+      quiet = 1'b0;
+    end
+    reset_before = !rst_n;
+  end
+
+  final
+    if (quiet_checks == 0)
+      $error("%m: the preparation was never checked after a core reset");
+
+endmodule
+
+bind bws_slot_seq bws_prep_reset_probe u_probe (
+  .core_clk   (core_clk),
+  .rst_n      (rst_n),
+  .slot_event (slot_event),
+  .prep_state (prep_state),
+  .bus_valid  (bus_valid),
+  .bus_hold   (bus_hold)
+);

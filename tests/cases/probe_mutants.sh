@@ -28,6 +28,8 @@ bws_top tests/cases/weight_enable_in_reset.patch SRAM enable or prefetch registe
 bws_top tests/cases/holding_read_repeated.patch weight SRAMs read 4 times between the frame's end and the swap
 bws_top tests/cases/broadcast_data_reset.patch before the first request after a reset
 bws_top tests/cases/prefetch_read_reset_lost.patch SRAM enable or prefetch register active while the reset acts
+bws_top tests/cases/lane_middle_bit_stuck.patch of the first product stage, expected
+bws_top tests/cases/preparation_reset_lost.patch preparation running between a core reset and the first accepted strobe
 LIST
 if [ "$status" -eq 0 ]; then
   echo "PASS: each mutant passed the testbench alone and failed a run with the probes"
