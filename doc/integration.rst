@@ -10,44 +10,45 @@ block and what it can rely on at the block's pins. Ports and registers are
 specified in the lakeside-bws interface, and the budgets behind the figures
 below in the lakeside-bws specification.
 
-These notes describe the four-lane block of release 2.3.1, which is
-release 2.2, and, in the section Two-lane derivative, the derivative that
-release 2.3 added and release 2.3.1 signs off. Release 2.3.1 changes only
-the testbenches and the project's checks. The clean make signoffs of
-commits d6f825f (release 2.3) and 9f9cdf7 (release 2.3.1) laid the
-four-lane block out again, and its layouts and every figure below equal
-those of release 2.2. Release 2.2 runs ``core_clk`` at 1.1 GHz. Its
-RTL holds release 2.1's function, in which the gain code is at most 28, and
-it draws less power at the same clock. The slice reads its accumulator file
-two cycles later, which removes 512 lane registers, and two new clock gates
-in each lane stop registers that need not load (the lakeside-bws
-specification, sections Lane pipeline and Power). The figures are from the
-clean make signoff of commit c1ad63e, which laid out both levels, signed
-off each of them, ran the own checks on the routed layouts and collected
-the hand-off views. Positions are read from the final DEFs of that run, and
-the other figures from its sign-off reports, flat timing logs, own checks
-and hand-off. Each table names its source. Both levels are signed off. The
-slice's sign-off ended SIGNOFF PASS with 28 checks passed, and the top's
-SIGNOFF PASS with 29 checks passed, with no item pending. Both counts
-include the lock comparison, which passed at both levels. The record
-comparison did not apply at either level, because the run wrote its
-figures to the sign-off record (``--record``) instead of comparing them.
-The antenna check did not apply at either level, because the kit has no
-antenna rules, and neither did the checks of frozen layers, rebuilt views
-and injected faults, which this configuration does not list. The slice's
-levels check did not apply either, since the slice holds no hardened
-block. All 20 own checks of the run passed. The section Changes from
-release 2.0 gives what moved at the block's pins and in its figures.
+These notes describe release 2.4: the four-lane block and, in the section
+Two-lane derivative, the two-lane derivative built from the same tree. The
+block runs ``core_clk`` at 1.1 GHz, and its gain code is at most 28. The
+slice reads its accumulator file one edge before the word is needed, and
+two clock gates in each lane stop registers that need not load (the
+lakeside-bws specification, sections Lane pipeline and Power). The section
+Changes from release 2.0 gives what moved at the block's pins and in its
+figures.
 
-Release 2.1 (commit c624934) is release 2.0's layout with the gain ceiling
-made by metal and vias, built and handed off from its own commit.
+Every figure below is from the clean make signoff of commit 317e338
+(record r21), which laid out all four levels, signed off each of them, ran
+the own checks on the routed layouts and collected the hand-off views of
+both products. Positions are read from the final DEFs of that run, and the
+other figures from its sign-off reports, flat timing logs, own checks and
+hand-off. Each table names its source. Every level is signed off. Each
+slice's sign-off ended SIGNOFF PASS with 29 checks passed, and each top's
+SIGNOFF PASS with 30 checks passed, with no item pending. The counts
+include the lock comparison and the record comparison, which passed at
+every level. The record comparison held each level's figures to its rows
+in the sign-off record, which an earlier ``signoff run --record`` on the
+same layouts had written. The antenna check did not apply at any level,
+because the kit has no antenna rules, and neither did the checks of frozen
+layers, rebuilt views and injected faults, which these configurations do
+not list. The slices' levels check did not apply either, since a slice
+holds no hardened block. All 41 own checks of the run passed.
 
-Release 1.2 (commit ad90d31) is release 1.1 at 1.0 GHz with an eco on its
-routed layouts that sends a disabled element as the all-zero weight, and
-builds its hand-off from its own commit with ``make eco1-handoff``. The
-figures of the earlier releases are kept in their run records in
-``runs/``: release 1.0.1 in r09, release 1.1 in r10, release 1.2 in r11,
-release 2.0 in r13 and release 2.1 in r15.
+The figures of earlier releases are kept in their run records in
+``runs/``. Release 2.3.1, which signed off the two-lane top on release
+2.3's layouts, is in r20 (the clean make signoff of commit 9f9cdf7).
+Release 2.3, which added the two-lane derivative beside release 2.2's
+four-lane layouts, is in r19 (the clean make signoff of commit d6f825f).
+Release 2.2, which held the gain ceiling in its RTL and drew less power on
+new layouts of both levels, is in r17 (the clean make signoff of commit
+c1ad63e). Release 2.1 (commit c624934, record r15) is release 2.0's layout
+with the gain ceiling made by metal and vias, built and handed off from its
+own commit. Release 1.2 (commit ad90d31, record r11) is release 1.1 at
+1.0 GHz with an eco on its routed layouts that sends a disabled element as
+the all-zero weight, and builds its hand-off with ``make eco1-handoff``.
+Releases 1.0.1, 1.1 and 2.0 are in r09, r10 and r13.
 
 Clocks
 ------
@@ -67,13 +68,13 @@ period.
 Clock            Function  Shift  Setup       Hold        Mean register arrival,
                  period    period uncertainty uncertainty SS / TT / FF
 ================ ========= ====== =========== =========== ==========================
-``core_clk``     0.909 ns  10 ns  30 ps       8 ps        423.5 / 309.9 / 245.3 ps
-``ctl_clk``      1.818 ns  10 ns  60 ps       8 ps        428.9 / 311.7 / 244.2 ps
+``core_clk``     0.909 ns  10 ns  30 ps       8 ps        545.4 / 402.7 / 320.7 ps
+``ctl_clk``      1.818 ns  10 ns  60 ps       8 ps        530.7 / 386.8 / 303.2 ps
 between clocks                    +20 ps      +20 ps
 ================ ========= ====== =========== =========== ==========================
 
 The mean arrivals are figures of the top's sign-off report in the clean
-make signoff of commit c1ad63e, from the clock port to the top's own
+make signoff of commit 317e338, from the clock port to the top's own
 registers, and are the same in function and in shift mode. The slices'
 registers are reached through the same tree, which takes each slice's
 insertion delay from its timing view. That view gives the delay to the
@@ -89,30 +90,29 @@ that drives it alone. The pins are judged again on each new extraction, for
 up to two more rounds with one buffer a round.
 
 In the layout of that run the tree stage's estimate put the top's registers
-early (310.8 ps against 350.8 ps in the slices), so no slice pin was
-buffered. Two levels of two BUFx4 each were added above the top's
-registers, before which they were 40.1 and 20.5 ps early, and they then
-arrived at 349.9 ps against 350.8 ps. After routing, the clock pins of
-``u_slice_0`` and ``u_slice_4``, next to the clock ports, were 30.5 and
-34.1 ps early against the slices' median, and that of ``u_slice_6`` was
-14.0 ps early. Each got one BUFx2. On the next extraction ``u_slice_0`` and
-``u_slice_4`` were still 12.4 and 15.4 ps early and got a second one, after
-which no pin was more than 10 ps early. The ``ctl_clk`` tree is delayed at
-its root by a chain of BUFx4 to arrive with ``core_clk``. The tree stage
-placed 11 of them, and routing took two out, which leaves 9 in the final
-layout. Flat timing of both levels in the same run reads these arrivals in
-function and in shift mode alike:
+late (451.4 ps against 439.0 ps in the slices), so every slice clock pin
+got one BUFx2. The top's registers were then 18.0 ps early, and one BUFx4
+went in above them, after which they arrived at 470.8 ps against 469.9 ps.
+After routing, the clock pins of the third column (``u_slice_2`` and
+``u_slice_6``) were 16.1 and 16.0 ps early against the slices' median, and
+those of the fourth column (``u_slice_3`` and ``u_slice_7``) 10.5 and
+10.4 ps. Each got one BUFx2, and on the next extraction no pin was more
+than 10 ps early, so no further round ran. The ``ctl_clk`` tree is delayed
+at its root by a chain of BUFx4 to arrive with ``core_clk``. The tree stage
+placed 16 of them, routing took two out and the routed eco two more, which
+leaves 12 in the final layout. Flat timing of both levels in the same run
+reads these arrivals in function and in shift mode alike:
 
 ==================================================== ========= ========= =======
 Figure                                               SS        FF        Bound
 ==================================================== ========= ========= =======
-``ctl_clk`` mean against the top's ``core_clk`` mean +5.5 ps   -1.1 ps   30 ps
-slice-port registers, farthest from their mean       21.6 ps   11.6 ps   25 ps
-slice-port registers, spread                         35.4 ps   21.5 ps
+``ctl_clk`` mean against the top's ``core_clk`` mean -14.7 ps  -17.5 ps  30 ps
+slice-port registers, farthest from their mean       24.4 ps   18.3 ps   25 ps
+slice-port registers, spread                         47.0 ps   32.8 ps
 ==================================================== ========= ========= =======
 
-The slice-port registers are the 1,331 registers at either end of every
-slice port, 992 in the slices and 339 in the top.
+The slice-port registers are the 1,330 registers at either end of every
+slice port, 992 in the slices and 338 in the top.
 
 Resets
 ------
@@ -164,18 +164,18 @@ input therefore has its budget plus the clock's arrival at the block's
 mean register, and an output its budget minus that arrival. The hand-off
 SDC holds these port delays resolved at each corner, from the register
 nearest the mean (``make handoff`` in the clean make signoff of commit
-c1ad63e):
+317e338):
 
 ========== ===================== ===================== =====================
 Clock      SS, early / late      TT, early / late      FF, early / late
 ========== ===================== ===================== =====================
-core_clk   394.3 / 452.6 ps      288.4 / 331.5 ps      229.4 / 261.2 ps
-ctl_clk    401.3 / 456.6 ps      292.5 / 331.1 ps      229.3 / 259.0 ps
+core_clk   508.2 / 582.6 ps      375.7 / 429.7 ps      299.6 / 341.8 ps
+ctl_clk    497.7 / 563.7 ps      363.2 / 410.4 ps      285.0 / 321.3 ps
 ========== ===================== ===================== =====================
 
 For example, at SS the SoC must launch ``slot_time`` so that it reaches
-the port no later than 952.6 ps (0.5 ns plus the late arrival) and no
-earlier than 394.3 ps after the ``core_clk`` edge at the clock port. A
+the port no later than 1,082.6 ps (0.5 ns plus the late arrival) and no
+earlier than 508.2 ps after the ``core_clk`` edge at the clock port. A
 ``-max`` delay is counted from the late arrival and a ``-min`` delay from
 the early one, as the timer counts a reference pin.
 
@@ -184,21 +184,21 @@ Pins
 
 Every signal pin of the top is a shape 0.024 um wide that reaches
 0.084 um into the die from its edge. Positions are the pin centres in the
-top's final DEF of the clean make signoff of commit c1ad63e, in um from the
+top's final DEF of the clean make signoff of commit 317e338, in um from the
 die's south-west corner.
 
 ================================================ ====== ===== ========================
 Ports                                            Edge   Layer Position
 ================================================ ====== ===== ========================
-``core_clk``                                     west   M4    y 146.604
-``ctl_clk``                                      west   M4    y 124.140
-``core_rst_n``, ``ctl_rst_n``                    west   M4    y 120.588, 120.492
-``s_axi_*`` but the protection bits, ``irq``     west   M4    y 121.260 to 152.364
-``slot_strobe``, ``slot_time``                   west   M4    y 128.460 to 146.988
-``test_mode``, ``scan_en``                       west   M4    y 141.804, 144.684
+``core_clk``                                     west   M4    y 147.180
+``ctl_clk``                                      west   M4    y 142.380
+``core_rst_n``, ``ctl_rst_n``                    west   M4    y 138.828, 140.556
+``s_axi_*`` but the protection bits, ``irq``     west   M4    y 129.228 to 152.268
+``slot_strobe``, ``slot_time``                   west   M4    y 126.828 to 145.452
+``test_mode``, ``scan_en``                       west   M4    y 144.588, 144.684
 ``scan_in[3:0]``, ``scan_out[3:0]``              west   M4    y 118.380 to 119.052
 ``scan_in[7:4]``, ``scan_out[7:4]``              west   M4    y 170.412 to 171.084
-``scan_out[8]``                                  west   M4    y 126.732
+``scan_out[8]``                                  west   M4    y 139.500
 ``scan_in[8]``                                   west   M4    y 2.028
 ``s_axi_awprot[2:1]``                            west   M4    y 2.124, 2.220
 ``s_axi_awprot[0]``, ``s_axi_arprot``            west   M4    y 286.476 to 287.340
@@ -230,7 +230,7 @@ own frame, x 2.028 to 99.372) and its link pins on M5 along the far edge
 (x 22.764 to 77.388), from the slice's final DEF of the same run, whose die
 is 101.520 x 114.480 um. On the strip-facing edge the scan inputs and
 outputs stand at its west end (x 2.028 to 13.068), the broadcast,
-read-return, reset and ``test_mode`` pins at x 35.436 to 78.348, and
+read-return, reset and ``test_mode`` pins at x 41.388 to 78.348, and
 ``scan_en`` alone at the east end (x 99.372). ``core_clk`` stands among the
 broadcast pins at x 76.140, three quarters of the way east, so that the
 top's clock wire to the second column need not go round the PLL keep-out,
@@ -248,7 +248,7 @@ whose pin covers every M9 strap of its net that passes under it. The top's
 own grid has M9 straps of 2 um at a 6 um pitch, M8 straps of 0.96 um at a
 3 um pitch, and M7 straps at 18 um in the strip and at 2.7 um over the
 slices, down onto the slices' M6 straps. The bump centres below are read
-from the top's final DEF of the clean make signoff of commit c1ad63e, in um
+from the top's final DEF of the clean make signoff of commit 317e338, in um
 from the die's south-west corner.
 
 ================ ============== ========================================================
@@ -273,18 +273,18 @@ Power at virus load
 Power is taken from the window of the power-virus bench in which every lane
 and every link run together, at the typical corner (0.70 V, 25 C). The
 current is the power over 0.70 V. The figures are from the two sign-off
-reports of the clean make signoff of commit c1ad63e.
+reports of the clean make signoff of commit 317e338.
 
 ===================== ============ ============ ==============
 Part                  Power        Current      Report
 ===================== ============ ============ ==============
-one slice             26.55 mW     37.93 mA     slice
-eight slices          212.40 mW    303.43 mA    top
-top's own cells       2.73 mW      3.91 mA      top
-block                 215.13 mW    307.33 mA    top
+one slice             26.62 mW     38.04 mA     slice
+eight slices          213.00 mW    304.28 mA    top
+top's own cells       2.60 mW      3.71 mA      top
+block                 215.59 mW    307.99 mA    top
 ===================== ============ ============ ==============
 
-Of a slice's 26.55 mW, 14.12 mW are its seven SRAMs, the fixed 2 mW of
+Of a slice's 26.62 mW, 14.12 mW are its seven SRAMs, the fixed 2 mW of
 each and 0.12 mW of switching on the nets that they drive.
 
 Static IR drop
@@ -296,9 +296,9 @@ split as 1.8% for the top (bump to slice pin and to the top's cells) and
 0.6% for the slice (slice pin to cell), and each level's sign-off judges
 its share at the virus load. Every percentage here is of the nominal
 0.7 V supply, at which both the sign-off's analysis and the instance check
-below hold the rails. In the clean make signoff of commit c1ad63e the
-slice's sign-off read 0.516% (VDD) and 0.501% (VSS), and the top's 0.928%
-and 0.810%.
+below hold the rails. In the clean make signoff of commit 317e338 the
+slice's sign-off read 0.509% (VDD) and 0.599% (VSS), and the top's 0.939%
+and 1.028%, both top figures on leaf clock buffers in the fence.
 
 The top's analysis takes each slice's current at one point in the middle
 of the slice, so the drop in a slice instance is the top's drop at that
@@ -311,28 +311,28 @@ in the same run, at 0.70 V.
 Instance    Rail  Top, mV    Slice,   Sum at virus At 1.25x     Share
                              mV       load, mV     load, mV
 =========== ===== ========== ======== ============ ============ ========
-u_slice_0   VDD   5.80       3.61     9.41         11.77        1.681%
-u_slice_0   VSS   4.55       3.50     8.05         10.06        1.438%
-u_slice_1   VDD   5.57       3.61     9.18         11.47        1.639%
-u_slice_1   VSS   3.82       3.50     7.32         9.15         1.308%
-u_slice_2   VDD   4.08       3.61     7.69         9.62         1.374%
-u_slice_2   VSS   2.55       3.50     6.06         7.57         1.082%
-u_slice_3   VDD   4.44       3.61     8.05         10.07        1.438%
-u_slice_3   VSS   3.79       3.50     7.29         9.11         1.302%
-u_slice_4   VDD   5.57       3.61     9.18         11.47        1.639%
-u_slice_4   VSS   4.60       3.50     8.10         10.13        1.447%
-u_slice_5   VDD   4.85       3.61     8.46         10.58        1.511%
-u_slice_5   VSS   3.58       3.50     7.08         8.85         1.264%
-u_slice_6   VDD   3.46       3.61     7.07         8.84         1.262%
-u_slice_6   VSS   2.72       3.50     6.23         7.79         1.112%
-u_slice_7   VDD   3.84       3.61     7.45         9.31         1.330%
-u_slice_7   VSS   4.00       3.50     7.50         9.38         1.340%
-top cells   VDD   6.50                6.50         8.12         1.160%
-top cells   VSS   5.67                5.67         7.09         1.012%
+u_slice_0   VDD   5.80       3.56     9.37         11.71        1.673%
+u_slice_0   VSS   4.55       4.19     8.75         10.93        1.562%
+u_slice_1   VDD   5.58       3.56     9.15         11.43        1.633%
+u_slice_1   VSS   3.83       4.19     8.02         10.03        1.433%
+u_slice_2   VDD   4.09       3.56     7.66         9.57         1.367%
+u_slice_2   VSS   2.56       4.19     6.75         8.44         1.206%
+u_slice_3   VDD   4.46       3.56     8.02         10.02        1.432%
+u_slice_3   VSS   3.80       4.19     7.99         9.99         1.427%
+u_slice_4   VDD   5.57       3.56     9.13         11.42        1.631%
+u_slice_4   VSS   4.61       4.19     8.81         11.01        1.573%
+u_slice_5   VDD   4.87       3.56     8.43         10.54        1.505%
+u_slice_5   VSS   3.59       4.19     7.78         9.73         1.389%
+u_slice_6   VDD   3.47       3.56     7.03         8.79         1.256%
+u_slice_6   VSS   2.73       4.19     6.93         8.66         1.237%
+u_slice_7   VDD   3.85       3.56     7.41         9.27         1.324%
+u_slice_7   VSS   4.01       4.19     8.21         10.26        1.465%
+top cells   VDD   6.57                6.57         8.21         1.173%
+top cells   VSS   7.19                7.19         8.99         1.284%
 =========== ===== ========== ======== ============ ============ ========
 
-The check reports ``u_slice_0`` on VDD as the worst instance, at 1.681% of
-0.7 V against 3%. The same drop is 1.868% of the slow corner's 0.63 V. The
+The check reports ``u_slice_0`` on VDD as the worst instance, at 1.673% of
+0.7 V against 3%. The same drop is 1.859% of the slow corner's 0.63 V. The
 SoC's grid must deliver VDD and VSS at the bumps within its own budget,
 which these figures leave out.
 
@@ -347,24 +347,22 @@ chain inverts, so the listing gives whether a chain's output is inverted.
 At both levels the chains are stitched again along the clock tree once it
 is built, so the order of the flops in a chain follows the tree and is
 read from the routed netlist. Lengths are from the chain listings of both
-levels in the clean make signoff of commit c1ad63e.
+levels in the clean make signoff of commit 317e338.
 
 ========== ============ ========== ============ ===========
 Chain      Ports        Clock      Flops        Inverted
 ========== ============ ========== ============ ===========
-0          ``[0]``      core_clk   5,207        yes
-1          ``[1]``      core_clk   5,208        no
-2 to 7     ``[2]`` to   core_clk   5,207 each   yes
+0 to 7     ``[0]`` to   core_clk   5,208 each   no
            ``[7]``
-8          ``[8]``      ctl_clk    169          yes
+8          ``[8]``      ctl_clk    168          no
 ========== ============ ========== ============ ===========
 
-One load takes 5,208 shift cycles of the longest chain (chain 1), 52.1 us
-at 100 MHz. A slice alone has four chains of 1,232, 1,232, 1,232 and 1,233
-flops (12.3 us a load), of which only chain 3 is inverted. The scan shift
-check of the same run simulated the routed netlists of both levels (5,464
-shift cycles at the top, 1,489 in the slice) and found every chain's length
-and inversion as listed.
+One load takes 5,208 shift cycles, 52.1 us at 100 MHz. A slice alone has
+four chains of 1,232, 1,233, 1,233 and 1,232 flops (12.3 us a load), of
+which chains 1 and 2 are inverted. The scan shift check of the same run
+simulated the routed netlists of both levels (5,464 shift cycles at the
+top, 1,489 in the slice) and found every chain's length and inversion as
+listed.
 
 Spare gates
 -----------
@@ -385,15 +383,15 @@ A metal-only change moves a spare's inputs from its group's tie net to the
 nets that the new logic needs and connects its output to the new load. No
 cell moves, so only the metal and via layers change.
 
-In the clean make signoff of commit c1ad63e the floorplan checks of the
+In the clean make signoff of commit 317e338 the floorplan checks of the
 routed layouts found:
 
 ===== ====== =========== ========= ====== ======================
 Level Groups Spare cells Level's   Share  Farthest unit register
                          cells            from a group
 ===== ====== =========== ========= ====== ======================
-slice 18     198         21,275    0.93%  18.6 um
-top   6      66          11,443    0.58%  18.9 um
+slice 17     187         21,203    0.88%  18.4 um
+top   6      66          11,405    0.58%  17.5 um
 ===== ====== =========== ========= ====== ======================
 
 The specification holds the spares under 1% of a level's cells and every
@@ -407,24 +405,23 @@ die.
 ===== ================ ================
 Group Slice, x / y     Top, x / y
 ===== ================ ================
-0     66.27 / 63.44    35.07 / 139.63
-1     30.37 / 24.88    13.23 / 147.63
-2     59.80 / 93.65    37.35 / 159.66
-3     30.02 / 57.38    24.95 / 121.56
-4     62.41 / 15.23    11.14 / 165.74
-5     38.12 / 89.43    53.11 / 127.48
-6     58.30 / 39.24
-7     78.27 / 81.26
-8     14.00 / 35.06
-9     26.84 / 75.34
-10    78.03 / 47.21
-11    34.07 / 3.25
-12    38.24 / 109.31
-13    44.34 / 71.17
-14    14.31 / 9.31
-15    76.03 / 103.55
-16    76.41 / 3.30
-17    40.32 / 41.54
+0     36.61 / 93.24    34.98 / 151.63
+1     29.86 / 22.72    35.23 / 129.83
+2     62.21 / 77.26    17.11 / 153.69
+3     30.94 / 55.14    5.26 / 129.76
+4     62.38 / 17.27    37.28 / 169.28
+5     62.70 / 45.54    51.14 / 139.90
+6     58.26 / 97.29
+7     32.24 / 73.31
+8     14.26 / 37.49
+9     40.20 / 39.14
+10    74.21 / 59.26
+11    30.39 / 3.38
+12    74.33 / 3.30
+13    34.21 / 111.40
+14    13.92 / 13.17
+15    50.05 / 3.25
+16    78.22 / 87.10
 ===== ================ ================
 
 The top's groups lie in the fence of its own logic.
@@ -432,22 +429,56 @@ The top's groups lie in the fence of its own logic.
 Two-lane derivative
 -------------------
 
-Release 2.3 adds a derivative of the block with two phase-update lanes a
-slice, for a lower-cost terminal. It is integrated as one hard block,
-``bws_top`` built from the design description ``bws_top_2lane``, of
-378.000 x 289.440 um, with eight two-lane ``bws_slice`` partitions (design
-description ``bws_slice_2lane``). Its ports, their clocks, budgets and
-loads, its resets, modes, layers and bump pitch, and every register are
-those of the four-lane block, so the sections above hold for it except
-where this section says otherwise. ``INFO`` reads 2 in every slice, and a
+The derivative has two phase-update lanes a slice, for a lower-cost
+terminal. It is integrated as one hard block, ``bws_top`` built from the
+design description ``bws_top_2lane``, of 376.272 x 289.440 um, with eight
+two-lane ``bws_slice`` partitions (design description
+``bws_slice_2lane``). Its ports, their clocks, budgets and loads, its
+resets, modes, layers and bump pitch, and every register are those of the
+four-lane block, so the sections above hold for it except where this
+section says otherwise. ``INFO`` reads 2 in every slice, and a
 slice refreshes its weights in 264 cycles. Software that writes the
 next-slot registers or ``ATT_CLR`` between edges 137 and 265 of a slot
 must allow for the later take (the lakeside-bws interface, section Slice
 registers and memory windows). The figures below are from the clean make
-signoff of commit d6f825f (release 2.3), which laid out both products from
-one tree, and the power and drop from that of commit 9f9cdf7 (release
-2.3.1), whose layouts equal it byte for byte. Both levels of the derivative
-are signed off in release 2.3.1.
+signoff of commit 317e338, which laid out, signed off and handed off both
+products from one tree, and positions from the final DEFs of that run.
+
+Clocks
+~~~~~~
+
+The derivative's clock trees follow the rules of the section Clocks, except
+that after routing a slice clock pin is judged against the latest slice pin
+instead of the median. Its arrivals differ from the four-lane block's, so
+its hand-off SDC holds port delays of its own. The mean arrivals are from
+the top's sign-off report, and the early and late arrivals at the register
+nearest the mean from ``make handoff PRODUCT=2lane``, both in the clean
+make signoff of commit 317e338:
+
+========== ========================== ================== ================== ==================
+Clock      Mean register arrival,     SS, early / late   TT, early / late   FF, early / late
+           SS / TT / FF
+========== ========================== ================== ================== ==================
+core_clk   449.0 / 322.8 / 252.2 ps   417.3 / 480.7 ps   300.7 / 344.9 ps   235.5 / 269.0 ps
+ctl_clk    452.6 / 329.2 / 257.9 ps   423.8 / 481.4 ps   308.6 / 349.9 ps   242.1 / 273.6 ps
+========== ========================== ================== ================== ==================
+
+In the layout of that run the tree
+stage's estimate put the top's registers early (330.1 ps against 368.0 ps
+in the slices), so no slice pin was buffered, and two levels of one BUFx4
+each went in above the top's registers, which were 37.9 and then 12.6 ps
+early. They then arrived at 374.0 ps against 366.8 ps. After routing, the
+clock pins of ``u_slice_0`` and ``u_slice_4`` were 65.0 and 64.0 ps early
+against the latest slice pin and got three BUFx2 each, and that of
+``u_slice_1`` was 53.5 ps early and got two. The second round gave
+``u_slice_1`` a third BUFx2 at 17.4 ps early, and the third and last round
+gave ``u_slice_2`` one at 10.4 ps early, after which no extraction judged
+the pins again. The tree stage placed 14 BUFx4 at the ``ctl_clk`` root and
+routing took three out, which leaves 11 in the final layout. Flat timing
+of both levels in the same run reads the ``ctl_clk`` mean +3.6 ps (SS) and
++5.7 ps (FF) against the top's ``core_clk`` mean, within 30 ps, and the
+1,330 slice-port registers at most 18.3 ps (SS) and 22.1 ps (FF) from
+their mean, within 25 ps, with a spread of 31.5 and 39.8 ps.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -455,40 +486,43 @@ Outline and pins
 ================================ ==========================================
 Item                             Two-lane derivative
 ================================ ==========================================
-block die                        378.000 x 289.440 um (109,408 um2)
-slice die                        86.400 x 114.480 um (9,891 um2)
+block die                        376.272 x 289.440 um (108,908 um2)
+slice die                        85.968 x 114.480 um (9,842 um2)
 slices, south row (R0)           ``u_slice_0`` to ``_3`` at x 4.080,
-                                 98.496, 192.864 and 287.280 um, y 4.240 um
+                                 98.064, 192.000 and 285.984 um, y 4.240 um
 slices, north row (MX)           ``u_slice_4`` to ``_7`` at the same x,
                                  y 170.720 um
 top logic fence                  54.000 x 52.000 um at the west end of the
                                  strip
-PLL keep-out                     x 96.000 to 156.000, y 124.720 to
+PLL keep-out                     x 95.424 to 155.424, y 124.720 to
                                  164.720 um
 ================================ ==========================================
 
-The west-edge ports keep their order and layer (M4), within y 118.380 to
-171.084 um, with ``scan_in[8]`` and ``s_axi_awprot[2:1]`` near the south
-end (y 2.028 to 2.220 um) and ``s_axi_awprot[0]`` and ``s_axi_arprot`` near
-the north end (y 286.476 to 287.340 um). ``core_clk`` stands at y 147.084
-and ``ctl_clk`` at y 137.772 um. The links of each slice leave above or
-below it on M5:
+The west-edge ports stand on M4. As in the four-lane block,
+``scan_in[3:0]`` and ``scan_out[3:0]`` stand at y 118.380 to 119.052 um,
+``scan_in[7:4]`` and ``scan_out[7:4]`` at y 170.412 to 171.084 um,
+``scan_in[8]`` and ``s_axi_awprot[2:1]`` near the south end (y 2.028 to
+2.220 um) and ``s_axi_awprot[0]`` and ``s_axi_arprot`` near the north end
+(y 286.476 to 287.340 um). The other ports lie between y 125.004 and
+157.068 um, with ``core_clk`` at y 142.668, ``ctl_clk`` at y 146.892 and
+the resets at y 143.436 (``core_rst_n``) and 146.316 um (``ctl_rst_n``).
+The links of each slice leave above or below it on M5:
 
 =========== ==================== =========== ====================
 South slice Link pins, x         North slice Link pins, x
 =========== ==================== =========== ====================
-0           21.900 to 72.780     4           21.900 to 72.780
-1           118.572 to 167.244   5           118.572 to 167.244
-2           212.940 to 261.612   6           212.940 to 261.612
-3           305.100 to 355.980   7           305.100 to 355.980
+0           21.900 to 70.572     4           21.900 to 70.572
+1           115.884 to 164.556   5           115.884 to 164.556
+2           212.076 to 258.444   6           212.076 to 258.444
+3           306.060 to 352.428   7           306.060 to 352.428
 =========== ==================== =========== ====================
 
 Inside the top each slice has its strip-facing pins on M5 along its north
 edge (in the slice's own frame): the scan inputs and outputs at x 2.028 to
 13.068, the broadcast, read-return, reset and ``test_mode`` pins at x
-38.508 to 63.084, ``core_clk`` at x 64.812 (three quarters of the way
+24.492 to 62.604, ``core_clk`` at x 64.476 (three quarters of the way
 east, 7 um east of the keep-out in front of slices 1 and 5) and
-``scan_en`` at x 84.204. Its link pins stand on M5 along the south edge
+``scan_en`` at x 83.628. Its link pins stand on M5 along the south edge
 at x 20.076 to 66.444.
 
 Bumps
@@ -514,37 +548,38 @@ Power and drop at virus load
 
 Power is taken from the virus window at the typical corner (0.70 V,
 25 C), and the current is the power over 0.70 V. Every figure is
-sign-off's, from the clean make signoff of commit 9f9cdf7 (release 2.3.1),
-in which the top's sign-off ran the top testbench at two lanes.
+sign-off's, from the clean make signoff of commit 317e338, in which the
+top's sign-off ran the top testbench at two lanes.
 
 ===================== ============ ============ =========================
 Part                  Power        Current      Source
 ===================== ============ ============ =========================
-one slice             22.03 mW     31.47 mA     slice sign-off
-eight slices          176.24 mW    251.77 mA    slice sign-off
-top's own cells       2.58 mW      3.69 mA      top sign-off
-block                 178.82 mW    255.46 mA    top sign-off
+one slice             21.94 mW     31.34 mA     slice sign-off
+eight slices          175.51 mW    250.73 mA    slice sign-off
+top's own cells       2.64 mW      3.76 mA      top sign-off
+block                 178.14 mW    254.49 mA    top sign-off
 ===================== ============ ============ =========================
 
-Of a slice's 22.03 mW, 14.08 mW are its seven SRAMs. The slice's sign-off
-read a static drop of 0.429% (VDD) and 0.427% (VSS) against its 0.6%, and
-the top's 1.055% (VDD) and 0.781% (VSS) against 1.8%, on leaf clock
-buffers in the fence. ``make ir-instances PRODUCT=2lane`` adds the top's
+Of a slice's 21.94 mW, 14.08 mW are its seven SRAMs. The slice's sign-off
+read a static drop of 0.516% (VDD) and 0.440% (VSS) against its 0.6%, and
+the top's 0.877% (VDD) and 1.005% (VSS) against 1.8%, both in the fence,
+the VSS figure on a leaf clock buffer. ``make ir-instances PRODUCT=2lane`` adds the top's
 drop over each slice instance to the slice's own and scales the sum by
 1.25:
 
 =========== ============== ============== ====================================
 Instance    VDD at 1.25x   VSS at 1.25x   Note
 =========== ============== ============== ====================================
-u_slice_0   1.320%         1.406%         worst of the block
-u_slice_1   1.404%         1.326%         next to the keep-out
-u_slice_2   1.151%         1.316%
-u_slice_3   1.000%         1.112%
-u_slice_4   1.333%         1.379%
-u_slice_5   1.344%         1.284%         next to the keep-out
-u_slice_6   1.191%         1.261%
-u_slice_7   1.054%         1.049%
-top cells   1.318%         0.976%
+u_slice_0   1.460%         1.390%
+u_slice_1   1.542%         1.304%         next to the keep-out, worst of
+                                          the block
+u_slice_2   1.270%         1.282%
+u_slice_3   1.152%         1.083%
+u_slice_4   1.472%         1.361%
+u_slice_5   1.484%         1.258%         next to the keep-out
+u_slice_6   1.314%         1.223%
+u_slice_7   1.207%         1.021%
+top cells   1.096%         1.256%
 =========== ============== ============== ====================================
 
 Every instance lies within the 3% of the specification.
@@ -553,27 +588,33 @@ Scan
 ~~~~
 
 The chains are those of the four-lane block. The two-lane slice has four
-chains of 1,033 flops (all inverted), and the top's core chains hold 4,410
-flops, chain 1 4,411 (the only one not inverted), and the ``ctl_clk``
-chain 169. One load takes 4,411 shift cycles, 44.1 us at 100 MHz.
+chains of 1,033, 1,033, 1,034 and 1,033 flops, of which chain 2 is the
+only one not inverted. The top's core chains hold 4,411 flops each, all
+inverted, and the ``ctl_clk`` chain 168, not inverted. One load takes
+4,411 shift cycles, 44.1 us at 100 MHz. The scan shift check of the same
+run found every chain's length and inversion as listed (4,667 shift cycles
+at the top, 1,290 in the slice).
 
 Spare gates
 ~~~~~~~~~~~
 
-The two-lane slice carries 13 groups (143 cells, 0.92% of its cells) and
-the top 7 groups (77 cells, 0.71%), every unit register within 18.4 and
-17.4 um of a group.
+The floorplan checks of the same run found 12 groups in the two-lane slice
+(132 cells, 0.84% of its 15,760 cells) and 7 groups in the top (77 cells,
+0.69% of 11,211), every unit register within 17.9 and 19.4 um of a group.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make handoff PRODUCT=2lane`` collects the same files as above into
 ``build/handoff_2lane`` from the derivative's layouts and sign-off runs,
-and reads them back in the same way. The derivative's views carry the module names ``bws_top`` and ``bws_slice``,
-as the four-lane block's do, so a chip takes one product or the other. In
-the clean make signoff of commit 9f9cdf7 the hand-off held 28 files, its
-read-back passed 16 of 16 checks, and its manifest records both levels'
-sign-off as PASS.
+and reads them back in the same way. The derivative's views carry the
+module names ``bws_top`` and ``bws_slice``, as the four-lane block's do, so
+a chip takes one product or the other. In the clean make signoff of commit
+317e338 the hand-off held 28 files, and its manifest records that commit
+with no changed path and both levels' sign-off as PASS. Its read-back
+passed 16 of 16 checks, with all 24 worst slacks within 0.001 ps of
+sign-off's and the slacks of every port within 0.05 ps, and found the
+outlines 85.968 x 114.480 um and 376.272 x 289.440 um.
 
 Changes from release 2.0
 ------------------------
@@ -582,8 +623,8 @@ At the pins, release 2.2 has release 2.1's function, in which the gain code
 is at most 28 (the lakeside-bws interface, section Slice ports), where
 release 2.0 sends codes up to 31. Every port keeps its cycle, because the
 power measures change only which registers load and when the accumulator
-file is read. The lockstep check of the same run ran the slice's RTL beside
-release 2.1's on the same random traffic and found every output equal in
+file is read. The lockstep check of the clean make signoff of commit
+c1ad63e ran the slice's RTL beside release 2.1's on the same random traffic and found every output equal in
 every cycle, at ``LANES`` = 4 and 2. The layouts of both levels are new.
 
 The slice's outline is derived again from the smaller netlist at 53%
@@ -634,41 +675,58 @@ in release 2.0), and the link ports follow their slices, 2.6 to 14.5 um
 further west. The section Pins gives the new positions.
 
 The slice holds 4,929 flops instead of 5,459, and the top's share of each
-core chain is unchanged at 278 flops (279 in one chain). The chain lengths
-are therefore, from the chain listings of both releases' runs:
+core chain is unchanged at 278 flops (279 in one chain). In release 2.4 the
+slice holds 4,930 flops, the top's share is 278 flops in every core chain,
+and chain 8 holds 168. The chain lengths are therefore, from the chain
+listings of each release's run:
 
-=================== ================== ==================
-Chains              Release 2.0        Release 2.2
-=================== ================== ==================
-slice, 0 to 3       1,364, 1,365,      1,232, 1,232,
-                    1,365, 1,365       1,232, 1,233
-top, 0 to 7         5,737 each, 5,738  5,207 each, 5,208
+=================== ================== ================== ==================
+Chains              Release 2.0        Release 2.2        Release 2.4
+=================== ================== ================== ==================
+slice, 0 to 3       1,364, 1,365,      1,232, 1,232,      1,232, 1,233,
+                    1,365, 1,365       1,232, 1,233       1,233, 1,232
+top, 0 to 7         5,737 each, 5,738  5,207 each, 5,208  5,208 each
                     in chain 4         in chain 1
-top, 8              169                169
-one load            5,738 cycles,      5,208 cycles,
-                    57.4 us            52.1 us
-=================== ================== ==================
+top, 8              169                169                168
+one load            5,738 cycles,      5,208 cycles,      5,208 cycles,
+                    57.4 us            52.1 us            52.1 us
+=================== ================== ================== ==================
 
 Power at the virus load, and the current at 0.70 V, compare as follows.
 Release 2.0's figures are from its run record r13 (the clean make signoff
 of commit e16ab77), release 2.1's from r15 (the clean make signoff of
-commit 6325b28) and release 2.2's from the clean make signoff of commit
-c1ad63e.
+commit 6325b28), release 2.2's from the clean make signoff of commit
+c1ad63e and release 2.4's from that of commit 317e338.
 
-=========== ============ ============ ============
-Figure      Release 2.0  Release 2.1  Release 2.2
-=========== ============ ============ ============
-slice, mW   28.605       28.616       26.550
-slice, mA   40.86        40.88        37.93
-block, mW   231.395      231.531      215.134
-block, mA   330.56       330.76       307.33
-=========== ============ ============ ============
+=========== ============ ============ ============ ============
+Figure      Release 2.0  Release 2.1  Release 2.2  Release 2.4
+=========== ============ ============ ============ ============
+slice, mW   28.605       28.616       26.550       26.625
+slice, mA   40.86        40.88        37.93        38.04
+block, mW   231.395      231.531      215.134      215.594
+block, mA   330.56       330.76       307.33       307.99
+=========== ============ ============ ============ ============
 
 A slice draws 2.066 mW (7.2%) less than in release 2.1 and the block
 16.397 mW (7.1%) less, within the specification's goals of 27.15 mW and
 219.9 mW (section Power), which both sign-off runs checked. The top's own
 cells draw 2.735 mW against 2.557 mW in release 2.0, and the clock tree
-takes 1.016 mW of that against 0.919 mW.
+takes 1.016 mW of that against 0.919 mW. Release 2.4's slice draws
+0.075 mW and its block 0.460 mW more than release 2.2's, within the same
+goals. Its top's own cells draw 2.598 mW, of which the clock tree takes
+0.901 mW.
+
+Release 2.4 moves two rules at the pins. A slice takes ``CTRL.RUN`` as
+each sweep starts, where release 2.3.1 took it at the interpolator's take a
+slot earlier (the lakeside-bws specification, section Start-up and
+overruns). Both resets are taken on their clock at assertion as well as at
+release, so a core reset takes the AXI ready outputs low after the 2nd
+``ctl_clk`` edge, before the top's core registers take it at the 5th
+``core_clk`` edge (the 1st in release 2.3.1), and reaches the slices'
+registers at the 8th edge instead of the 4th (the lakeside-bws
+specification, section Resets). The layouts of all four levels are new.
+The four-lane block keeps its outlines, and the section Pins gives its new
+port positions.
 
 SRAM models
 -----------
@@ -743,14 +801,13 @@ with supply connections are only linked. The read-back passes when each
 worst setup and hold slack equals sign-off's, and every port's slacks
 those of the constraints as sign-off reads them, within 0.05 ps.
 
-In the clean make signoff of commit c1ad63e the hand-off holds the 28
-files above and the manifest, which records both levels' sign-off as PASS.
-``make handoff`` passed all 16 of its checks. All 24 worst slacks matched
-within 0.001 ps, and the slacks of every port within 0.05 ps. The outlines
-that the read-back found in the LEF and GDS files are 101.520 x 114.480 um
-and 438.480 x 289.440 um, the dies of the signed-off slice and top. The
-manifest marks the working tree as changed, because sign-off writes its
-figures to the repository's sign-off record while it runs.
+In the clean make signoff of commit 317e338 the hand-off holds the 28
+files above and the manifest, which records that commit with no changed
+path in the working tree and both levels' sign-off as PASS. ``make
+handoff`` passed all 16 of its checks. All 24 worst slacks matched within
+0.001 ps, and the slacks of every port within 0.05 ps. The outlines that
+the read-back found in the LEF and GDS files are 101.520 x 114.480 um and
+438.480 x 289.440 um, the dies of the signed-off slice and top.
 
 Timing through an SRAM rests on the typical-only SRAM view at SS and FF in
 these views: the slice's netlist with its SPEF and SDC at SS and FF, and

@@ -16,8 +16,12 @@ Release Commit   core_clk Change                               Builds
                           most 28
 2.3     f0bbb41  1.1 GHz  two-lane derivative beside the       ``make signoff`` in its commit
                           four-lane block of 2.2
-2.3.1   5c81ff0  1.1 GHz  top testbench at either lane count,  ``make signoff`` in this tree
+2.3.1   5c81ff0  1.1 GHz  top testbench at either lane count,  ``make signoff`` in its commit
                           two-lane top signed off
+2.4     RELEASE  1.1 GHz  RUN at the sweep start, AXI ready    ``make signoff`` in this tree
+                          low before the core reset acts,
+                          synchronous reset assertion; new
+                          layouts of all four levels
 ======= ======== ======== ==================================== ===================================
 
 Release 1.2 is release 1.1's layout with a patch and an eco script on its
@@ -46,6 +50,17 @@ rebuilt release 2.3's layouts byte for byte and signed off all
 four configurations, and ``signoff run --release`` on commit 5c81ff0
 passed for all four.
 
+Release 2.4 mends three defects of the RTL of both products, found after
+release 2.3.1, and lays out all four levels again (record r21). A slice
+takes ``CTRL.RUN`` as the sweep starts, not at the interpolator's take a
+slot earlier. The AXI ready outputs fall two ``core_clk`` edges before the
+core registers take a core reset and rise only after they have left it.
+Both reset synchronizers take the assertion on their clock as well as the
+release, so every register of a domain takes its reset at one timed edge.
+No metal or eco script of an earlier layout applies to these layouts, and
+the routed eco stage of the flow (``flow/eco.tcl``) runs as part of every
+layout.
+
 Make targets
 ------------
 
@@ -54,7 +69,9 @@ Make targets
     coverage and mutant checks at both levels of both products. Its failing
     cases run each testbench on RTL built for the other lane count, and the
     top testbench at two lanes with its attitude clear on the four-lane
-    edge. It runs both testbenches with the probes at both lane counts
+    edge, and the RTL with release 2.3.1's take-time ``RUN`` and reset path
+    brought back by patches, which the runs and the probe written for them
+    must fail. It runs both testbenches with the probes at both lane counts
     with the probes' failing case, and the lockstep testbench of the slice
     RTL against release 2.1's with its failing case. Both slices are synthesized and placed with their
     equivalence proofs and floorplan checks, the four-lane one with the
@@ -102,9 +119,13 @@ Make targets
     clocks follow their clock, no SRAM or prefetch register is active while
     a slice's reset acts, the position and calibration SRAMs are enabled
     only for prefetch and table accesses, the weight SRAMs are read exactly
-    twice between a frame's end and the swap, and the broadcast bus holds 0
-    from a reset to the first request. The probes catch the six surviving
-    mutants of sign-off's draws, which pass the testbenches alone. Sign-off's
+    twice between a frame's end and the swap, the broadcast bus holds 0
+    from a reset to the first request, each reset synchronizer's outputs
+    change only at a rising edge of its clock, the lanes' first product
+    stage sums to the products of the position and operand registers, and
+    no preparation runs between a core reset and the next accepted strobe.
+    The probes catch the surviving mutants of sign-off's draws, which pass
+    the testbenches alone. Sign-off's
     bench may not reach inside the design, so the probes stay out of
     sign-off's mutant check, whose figures still count those mutants as
     surviving.

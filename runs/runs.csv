@@ -93,3 +93,10 @@ r20,9f9cdf7,bws_top,sign-off,func,58.6,0,14.8,0,0,126914,11443,"SIGNOFF PASS, 30
 r20,9f9cdf7,bws_slice_2lane,sign-off,func,70.5,0,13.7,0,0,9891,15599,"SIGNOFF PASS, 29 checks, record within 2%; power 22.030 mW"
 r20,9f9cdf7,bws_top_2lane,sign-off,func,57.8,0,14.8,0,0,109408,10872,"SIGNOFF PASS, 30 checks, record within 2%; block 178.822 mW (goal 192.0); IR 1.055/0.781 %; worst instance 1.406 % at 1.25x"
 r20,9f9cdf7,bws_top_2lane,sign-off,shift,841.8,0,14.8,0,0,109408,10872,
+r21,709a440,all four,layout,func,,,,,,,,"trial layout of the changed RTL (4 min 3 s at 8 threads); signoff --only logic,layout,timing: every check passed but the top's crossings, which listed the synchronizers' second stages too"
+r21,317e338,bws_slice,sign-off,func,72.4,0,13.8,0,0,11622,21203,"release 2.4 clean make signoff (105 min 32 s, 41 of 41 own checks); SIGNOFF PASS, 29 checks, record within 2%; 26.625 mW; cells as the floorplan check counts them"
+r21,317e338,bws_top,sign-off,func,59.4,0,14.7,0,0,126914,11405,"SIGNOFF PASS, 30 checks, record within 2%; block 215.594 mW (goal 219.9); port registers 24.4 ps from mean at SS (bound 25)"
+r21,317e338,bws_slice_2lane,sign-off,func,62.8,0,11.3,0,0,9842,15760,"SIGNOFF PASS, 29 checks, record within 2%; 21.939 mW"
+r21,317e338,bws_top_2lane,sign-off,func,61.8,0,14.8,0,0,108908,11211,"SIGNOFF PASS, 30 checks, record within 2%; block 178.144 mW (goal 192.0); worst instance 1.542 % at 1.25x"
+r21,317e338,bws_top,sign-off,shift,855.9,0,14.7,0,0,126914,11405,
+r21,317e338,bws_top_2lane,sign-off,shift,854.8,0,14.8,0,0,108908,11211,
