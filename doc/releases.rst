@@ -18,7 +18,7 @@ Release Commit   core_clk Change                               Builds
                           four-lane block of 2.2
 2.3.1   5c81ff0  1.1 GHz  top testbench at either lane count,  ``make signoff`` in its commit
                           two-lane top signed off
-2.4     RELEASE  1.1 GHz  RUN at the sweep start, AXI ready    ``make signoff`` in this tree
+2.4     304f571  1.1 GHz  RUN at the sweep start, AXI ready    ``make signoff`` in this tree
                           low before the core reset acts,
                           synchronous reset assertion; new
                           layouts of all four levels

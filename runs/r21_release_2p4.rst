@@ -213,7 +213,9 @@ Runs
 
 ``make ci`` on a clean clone of commit e8f770e (the tests of this release)
 with an empty HOME passed 33 of 33 checks in 1,322 s, while the clean make
-signoff ran beside it.
+signoff ran beside it. Release 2.4 is commit 304f571, which added this
+record, and ``make ci`` on a clean clone of it with an empty HOME passed 33
+of 33 checks in 911 s on an otherwise idle machine.
 
 The top testbench's virus window counts cycles at the nominal 0.909 ns,
 while the simulated clock runs at 0.910 ns (its half period rounds to
@@ -232,6 +234,13 @@ What was not checked, and what is open
   signoff's four runs, with the lock and record comparisons, are its
   sign-off.
 - The top testbench's virus window starts 9 cycles early, as above.
+- The lockstep testbench of the slice RTL against release 2.1's passed 6 of
+  6 unchanged, so its traffic never writes ``CTRL.RUN`` where the old and
+  new rules differ, and it does not cover the ``RUN`` mend.
+- The two-lane top's routed eco buffered ``u_slice_2``'s clock pin in its
+  third and last round, so no extraction of the eco judged the pins again.
+  Flat timing on the final layout read the port registers 18.3 ps (SS) and
+  22.1 ps (FF) from their mean, against 25 ps.
 - Timing through the SRAMs rests on their typical-only views, derated by
   10% at SS and FF. Sign-off's DRC judges sampled windows of each die, and
   the kit has no antenna rules.
