@@ -126,7 +126,7 @@ clocks must run while either reset is asserted.
 Port            Clock      Minimum assertion            Bound to its synchronizer
 =============== ========== ============================ ============================
 ``core_rst_n``  core_clk   8 ``core_clk`` cycles        0.909 ns
-``ctl_rst_n``   ctl_clk    4 ``ctl_clk`` cycles         0.909 ns
+``ctl_rst_n``   ctl_clk    5 ``ctl_clk`` cycles         0.909 ns
 =============== ========== ============================ ============================
 
 The bound is a ``set_max_delay`` without clock latency on the wire from

@@ -485,7 +485,7 @@ and the slices. Pipeline data registers that are loaded before they are used
 (positions and operands in the lanes, for example) have no reset, and the
 SRAMs are not cleared. An AXI access that was accepted and is cut by the
 core reset is answered with SLVERR and may or may not have been performed.
-No AW, W or AR handshake completes from the edge at which the control side
+No AW, W or AR handshake completes after the edge at which the control side
 sees the core reset until the core logic has left it. The minimum length of
 ``core_rst_n`` is 8 ``core_clk`` cycles. The chain delays the reset without
 shortening it, so this length reaches every register of the domain, the
@@ -503,7 +503,7 @@ A control reset clears the AXI slave and the control side of the bridge.
 The core side reads the control side's ``ctl_up`` register, so it sees the
 control reset from the ``core_clk`` edge after the 4th ``ctl_clk`` edge and
 drops the answer of an access that was in flight. The minimum length of
-``ctl_rst_n`` is 4 ``ctl_clk`` cycles.
+``ctl_rst_n`` is 5 ``ctl_clk`` cycles.
 
 The slice's ``rst_n`` is synchronous to ``core_clk``. It is registered at
 the pin, and the slice's registers are reset at the second edge at which
