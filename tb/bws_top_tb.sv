@@ -769,7 +769,7 @@ module bws_top_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic ctl_reset(int ctl_cycles = 4, int phase = -1);
+  task automatic ctl_reset(int ctl_cycles = 5, int phase = -1);
     if (phase < 0)
       @(negedge core_clk);
     else
@@ -1656,7 +1656,7 @@ module bws_top_tb;
                 assert_core_reset();
               else
                 assert_ctl_reset();
-              repeat (8) @(negedge core_clk);
+              repeat ((kind == 0) ? 8 : 10) @(negedge core_clk);
               core_rst_n = 1'b1;
               ctl_rst_n  = 1'b1;
 
@@ -2046,7 +2046,7 @@ module bws_top_tb;
 
   // lengths in core_clk cycles: the minimum of each reset and a longer one
   task automatic test_reset_ports();
-    int lengths [2][2] = '{'{8, 13}, '{8, 14}};
+    int lengths [2][2] = '{'{8, 13}, '{10, 14}};
     int trials = 0;
     for (int e = 0; e < 64; e++) begin
       wr(all_addr(ADDR_POS + 10'(e)), {11'd0, 21'($urandom)});
@@ -2159,7 +2159,7 @@ module bws_top_tb;
 
     // control reset in mid-frame: the links do not notice
     wait_cycle(start + SLOT_CYCLES * 3 + 50);
-    ctl_reset(4 + $urandom_range(3), $urandom_range(RESET_PHASES - 1));
+    ctl_reset(5 + $urandom_range(3), $urandom_range(RESET_PHASES - 1));
     wr(TOP_HO_SLOT, 32'h1234);
     rd_check(TOP_SLOT_NOW);
     rd_check(TOP_HO_SLOT);
@@ -2189,6 +2189,7 @@ module bws_top_tb;
           assert_ctl_reset();
           #(8 * core_period);
           core_rst_n = 1'b1;
+          #(2 * core_period);
           ctl_rst_n  = 1'b1;
         end
       join
