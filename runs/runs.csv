@@ -100,3 +100,9 @@ r21,317e338,bws_slice_2lane,sign-off,func,62.8,0,11.3,0,0,9842,15760,"SIGNOFF PA
 r21,317e338,bws_top_2lane,sign-off,func,61.8,0,14.8,0,0,108908,11211,"SIGNOFF PASS, 30 checks, record within 2%; block 178.144 mW (goal 192.0); worst instance 1.542 % at 1.25x"
 r21,317e338,bws_top,sign-off,shift,855.9,0,14.7,0,0,126914,11405,
 r21,317e338,bws_top_2lane,sign-off,shift,854.8,0,14.8,0,0,108908,11211,
+r22,8cd9ee0,bws_slice,sign-off,func,72.4,0,13.8,0,0,11622,21203,"release 2.4.1 clean make signoff (120 min 53 s, 41 of 41 own checks); layouts equal to r21's; SIGNOFF PASS, 29 checks, record within 2%; --release PASS"
+r22,8cd9ee0,bws_top,sign-off,func,59.4,0,14.7,0,0,126914,11405,"SIGNOFF PASS, 30 checks, record within 2%; --release PASS; block 215.594 mW (goal 219.9)"
+r22,8cd9ee0,bws_slice_2lane,sign-off,func,62.8,0,11.3,0,0,9842,15760,"SIGNOFF PASS, 29 checks, record within 2%; --release PASS; 21.939 mW"
+r22,8cd9ee0,bws_top_2lane,sign-off,func,61.8,0,14.8,0,0,108908,11211,"SIGNOFF PASS, 30 checks, record within 2%; --release PASS; block 178.144 mW (goal 192.0)"
+r22,8cd9ee0,bws_top,sign-off,shift,855.9,0,14.7,0,0,126914,11405,
+r22,8cd9ee0,bws_top_2lane,sign-off,shift,854.8,0,14.8,0,0,108908,11211,
