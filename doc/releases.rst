@@ -18,10 +18,12 @@ Release Commit   core_clk Change                               Builds
                           four-lane block of 2.2
 2.3.1   5c81ff0  1.1 GHz  top testbench at either lane count,  ``make signoff`` in its commit
                           two-lane top signed off
-2.4     304f571  1.1 GHz  RUN at the sweep start, AXI ready    ``make signoff`` in this tree
+2.4     304f571  1.1 GHz  RUN at the sweep start, AXI ready    ``make signoff`` in its commit
                           low before the core reset acts,
                           synchronous reset assertion; new
                           layouts of all four levels
+2.4.1   7e03a94  1.1 GHz  ``ctl_rst_n`` at least 5 cycles;     ``make signoff`` in this tree
+                          release 2.4's layouts
 ======= ======== ======== ==================================== ===================================
 
 Release 1.2 is release 1.1's layout with a patch and an eco script on its
@@ -60,6 +62,15 @@ release, so every register of a domain takes its reset at one timed edge.
 No metal or eco script of an earlier layout applies to these layouts, and
 the routed eco stage of the flow (``flow/eco.tcl``) runs as part of every
 layout.
+
+Release 2.4.1 changes the documents and the top testbench, and no RTL,
+constraint or layout stage. The minimum length of ``ctl_rst_n`` is 5
+``ctl_clk`` cycles, so that an assertion taken one edge late still resets
+the AXI valid outputs by the first edge after the release, and the top
+testbench holds the control reset at that length. Its clean make signoff
+(record r22) rebuilt release 2.4's layouts byte for byte with the same
+figures, and ``signoff run --release`` on commit 8cd9ee0 passed for all
+four configurations.
 
 Make targets
 ------------
