@@ -126,9 +126,9 @@ endmodule
 
 module reset_xcheck_top_tb;
   localparam real CORE_PERIOD_NS = 1.0;
-  // minimum reset lengths: 8 core_clk cycles and 4 ctl_clk cycles
+  // minimum reset lengths: 8 core_clk cycles and 5 ctl_clk cycles
   localparam int  CORE_RESET_CYCLES = 8;
-  localparam int  CTL_RESET_CYCLES = 4;
+  localparam int  CTL_RESET_CYCLES = 5;
 
   logic         core_clk = 1'b0;
   logic         ctl_clk = 1'b0;
