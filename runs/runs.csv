@@ -106,3 +106,5 @@ r22,8cd9ee0,bws_slice_2lane,sign-off,func,62.8,0,11.3,0,0,9842,15760,"SIGNOFF PA
 r22,8cd9ee0,bws_top_2lane,sign-off,func,61.8,0,14.8,0,0,108908,11211,"SIGNOFF PASS, 30 checks, record within 2%; --release PASS; block 178.144 mW (goal 192.0)"
 r22,8cd9ee0,bws_top,sign-off,shift,855.9,0,14.7,0,0,126914,11405,
 r22,8cd9ee0,bws_top_2lane,sign-off,shift,854.8,0,14.8,0,0,108908,11211,
+r23,ecfcaec,bws_top,reset xcheck,func,,,,,,,,"four-state reset check with ctl_rst_n at its 5-cycle minimum on r22's routed netlists: XCHECK PASS, 7 of 7 control outputs known in 200 cycles"
+r23,ecfcaec,bws_top_2lane,reset xcheck,func,,,,,,,,"four-state reset check with ctl_rst_n at its 5-cycle minimum on r22's routed netlists: XCHECK PASS, 7 of 7 control outputs known in 200 cycles"
