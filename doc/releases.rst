@@ -72,6 +72,13 @@ testbench holds the control reset at that length. Its clean make signoff
 figures, and ``signoff run --release`` on commit 8cd9ee0 passed for all
 four configurations.
 
+The commits after release 2.4.1 change the documents and the four-state
+reset check's bench, which holds ``ctl_rst_n`` for its 5-cycle minimum.
+The check passed on release 2.4.1's routed netlists of both tops (record
+r23, commit 8497e52). Every other check reads what release 2.4.1's does,
+so ``make signoff`` in this tree rebuilds release 2.4.1's layouts; it has
+not run on this tree since that bench change.
+
 Make targets
 ------------
 
